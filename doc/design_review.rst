@@ -1,0 +1,179 @@
+Tufa-CRT design review
+======================
+
+The plan was reviewed against the requirements before design work started,
+and a second set of cases was raised against it later. Each row below gives
+the failing case, its severity, what the design does about it, and the test or
+run that covers it. Test names are the testbench runs (``test=NAME``), model
+names are the Murphi models under ``model/``, and runs are the records under
+``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Each context reserved a spare slot for its next waiting request, so 512
+       sources with one waiting request each filled the 1,024 slots, and 1,024
+       contexts holding credit capped live contexts at 1,024.
+     - high
+     - The entry holds a head and a tail slot. An enqueue writes the new record
+       and the old tail's separately coded next field under the bit mask. One
+       waiting request takes one slot, and an idle context takes none.
+     - ``test=limits`` (1,024 waiting requests on 1,024 contexts; 4,096 live
+       contexts, then a request that must wait), ``tufa_pipeline``
+   * - 2
+     - A return armed the head while its wake was in flight, so the slot was
+       picked twice and the stale wake granted a reused slot's request again.
+     - high
+     - A busy bit per slot, set on pick and cleared by that wake's result. Arms
+       for a busy slot are dropped. Lane A and lane B results reach the
+       scheduler with one fixed latency.
+     - ``test=waiting``, ``test=random``, ``tufa_pipeline``
+   * - 3
+     - A request above its VC limit was queued on an empty context and waited
+       forever, and so did a waiting head after its limit was lowered.
+     - high
+     - The crossbar rejects an amount above the limit. A wake above a lowered
+       limit is rejected and moves the head on.
+     - ``test=limits``
+   * - 4
+     - Back-to-back misses to one set chose the same free way a stage early.
+     - high
+     - The merge stage hands the loop hit and free vectors, and the loop fixes
+       the bit of the way that the operation ahead wrote before it chooses.
+     - ``test=limits`` (full set), ``test=random``, ``tufa_pipeline``
+   * - 5
+     - With alternating priority on lane A, waiting traffic halved the request
+       rate.
+     - medium
+     - Wakes take lane A in cycles with no request, and a wake that has waited
+       16 cycles goes first.
+     - ``test=waiting`` (rates printed as figures)
+   * - 6
+     - About 917 um\ :sup:`2` of bank logic stood in a 14 um channel, 97% dense.
+     - high
+     - The payload bus runs over the central macro columns on M5 and M7, so each
+       channel grows to about 22 um, and regions are budgeted at 65% or less.
+     - the floorplan check and the placement runs in ``runs/``
+   * - 7
+     - A double-bit error in a context stranded its waiting requests, and one
+       in a waiting record was re-armed for ever.
+     - high
+     - An uncorrectable error halts the tracker with a status bit, rejects the
+       operation that met it, and waits for ``rst_n``.
+     - ``test=errors``
+   * - 8
+     - The fabric side accepted a write in the cycles before it saw a core
+       reset, and a counter read right after a start could be torn.
+     - medium
+     - One request and acknowledge handshake for every core register access.
+       Its ``clk`` end is reset only by the fabric reset, answers not-ready
+       during a core reset or clear, and returns counter snapshots.
+     - ``test=resets``, ``test=csr``
+   * - 9
+     - Below 8 banks the entry did not fit and the hash could not be inverted.
+     - medium
+     - ``NUM_BANKS`` is 4 or 8, the valid bit is dropped, and the tag width
+       follows the parameter.
+     - elaboration at ``NUM_BANKS`` = 4 in the lint target
+   * - 10
+     - IR drop was to be checked at the typical corner.
+     - medium
+     - The sign-off limits set the power corner to SS.
+     - sign-off ``ir``
+   * - 11
+     - With a 300 ps tree, a 417 ps output budget appeared to miss by 12 to
+       35 ps.
+     - not taken
+     - Port delays count from the mean clock arrival, so the insertion delay
+       cancels. Port registers stand next to their pins.
+     - sign-off ``sdc`` and ``clocks``
+   * - 12
+     - Hold padding was missing from the area estimate.
+     - low
+     - The estimate includes it and room is left at the channel walls.
+     - the placement runs in ``runs/``
+   * - 13
+     - Synchronous resets miss registers behind a disabled clock gate.
+     - low
+     - Every clock gate is enabled while its domain's reset is asserted.
+     - ``test=resets``
+   * - 14
+     - The ECC stage was the tightest, at about 780 of 833 ps.
+     - low
+     - Correction has a stage of its own (edge 5), using the spare latency
+       cycle. Latency is 10 cycles.
+     - ``test=latency``, the placement runs in ``runs/``
+   * - 15
+     - Pre-assigned slots are held for a few cycles, so near a full table a
+       request can be rejected while slots are about to return.
+     - low
+     - One slot is pre-assigned per request, and a request without one goes on.
+       The interface states the limit of six.
+     - ``test=limits``
+   * - 16
+     - A row of four waiting-table macros had blocked pins.
+     - low
+     - Each half is a row of two facing pairs.
+     - the floorplan check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 17
+     - A wake could not look up its VC limit, because the waiting record does
+       not hold the VC and a 65th bit does not fit.
+     - high
+     - The VC is the top of the stored tag. The limits go to every bank, and the
+       wake's limit is selected from the corrected tag in the merge stage.
+       Correction got a stage of its own, and forwarding covers five operations.
+     - ``test=limits`` (a lowered limit under a waiting head, per VC)
+   * - 18
+     - With all free slots in one macro, every enqueue wrote that macro twice and
+       the next-write buffer overflowed, losing a link.
+     - high
+     - A request is admitted only while the buffer has room for it and for every
+       request in flight. Returns and wakes go on, so the buffer drains.
+     - ``test=waiting``, ``tufa_pipeline``
+   * - 19
+     - After one credit shortage, a busy context queues every later request and
+       wakes cannot keep up, so it never returns to one operation a cycle.
+     - medium
+     - Open. Each wake passes the bank, merge, scheduler and record read before
+       the next one is armed. The rate is measured as a figure and held to a
+       goal that is listed as a miss.
+     - ``test=waiting`` (``recovery_ops_per_kcycle``)
+   * - 20
+     - A read and a write of one word on one edge gave mixed bits, which could
+       raise a false uncorrectable error in either table.
+     - high
+     - The five operations ahead of a read are forwarded and a forwarded way's
+       ECC result is ignored. In the waiting table a colliding read takes the
+       next field as null and ignores its ECC result. Our macro model mixes old
+       and new bits on such a read.
+     - ``test=one_context``, ``test=waiting``
+   * - 21
+     - An AHB access in the first cycle after fabric reset was lost, because the
+       slave's address register was still held in reset.
+     - medium
+     - The address phase is captured in registers without reset, and the access
+       is held with ``ahb_hreadyout`` low until the slave is out of reset.
+     - ``test=resets``

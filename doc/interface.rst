@@ -1,0 +1,514 @@
+Tufa-CRT interface
+==================
+
+Tufa-CRT (``tufa_crt``) tracks receive-side buffer credit for one network port.
+A source asks for credit with a reservation request on the request port. The
+tracker answers on the grant port with a grant when the credit is there, queues
+the request in its waiting table when it is not, and rejects it when it has no
+room to hold it. The buffer manager gives credit back on the return port, which
+wakes queued requests. Software sets the per-channel credit limits and reads the
+statistics over AHB-Lite.
+
+This document gives everything that can be seen at the ports and registers. The
+internal structure is in the plan (``doc/plan.rst``).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Description
+   * - ``clk``
+     - Core clock, 1.2 GHz (0.833 ns). Every port except AHB-Lite is timed on it.
+   * - ``hclk``
+     - AHB-Lite fabric clock, 400 MHz (2.5 ns), asynchronous to ``clk``.
+   * - ``rst_n``
+     - Core reset, active low, asynchronous at the pin. Held low for at least
+       four ``clk`` cycles.
+   * - ``hresetn``
+     - Fabric reset, active low, asynchronous at the pin. Held low for at least
+       four ``hclk`` cycles. The fabric releases it on an ``hclk`` edge, as
+       AHB-Lite expects.
+
+In scan shift mode (``scan_en`` high) both clocks run at 5.0 ns. The memories are
+not tested by scan.
+
+Ports
+-----
+
+Every port is registered at the block boundary, ready signals included, so no
+combinational path runs from an input to an output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``req_valid``, ``req_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - Reservation request handshake
+   * - ``req_data``
+     - in
+     - 128
+     - ``clk``
+     - Reservation request (format below)
+   * - ``ret_valid``, ``ret_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - Credit return handshake
+   * - ``ret_data``
+     - in
+     - 64
+     - ``clk``
+     - Credit return
+   * - ``gnt_valid``, ``gnt_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - Grant handshake
+   * - ``gnt_data``
+     - out
+     - 64
+     - ``clk``
+     - Grant or reject
+   * - ``pld_in``
+     - in
+     - 560
+     - ``clk``
+     - Receive payload bus from the port MAC
+   * - ``pld_out``
+     - out
+     - 560
+     - ``clk``
+     - Receive payload bus to the packet buffer, ``pld_in`` delayed by exactly
+       two cycles
+   * - ``ahb_hsel`` ... ``ahb_hresp``
+     - 
+     - 
+     - ``hclk``
+     - AHB-Lite slave: ``ahb_hsel``, ``ahb_haddr[31:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``,
+       ``ahb_hprot[3:0]``, ``ahb_hmastlock``, ``ahb_hready``,
+       ``ahb_hwdata[31:0]`` in; ``ahb_hrdata[31:0]``, ``ahb_hreadyout``,
+       ``ahb_hresp`` out
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - Scan shift enable, low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - 
+     - Scan chains. Chain 15 is on ``hclk``, chains 0 to 14 on ``clk``.
+
+A transfer happens on a rising ``clk`` edge where valid and ready are both high.
+Once valid is high, the data must stay stable until the transfer. The block
+never withdraws ``gnt_valid`` or changes ``gnt_data`` before the transfer.
+
+The payload bus belongs to the neighbour. Its two pipeline stages are placed in
+this block, are never gated or reset, and have no other function.
+
+Data formats
+------------
+
+The key of a context is the source endpoint and the virtual channel (VC) of a
+request. Bits not listed are reserved: they are ignored on input and zero on
+output.
+
+.. list-table:: Request (``req_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 19:0
+     - ``src``
+     - Source endpoint
+   * - 22:20
+     - ``vc``
+     - Virtual channel
+   * - 34:23
+     - ``amount``
+     - Credit asked for, in 64-byte units, 1 to 4,095
+   * - 50:35
+     - ``tag``
+     - Request tag, returned in the grant
+
+.. list-table:: Return (``ret_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 19:0
+     - ``src``
+     - Source endpoint
+   * - 22:20
+     - ``vc``
+     - Virtual channel
+   * - 34:23
+     - ``amount``
+     - Credit given back, in 64-byte units
+
+.. list-table:: Grant (``gnt_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 2:0
+     - ``status``
+     - Outcome, table below
+   * - 22:3
+     - ``src``
+     - Source endpoint of the request
+   * - 25:23
+     - ``vc``
+     - Virtual channel of the request
+   * - 37:26
+     - ``amount``
+     - Amount of the request
+   * - 53:38
+     - ``tag``
+     - Request tag
+
+.. list-table:: Grant status
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - ``GRANT``
+     - The amount was added to the context's outstanding credit.
+   * - 1
+     - ``SET_FULL``
+     - The key has no context and all four ways of its set hold live contexts.
+   * - 2
+     - ``WAITQ_FULL``
+     - The request had to wait and no waiting slot was free.
+   * - 3
+     - ``PENDING_FULL``
+     - The request had to wait and its context already holds 1,023 waiting
+       requests.
+   * - 4
+     - ``VC_LIMIT``
+     - The amount exceeds the VC's credit limit.
+   * - 5
+     - ``ECC``
+     - The tracker met an uncorrectable memory error.
+   * - 6
+     - ``AMOUNT_ZERO``
+     - The amount is zero.
+
+Every request that is accepted gets exactly one response on the grant port,
+except in the cases given under Errors and Resets.
+
+Requests
+--------
+
+Each key has a context, which holds its outstanding credit (0 to 4,095) and a
+list of its waiting requests. A context is live while its outstanding credit or
+its count of waiting requests is not zero. The tracker holds up to 4,096 live
+contexts, four in each of the 1,024 sets that the key hashes to (the plan gives
+the hash). A request is decided in this order:
+
+1. An amount of zero is rejected with ``AMOUNT_ZERO``.
+2. An amount above the limit of the request's VC is rejected with ``VC_LIMIT``.
+3. A key that has no live context, in a set with four live contexts, is rejected
+   with ``SET_FULL``.
+4. If the context has no waiting requests and its outstanding credit plus the
+   amount is within the VC limit, the request is granted and the amount is added
+   to the outstanding credit.
+5. Otherwise the request must wait. With 1,023 requests already waiting on the
+   context it is rejected with ``PENDING_FULL``. With no free waiting slot it is
+   rejected with ``WAITQ_FULL``. Otherwise it is queued at the tail of the
+   context's list, and nothing is sent yet.
+
+For example, with a VC limit of 1,000 and an outstanding credit of 900, a request
+for 50 is granted (950). A second request for 100 waits. A return of 200 brings
+the credit to 750, wakes the waiting request, and it is granted (850).
+
+The waiting table holds 1,024 requests. A slot is taken only by a waiting
+request. Note that a request in flight holds a slot that it may not need, so up
+to six requests can be rejected with ``WAITQ_FULL`` while up to six slots are
+still held that way. Near a full table the testbench must accept either outcome.
+
+Returns and wakes
+-----------------
+
+A return lowers the outstanding credit of its context by its amount. A return
+for a key with no live context is dropped and counted in ``RETURN_ERRORS``. A
+return above the outstanding credit sets the credit to zero and is counted in
+``RETURN_ERRORS`` as well. Returns have no response.
+
+When a return leaves a context with waiting requests, the head of its list is
+woken. A wake is granted if the context's credit plus its amount is within the
+VC limit, and then the next waiting request is woken in turn. A wake that does
+not fit stays at the head until the next return. The limit is read when the
+wake takes effect, so a waiting request whose amount is above a lowered limit is
+rejected with ``VC_LIMIT``, and the next one is woken.
+
+Order and timing
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two requests
+     - Take effect in the order of their transfer. Responses to requests that do
+       not wait leave in that order.
+   * - Two returns
+     - Take effect in the order of their transfer.
+   * - A return and a request on one context
+     - Both take effect. A return takes effect before every request on its set
+       transferred in a later cycle. In the same cycle the order is free. A
+       request takes effect before a later return unless the request is held
+       back by grant backpressure or a wake, so that order is free.
+   * - Two requests to one set
+     - Take effect in transfer order, so back-to-back misses take different ways.
+   * - A wake and a request on one context
+     - A request that takes effect while its context has waiting requests is
+       queued behind them. A wake takes effect 12 or more cycles after the
+       operation that woke it, and the exact cycle is free, so whether a new
+       request finds the list already empty is free.
+   * - A wake and a return on one context
+     - The wake sees every return that took effect before it. A return that takes
+       effect after a wake that did not fit wakes the head again.
+   * - Grants of one context
+     - Leave in the order of its requests. A reject is sent when its request takes
+       effect, so it can pass earlier requests of the context that are waiting.
+   * - A VC limit write during traffic
+     - Requests transferred after the write's AHB data phase has ended see the new
+       limit, and those transferred before its address phase see the old one
+       unless they are held back. In between the order is free.
+
+Throughput and latency, with ``gnt_ready`` high:
+
+* one request and one return every cycle, to different banks;
+* one grant every cycle;
+* one operation every cycle on a single context (requests and returns
+  interleaved);
+* a request that is granted at once is answered 10 cycles after its transfer:
+  ``gnt_valid`` is high after the ninth edge and the grant transfers on the tenth,
+  for every bank.
+
+With waiting traffic, wakes use the request lane in cycles with no request, and
+a wake that has waited 16 cycles goes first, so requests keep at least 15
+cycles in 16.
+
+Errors
+------
+
+Both tables are protected by SEC-DED. A corrected error is counted in
+``ECC_CORRECTED`` and the correct value is written back with the operation. An
+uncorrectable error halts the tracker:
+
+* the operation that met it is rejected with ``ECC`` (a request or a wake) or
+  dropped (a return);
+* ``req_ready`` and ``ret_ready`` go low and stay low until ``rst_n``;
+* ``STATUS.HALTED`` and ``STATS_FLAGS.DIRTY`` are set and ``ECC_UNCORRECTABLE``
+  counts the error;
+* a request accepted before the halt and not yet answered gets at most one
+  response, with its normal outcome or ``ECC``. Waiting requests may get no
+  response.
+
+The ``ECC_INJECT`` register flips one or two chosen bits of the next word written
+into a chosen bank of the context table or macro of the waiting table, so that
+the testbench can reach both cases from the ports. Note that the flipped word is
+only read from memory by an operation that starts at least six cycles after the
+write. Closer operations on the same set take the value forwarded inside the bank.
+
+Resets
+------
+
+Each reset acts in its own clock domain.
+
+``rst_n`` low resets the core domain within two ``clk`` cycles. All contexts,
+waiting requests and grants not yet transferred are discarded, the statistics are
+cleared and stopped, and the core registers return to their reset values.
+``req_ready`` and ``ret_ready`` stay low, and ``gnt_valid`` goes low within two
+cycles. After ``rst_n`` rises the tracker clears its context table for 128
+cycles and then raises ``req_ready`` and ``ret_ready`` (``STATUS.READY``). While
+the core is in reset or clearing, an AHB access to a core register ends with an
+ERROR response and has no effect, and the fabric registers still work.
+
+``hresetn`` low resets the AHB-Lite slave and the fabric registers. Core traffic
+goes on, and the core registers and counters keep their values. An access whose
+address phase ends in the first ``hclk`` cycle after ``hresetn`` rises is
+performed: ``ahb_hreadyout`` stays low until the slave is out of reset and the
+access is done.
+
+An AHB access in progress when ``rst_n`` falls ends with either OKAY or ERROR,
+which is free. Either way the core register holds its reset value once the core
+is out of reset.
+
+AHB-Lite registers
+------------------
+
+The slave takes 32-bit accesses (``ahb_hsize`` = 2) to word-aligned addresses, and
+decodes ``ahb_haddr[11:0]``. Bursts are taken as single transfers, and
+``ahb_hprot`` and ``ahb_hmastlock`` are ignored. Any other size, an unaligned
+address or an unmapped address gets a two-cycle ERROR response. Fabric
+registers answer with no wait state. A core register access crosses to ``clk``
+and back, so it takes wait states (about 6 ``hclk`` cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Domain
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - fabric
+     - RO
+     - 0x5443_5201
+     - Block identifier and version
+   * - 0x004
+     - ``SCRATCH``
+     - fabric
+     - RW
+     - 0
+     - Free for software
+   * - 0x010
+     - ``CTRL``
+     - core
+     - RW
+     - 0x1
+     - Bit 0 ``ENABLE``: when low, ``req_ready`` and ``ret_ready`` are held low
+       (wakes go on)
+   * - 0x014
+     - ``STATUS``
+     - core
+     - RO
+     - 
+     - Bit 0 ``READY`` (table cleared), bit 1 ``HALTED``
+   * - 0x020
+     - ``STATS_CTRL``
+     - core
+     - RW
+     - 0
+     - Write bit 0 ``START`` or bit 1 ``STOP`` (1 acts, 0 does nothing). Reads
+       bit 0 ``RUNNING`` and bit 1 ``FROZEN``.
+   * - 0x024
+     - ``STATS_FLAGS``
+     - core
+     - RO
+     - 0
+     - Bit 0 ``DIRTY``
+   * - 0x030
+     - ``ECC_INJECT``
+     - core
+     - RW
+     - 0
+     - Bits 5:0 ``BIT_A``, 13:8 ``BIT_B``, 16 ``FLIP_A``, 17 ``FLIP_B``, 20
+       ``TABLE`` (0 context, 1 waiting), 26:24 ``UNIT`` (bank or waiting macro),
+       31 ``ARMED`` (write 1 to arm; reads 1 until the flip is applied)
+   * - 0x040 + 4 v
+     - ``VC_LIMIT`` v (v = 0 to 7)
+     - core
+     - RW
+     - 0xFFF
+     - Bits 11:0, credit limit of VC v
+   * - 0x080
+     - ``RUN_CYCLES``
+     - core
+     - RO
+     - 0
+     - Cycles in the run
+   * - 0x084
+     - ``REQUESTS``
+     - core
+     - RO
+     - 0
+     - Requests transferred
+   * - 0x088
+     - ``RETURNS``
+     - core
+     - RO
+     - 0
+     - Returns transferred
+   * - 0x08C
+     - ``GRANTS``
+     - core
+     - RO
+     - 0
+     - Responses with status ``GRANT`` transferred
+   * - 0x090
+     - ``REJECTS``
+     - core
+     - RO
+     - 0
+     - Responses with any other status transferred
+   * - 0x094
+     - ``QUEUED``
+     - core
+     - RO
+     - 0
+     - Requests that entered the waiting table
+   * - 0x098
+     - ``WAKES``
+     - core
+     - RO
+     - 0
+     - Wakes that took effect
+   * - 0x09C
+     - ``ECC_CORRECTED``
+     - core
+     - RO
+     - 0
+     - Operations that corrected a memory error
+   * - 0x0A0
+     - ``ECC_UNCORRECTABLE``
+     - core
+     - RO
+     - 0
+     - Uncorrectable memory errors
+   * - 0x0A4
+     - ``RETURN_ERRORS``
+     - core
+     - RO
+     - 0
+     - Returns for an unknown context or above the outstanding credit
+
+The ``ECC_INJECT`` flip applies to the write data of the next write into the unit.
+Bits outside that write's mask are not stored, so a flip of bits 47 to 62 of a
+waiting macro lands on the next write of either kind, and a flip of bits 0 to 46
+only on a new record.
+
+Statistics
+----------
+
+The counters follow the epoch rules of the interconnect measurement reference
+(PCIe Benchmark Interpretation, section 10). They run from a ``START`` to a
+``STOP``:
+
+* ``START`` zeroes every counter and clears ``DIRTY``. Events in the cycle in
+  which it acts are not counted.
+* Every cycle of the run is counted in ``RUN_CYCLES``, and an event in the cycle
+  in which ``STOP`` acts is counted inside the run. With one request every cycle,
+  ``REQUESTS`` therefore equals ``RUN_CYCLES``.
+* ``STOP`` freezes all counters in one cycle. They then read the same until the
+  next ``START``.
+* ``DIRTY`` is sticky. It is set by a corrected or uncorrectable error, a reject
+  or a return error during the run, and by a halt at any time.
+* A ``START`` while running and a ``STOP`` while not running are ignored.
+* Counters saturate at 0xFFFF_FFFF.
+
+A counter read returns a copy taken on the ``clk`` side in one cycle, so a read
+never mixes two counts.

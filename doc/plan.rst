@@ -1,0 +1,461 @@
+Tufa-CRT plan
+=============
+
+Tufa-CRT is the receive-side credit reservation tracker of one network port.
+A source asks for buffer credit with a reservation request, and the tracker
+grants it when the credit is there, queues it when it is not, and rejects it
+when it has no room to hold it. The buffer manager gives credit back with
+returns, and a return wakes the requests that wait on its context. The block
+is one flat level, ``tufa_crt``, in ASAP7 at 1.2 GHz, with 40
+``fakeregfile_128x64`` macros (1R1W, 128 words of 64 bits) and about 80,000
+placed standard cells. What the ports and registers do is in
+``doc/interface.rst``. This document is the specification of the inside, with
+its floorplan and clocking.
+
+Sizes
+-----
+
+Keys and the hash
+~~~~~~~~~~~~~~~~~
+
+A context is named by its key, the 20-bit source endpoint and the 3-bit virtual
+channel, ``key = {vc, src}``. With ``NUM_BANKS`` = 8 the table has 8 banks of
+4 ways and 128 sets, so 1,024 sets of four contexts. The set index is 10 bits
+(``IB`` = 10), the low 3 bits of which pick the bank:
+
+.. code-block:: text
+
+   index = key[9:0] ^ key[19:10] ^ {7'b0, key[22:20]}
+   bank  = index[2:0]
+   set   = index[9:3]
+   tag   = key[22:10]          (13 bits, the top three are the VC)
+
+The index is the low key bits XORed with a fold of the tag, so the key is
+rebuilt from the tag and the index, and the tag stores only 13 bits. Because
+the VC is the top of the tag, a bank knows a context's VC from its entry
+alone, which a wake needs (below). With ``NUM_BANKS`` = 4, ``IB`` = 9:
+``index = key[8:0] ^ key[17:9] ^ {4'b0, key[22:18]}``, and the tag is
+``key[22:9]`` (14 bits). Other bank counts are not allowed, since the fold
+would not be invertible. A context index is ``{bank, set, way}``, 12 bits at
+8 banks.
+
+Context entry
+~~~~~~~~~~~~~
+
+An entry is one 64-bit word of a way's macro, 56 data bits and 8 check bits of
+an extended Hamming code (single error correct, double error detect).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Width
+     - Why that width
+   * - 11:0
+     - ``credit``
+     - 12
+     - outstanding credit, up to the largest VC limit of 4,095 units
+   * - 21:12
+     - ``pending``
+     - 10
+     - waiting requests, up to 1,023
+   * - 31:22
+     - ``head``
+     - 10
+     - first waiting slot of 1,024
+   * - 41:32
+     - ``tail``
+     - 10
+     - last waiting slot
+   * - 54:42 (55:42)
+     - ``tag``
+     - 13 (14)
+     - upper key bits at 8 (4) banks
+   * - 63:56
+     - check bits
+     - 8
+     - SEC-DED over bits 55:0
+
+That is 55 data bits at 8 banks and 56 at 4, within the 56 of a (64,56) word.
+There is no valid bit. A context is live while ``credit`` or ``pending`` is not
+zero, and an operation never leaves a live context without one of them, so a
+dead way is free. After ``rst_n`` each bank writes an all-zero entry with its
+check bits into every set (128 cycles), and only then raises ready.
+
+Waiting record
+~~~~~~~~~~~~~~
+
+A waiting request occupies one slot of the waiting table, eight macros of 128
+records. Slot ``s`` is word ``s[9:3]`` of macro ``s[2:0]``, so consecutive
+slots fall in different macros. A record has two separately coded fields,
+written with the macro's bit mask:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Contents
+   * - 46:0
+     - request part
+     - context index (12), amount (12), request tag (16), 7 check bits
+   * - 62:47
+     - next part
+     - next-valid (1), next slot (10), 5 check bits
+   * - 63
+     - unused
+     - written as zero
+
+A new record is written whole with next-valid low. Linking the old tail to a
+new slot writes only the next part. The record does not hold the VC, because
+40 + 3 data bits need 7 check bits and the word would need 65. The wake takes
+its VC from the context's tag instead.
+
+The number of waiting slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+By Little's law the slots needed are the rate at which requests start to wait
+times the time they wait, as in the queue-depth section of the interconnect
+measurement reference (PCIe Benchmark Interpretation, section 8). A request
+waits for credit to come back, which takes about one credit round trip: the
+granted message is sent, lands in the packet buffer and is drained, and the
+buffer manager returns its credit. In the worst sustained case every request
+waits, one a cycle at 1.2 GHz. We assume a round trip of 850 ns, which gives
+
+.. code-block:: text
+
+   N = 1.2e9 /s x 850e-9 s = 1,020 slots
+
+so 1,024 slots hold one waiting request a cycle for a round trip of up to 853 ns.
+A longer round trip, or a smaller waiting share, trades directly against it.
+The integration notes state the assumption. Up to six slots can be held for a
+few cycles by requests in flight that do not need them, which is the only loss.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Job
+   * - ``tufa_ingress``
+     - two-entry skid buffers for requests and returns, so ready is registered
+   * - ``tufa_xbar``
+     - hash and bank select, the VC limit lookup and the zero and limit rejects,
+       slot pre-assignment, lane arbitration and admission
+   * - ``tufa_bank`` (``NUM_BANKS``)
+     - four way macros, read, ECC, forwarding, tag compare, the update loop,
+       ECC encode and write
+   * - ``tufa_merge``
+     - collects the lane results of all banks, one of each lane a cycle
+   * - ``tufa_slot_alloc``
+     - free-slot bitmap of 1,024 bits, offers one free slot a cycle, rotating
+       over the macros
+   * - ``tufa_waitq``
+     - the eight waiting-table macros, record writes, the next-write buffer, the
+       record read for each wake
+   * - ``tufa_sched``
+     - ready and busy bitmaps of 1,024 bits and a two-level round-robin picker
+   * - ``tufa_gnt_out``
+     - 16-entry grant FIFO ahead of the grant port
+   * - ``tufa_stats``
+     - event counters with run epochs
+   * - ``tufa_csr``
+     - AHB-Lite slave on ``hclk``, the register file and its crossing to ``clk``
+   * - ``tufa_payload_pipe``
+     - the neighbour's two 560-bit stages
+   * - wrappers
+     - ``tufa_sram_1r1w_128x64``, ``tufa_clock_gate``, ``tufa_sync``,
+       ``tufa_reset_sync``
+
+Operations
+----------
+
+Two lanes carry operations to the banks. Lane A carries requests and wakes,
+and lane B carries returns. Each bank takes one operation a cycle, so when both
+lanes want one bank, one lane waits a cycle, with the priority alternating. A
+bank is a single in-order pipeline, and all the rules below follow from the
+order in which operations reach it.
+
+A request that finds its context with nothing waiting and enough credit is
+granted. One that must wait is written into the slot that the crossbar gave it,
+linked behind the old tail, and counted in ``pending``. The head of a list is
+not armed when it is queued. It waits for a return, because until credit comes
+back nothing can change its outcome. A return lowers ``credit`` and, when the
+context has waiting requests, arms the head slot in the scheduler's ready
+bitmap. The scheduler picks an armed slot, the waiting table reads its record,
+and the record goes to the crossbar as a wake.
+
+At the bank a wake addresses its context by index, not by key. It is granted
+when it fits, which frees its slot, moves ``head`` to the record's next slot,
+lowers ``pending`` and arms the new head. A wake that does not fit leaves the
+list alone and is not re-armed, so the next return arms it. The wake's limit
+comes from the VC bits of the stored tag. An amount above it is rejected, and
+the wake leaves the list as a granted one does.
+
+A wake can carry a next field that was read before its successor was linked
+(next-valid low while ``pending`` is 2 or more). The bank then leaves the entry
+alone and re-arms the same slot, and the second read sees the link.
+
+Each slot has a busy bit in the scheduler. A pick sets it, and the wake's own
+result clears it. An arm of a busy slot is dropped, but a wake result that
+clears a slot and an arm of it in the same cycle leave it armed. Dropping is
+safe because lane A and lane B results reach the scheduler with one fixed
+latency, in bank order. A return that took effect before the wake is already in
+the wake's credit, and one that takes effect after it arms the slot only after
+the wake's result has cleared the busy bit. So a slot never has two wakes in
+flight, and only its own wake frees it.
+
+Pipeline
+--------
+
+Lane A counted in clock edges from the request transfer, for every bank alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Work before it
+   * - 0
+     - ingress skid buffer
+     - request transfer
+   * - 1
+     - crossbar register
+     - hash, bank select, arbitration, limit lookup and rejects, slot
+       pre-assignment, admission
+   * - 2
+     - bank input register
+     - the hop to the bank; drives the macros' read address
+   * - 3
+     - (macro read)
+     - address setup to the four way macros
+   * - 4
+     - read data register
+     - macro clock-to-output, 4 x 64 bits
+   * - 5
+     - corrected register
+     - syndrome and correction of the four ways
+   * - 6
+     - merge register
+     - forwarding from the history, tag compare, liveness, wake limit select,
+       key equality with the operation ahead
+   * - 7
+     - update register
+     - the update loop
+   * - 8
+     - result register at the merge; macro write
+     - the hop back from the bank; ECC encode of the written way
+   * - 9
+     - grant output register
+     - FIFO
+   * - 10
+     - 
+     - grant transfer with ``gnt_ready`` high
+
+That is 10 cycles from request to grant, the requirement's limit. The plan
+first counted 9 and kept the tenth for the ECC stage. We spend it here on a
+stage of its own for correction (edge 5), because the correction of four 64-bit
+words and the wake's limit select would not both fit the cycle in front of the
+loop. The limit select has to follow correction, because the wake's VC comes
+from the stored tag.
+
+Forwarding
+~~~~~~~~~~
+
+An operation reads its set at edge 3 and the operation ahead of it by ``k``
+cycles writes at its own edge 8, which is edge ``8 - k`` of the reader. The
+read sees that write only when ``8 - k < 3``. At ``k = 5`` the read and the write
+fall on one edge, and a 1R1W macro gives undefined bits for that word, so it
+counts as unseen too. Each bank therefore keeps the results of the operations
+up to five ahead:
+
+* ``k = 1`` is still in the loop when the reader is at edge 6. Its result is
+  forwarded straight from the update register into the reader's loop.
+* ``k = 2`` to ``5`` are the update register and three history registers, each
+  holding the set, the way and the unencoded entry it wrote. The merge stage
+  replaces a way's read value with the youngest of them that wrote it, and
+  ignores that way's ECC flags, so a colliding read never raises a false error.
+
+The loop sees the operation ahead only through fix-ups of four-bit vectors. The
+merge stage hands it a hit vector (live ways whose tag equals the key's), a free
+vector (dead ways), the four entries, and whether the key equals the key of the
+operation ahead. If that operation wrote the same set, the loop sets the hit bit
+of its way from the key equality and its liveness after the write, and the free
+bit from its liveness. It then takes the lowest hit or free way, selects the
+entry (the forwarded one for that way), adds or subtracts the amount, compares
+against the limit and builds the result. Two misses to one set in a row thus
+take different ways, and a way that a return has just freed can be reused at
+once.
+
+Result and writes
+~~~~~~~~~~~~~~~~~
+
+The update register holds the new entry, its way, whether it was written, the
+grant-port response if there is one, the slot to arm, the slot to free, the
+record to write and the link to write, and the events for the statistics. At
+edge 8 the bank writes the entry with its check bits into the way's macro (with
+the ECC injection flip, when one is armed for the bank), and the merge latches
+the result.
+
+Crossbar, credits and admission
+-------------------------------
+
+Lane A issues an operation only with a credit for the grant FIFO. The crossbar
+counts 16 credits, takes one for every request and wake, and gets it back when
+the FIFO sends a response or when the merge finds that the operation made none
+(a queued request, a wake that did not fit or was re-armed). The round trip is
+about ten cycles, so 16 credits keep one grant a cycle going.
+
+An enqueue writes the new record and, when the list was not empty, the old
+tail's next part. Two writes to one macro in one cycle cannot both go, so the
+link write then waits in a 16-entry next-write buffer and drains in later cycles
+when its macro's write port is free. The crossbar admits a request only when
+the buffer's occupancy plus the requests in flight between the crossbar and the
+merge is below 16, so the buffer never overflows. Returns and wakes go on while
+requests are held, and the buffer drains. In the worst case every slot is in
+one macro, and requests then run at about half rate.
+
+A wake waits in a small buffer at the crossbar. It takes lane A in a cycle with
+no request ready to go, or ahead of the request after waiting 16 cycles, so
+requests keep at least 15 cycles in 16. The scheduler picks only while the wake
+buffer has room for the reads in flight.
+
+The crossbar pre-assigns the slot that the allocator offers to each request it
+issues. A request that does not need its slot returns it at the merge. Frees
+come only from lane A (an unused pre-assigned slot, or a wake that left its
+list), so the allocator takes back at most one slot a cycle. It offers one a
+cycle, rotating over the macros, which keeps consecutive enqueues in different
+macros.
+
+Errors
+------
+
+Both tables use SEC-DED. A single-bit error is corrected and the correct entry
+is written back with the operation's own write. For the four ways read by an
+operation, errors in ways that were forwarded are ignored. A double-bit error
+in a way that was read halts the tracker. The operation is rejected with status
+``ECC`` (or dropped, for a return), the ingress stops taking transfers, the
+scheduler stops picking, and only ``rst_n`` recovers. An uncorrectable record
+halts the tracker the same way, and its wake is rejected with ``ECC``.
+
+Registers, statistics and crossings
+-----------------------------------
+
+The AHB-Lite slave runs on ``hclk``. ``ID`` and ``SCRATCH`` live there. The VC
+limits, ``CTRL``, ``ECC_INJECT`` and the counters live in the ``clk`` domain,
+and every AHB access to them goes through one request and acknowledge handshake.
+The fabric side holds address, data and direction stable and raises a request
+level, which the ``clk`` side synchronizes in two flops before it captures the
+held fields (a qualified crossing). The ``clk`` side performs the access,
+captures the read data in one cycle, and answers with an acknowledge level that
+the fabric side synchronizes back. A core access takes about six ``hclk``
+cycles.
+
+The ``clk`` end of the handshake is reset only by the fabric reset, synchronized
+to ``clk``. It answers with a not-ready status while the core is in reset or
+clearing its table, and the slave turns that into an ERROR response. Decisions
+about core state are made on the ``clk`` side, never from a synchronized copy.
+
+The AHB address phase is captured in registers that have no reset and load
+whenever ``ahb_hready`` is high. An access captured while the slave is still in
+reset, which happens when the master starts in the first cycle after
+``hresetn`` rises, is held with ``ahb_hreadyout`` low until the synchronized
+reset has ended, and then performed. Without this the address phase would be
+lost, because the slave cannot refuse it.
+
+The counters follow the epoch rules of ``doc/interface.rst``. They are gated
+off outside a run.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Tree
+   * - ``clk``
+     - 0.833 ns (5.0 ns in shift)
+     - from the middle of the die, skew at most 30 ps, insertion at most 300 ps
+       at the slow corner. The SRAM clock pins hang on the register tree.
+   * - ``hclk``
+     - 2.5 ns (5.0 ns in shift)
+     - small tree over the east middle band
+
+Both resets pass through ``tufa_reset_sync`` in their own domain, and
+``hresetn`` also through a second one on ``clk`` for the handshake's ``clk``
+end. Every register uses a synchronous reset from them, because no ASAP7 scan
+flop has an asynchronous one. Every clock gate is enabled while its domain's
+reset is asserted, so the reset reaches gated registers.
+
+Clock gates (``tufa_clock_gate``, an ICGx1 with its test enable on
+``scan_en``) gate each bank's pipeline, the scheduler's bitmaps in 32-bit
+groups, the grant FIFO and the counters outside a run. The payload stages are
+never gated.
+
+Port delays count from the mean clock arrival at the registers, so the tree's
+insertion delay cancels. What remains is a port register's skew to the mean,
+its clock-to-output and the wire to its pin, so port registers stand next to
+their pins.
+
+Test
+----
+
+Every flop is a scan flop (ASAP7 SDFH, which has only QN, so chains invert).
+Fifteen chains serve ``clk`` and one serves ``hclk`` (chain 15). The flow swaps
+the flops after the floorplan and stitches the chains by location after the
+first global placement, so that each chain ends next to its ``scan_out`` pin.
+No chain ends on a synchronizer's first stage. With ``scan_en`` high the SRAM
+wrappers hold read and write enables low, so the macros are not tested by scan
+and their contents are not disturbed by shifting.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle with its long side north to south, sized for 62%
+utilization (standard cells and macros over the core). The plan's estimate,
+11,000 um\ :sup:`2` of cells and 11,236 um\ :sup:`2` of macros (40 x 8.36 x
+33.6 um), gives a core of 35,900 um\ :sup:`2`, about 155 x 232 um. The flow
+sizes the die from the synthesized netlist in the same way.
+
+The macros block only M1 to M4, so the payload bus runs straight down the middle
+on M5 and M7, over the two central macro columns, in a band of about 25 um. Its
+first stage is a strip along the north edge and its second a strip along the
+south edge, and between them the bus is plain wire with repeaters.
+
+From north to south the die holds the payload strip, two banks on each side, a
+middle band of about 75 um, two more banks on each side, and the south payload
+strip. A bank is a 2 x 2 group of macros, about 39 x 67 um. Its two left macros
+are flipped (FN, pins east) and its two right ones are not (N, pins west), so
+all pins face the bank's own channel of about 22 um, which opens onto the middle
+band. Banks 0 and 1 sit at the north-west, 2 and 3 at the south-west, 4 and 5 at
+the north-east and 6 and 7 at the south-east, each pair ordered west to east,
+with their back sides abutting each other and the die edges.
+
+The west middle band holds the ingress and crossbar against the west pins, the
+slot allocator and waiting-table macros 0 to 3. The east middle band holds
+macros 4 to 7, the scheduler with its bitmaps in one region, the grant output,
+and the CSR block and statistics against the east pins. Each waiting-table half
+is a row of two facing macro pairs. The west banks are near the crossbar and far
+from the grant port, and the east banks the other way round, so the path from
+crossbar to grant is about equally long for every bank. Each hop of up to
+230 um has a cycle of its own. Requests and results cross the payload band on
+M4 and M6 at right angles to the bus.
+
+Region densities are budgeted at 65% or less. A bank's logic (about 750 to 900
+um\ :sup:`2`) stands in its channel of about 1,480 um\ :sup:`2`, 51 to 61%.
+Each macro input needs hold padding (the macro's 50 ps hold, derated), so room
+is left at the channel walls.
+
+Power
+-----
+
+The grid has rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9
+fed at the bump pattern stated in the integration notes. Each macro's M4 supply
+stripes join the grid through straps on M5 across the macro. The static drop
+limit is 3% of 0.63 V at the slow corner, 18.9 mV on each rail. A macro is
+taken at 1.5 mW, which is 2.38 mA at 0.63 V and 95 mA for all 40.
