@@ -1,0 +1,10 @@
+# Tool commands and options, included by the Makefile
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+
+# synthesis: tools/synth.tcl reads SYNTH_DIR, RTL_FILES, NUM_BANKS, SDC and THREADS
+SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+
+# place and route: flow/*.tcl, one session a stage
+PNR = $(PNR_TOOL) -no_init -no_splash -exit
