@@ -1,0 +1,2321 @@
+// Self-checking top-level testbench of tufa_crt
+module tufa_crt_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import tufa_ref_pkg::*;
+
+  localparam int MAX_MISMATCHES = 20;
+  localparam int READY_SLACK = 16;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  real period_ns = 0.833;
+  real clk_high_ns = 0.417;
+  real clk_low_ns = 0.416;
+
+  // Ports
+  logic req_valid = 1'b0;
+  logic req_ready;
+  logic [127:0] req_data = '0;
+  logic ret_valid = 1'b0;
+  logic ret_ready;
+  logic [63:0] ret_data = '0;
+  logic gnt_valid;
+  logic gnt_ready = 1'b1;
+  logic [63:0] gnt_data;
+  logic [559:0] pld_in = '0;
+  logic [559:0] pld_out;
+  logic ahb_hsel = 1'b0;
+  logic [31:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [2:0] ahb_hburst = 3'd0;
+  logic [3:0] ahb_hprot = 4'b0011;
+  logic ahb_hmastlock = 1'b0;
+  logic ahb_hready;
+  logic [31:0] ahb_hwdata = '0;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  // One slave on the bus, so its own hreadyout is the bus hready
+  assign ahb_hready = ahb_hreadyout;
+
+  tufa_crt dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .req_valid     (req_valid),
+    .req_ready     (req_ready),
+    .req_data      (req_data),
+    .ret_valid     (ret_valid),
+    .ret_ready     (ret_ready),
+    .ret_data      (ret_data),
+    .gnt_valid     (gnt_valid),
+    .gnt_ready     (gnt_ready),
+    .gnt_data      (gnt_data),
+    .pld_in        (pld_in),
+    .pld_out       (pld_out),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hmastlock (ahb_hmastlock),
+    .ahb_hready    (ahb_hready),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Run state
+  string test_name = "";
+  int seed = 1;
+  int cycle = 0;
+  int watchdog_cycles = 200000;
+  int mismatches = 0;
+  bit finished = 1'b0;
+  longint unsigned rng_state = 64'h9E37_79B9_7F4A_7C15;
+  longint unsigned payload_state = 64'hD1B5_4A32_D192_ED03;
+
+  // Clock generation
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.833;
+    clk_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    clk_low_ns = period_ns - clk_high_ns;
+    forever begin
+      #(clk_low_ns) clk = 1'b1;
+      #(clk_high_ns) clk = 1'b0;
+    end
+  end
+
+  // The fabric clock starts off phase and drifts against clk
+  initial begin
+    #0.37;
+    forever #1.25 hclk = ~hclk;
+  end
+
+  // Bench state, drivers, scoreboard and tests
+  class tufa_bench;
+
+    function automatic void finish_run();
+      if (finished) return;
+      finished = 1'b1;
+      $display("FIGURE cycles %0d", cycle);
+      if (mismatches == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %0d mismatches in test %s", mismatches, test_name);
+        $error("test %s failed with %0d mismatches", test_name, mismatches);
+      end
+      $finish;
+    endfunction
+
+    function automatic void fail(string message);
+      mismatches++;
+      if (mismatches <= MAX_MISMATCHES) begin
+        $display("MISMATCH cycle %0d: %s", cycle, message);
+      end
+      if (mismatches >= MAX_MISMATCHES) begin
+        $display("stopping after %0d mismatches", mismatches);
+        finish_run();
+      end
+    endfunction
+
+    function automatic longint unsigned rand64();
+      rng_state ^= rng_state << 13;
+      rng_state ^= rng_state >> 7;
+      rng_state ^= rng_state << 17;
+      return rng_state;
+    endfunction
+
+    function automatic int rand_below(int limit);
+      if (limit <= 1) return 0;
+      return int'(rand64() % longint'(limit));
+    endfunction
+
+    function automatic longint unsigned payload_rand();
+      payload_state ^= payload_state << 13;
+      payload_state ^= payload_state >> 7;
+      payload_state ^= payload_state << 17;
+      return payload_state;
+    endfunction
+
+    // Values for the design's inputs, applied by the module at the next edge
+    logic drive_rst_n = 1'b0;
+    logic applied_rst_n = 1'b0;
+    logic drive_hresetn = 1'b0;
+    logic drive_req_valid = 1'b0;
+    logic [127:0] drive_req_data = '0;
+    logic drive_ret_valid = 1'b0;
+    logic [63:0] drive_ret_data = '0;
+    logic drive_gnt_ready = 1'b1;
+    logic [559:0] drive_pld = '0;
+    logic drive_hsel = 1'b0;
+    logic [31:0] drive_haddr = '0;
+    logic [1:0] drive_htrans = 2'b00;
+    logic drive_hwrite = 1'b0;
+    logic [2:0] drive_hsize = 3'd2;
+    logic [2:0] drive_hburst = 3'd0;
+    logic [3:0] drive_hprot = 4'b0011;
+    logic drive_hmastlock = 1'b0;
+    logic [31:0] drive_hwdata = '0;
+
+    // Traffic items and drivers
+    typedef struct {
+      logic [22:0] key;
+      int amount;
+      logic [15:0] tag;
+      int not_before;
+    } request_item_t;
+
+    typedef struct {
+      logic [22:0] key;
+      int amount;
+      int not_before;
+    } return_item_t;
+
+    typedef struct {
+      logic [22:0] key;
+      int amount;
+    } credit_t;
+
+    request_item_t request_queue[$];
+    return_item_t return_queue[$];
+    request_item_t request_held;
+    return_item_t return_held;
+    bit request_busy = 1'b0;
+    bit return_busy = 1'b0;
+    int next_tag = 1;
+
+    // Grant-ready policy
+    int gnt_ready_percent = 100;
+    bit gnt_ready_low = 1'b0;
+    bit gnt_hold = 1'b0;
+    logic [63:0] gnt_hold_data;
+
+    // Scoreboard
+    typedef struct {
+      logic [22:0] key;
+      int amount;
+      logic [15:0] tag;
+      int edge_number;
+      int order;
+      int expected;
+      bit woken;
+      bit certain;
+    } open_request_t;
+
+    typedef struct {
+      int end_edge;
+      int vc;
+      int old_value;
+    } limit_change_t;
+
+    tufa_model model;
+    open_request_t open_requests[int];
+    int open_per_key[int];
+    int certain_tags[$];
+    int lower_credit[int];
+    int last_return_edge[int];
+    int answerable = 0;
+    int request_order = 0;
+    int limit_now[8];
+    limit_change_t limit_changes[$];
+    bit check_latency = 1'b0;
+    bit halt_tolerant = 1'b0;
+    bit collect_grants = 1'b0;
+    credit_t granted_fifo[$];
+    int last_latency = 0;
+    int ecc_responses = 0;
+    int last_ecc_tag = -1;
+
+    // Transfer counts, since reset and since the statistics run started
+    int request_transfers = 0;
+    int return_transfers = 0;
+    int grant_transfers = 0;
+    int run_requests = 0;
+    int run_returns = 0;
+    int run_grants = 0;
+    int run_rejects = 0;
+    logic [22:0] watch_key = '1;
+    int watch_requests = 0;
+    int watch_returns = 0;
+    int watch_grants = 0;
+
+    // Reset tracking, in clk edges. The registered outputs follow a core reset
+    // at the third edge that sees rst_n low, so a transfer at the first three
+    // is allowed and discarded; from the fourth, req_ready, ret_ready and
+    // gnt_valid must be low until the table is cleared.
+    int reset_entry_edges = 3;
+    int reset_fall_edge = 1;
+    int reset_release_edge = -1;
+    bit reset_discarded = 1'b0;
+    bit ready_pending = 1'b1;
+    bit reset_reported = 1'b0;
+    int ready_edge = -1;
+    int first_request_edge = -1;
+    bit ports_closed = 1'b0;
+    bit closed_reported = 1'b0;
+    bit xcheck_armed = 1'b0;
+    bit xcheck_reported = 1'b0;
+
+    // Background traffic and limit changes
+    logic [22:0] steady_keys[$];
+    bit steady_on = 1'b0;
+    bit steady_count = 1'b0;
+    int steady_gaps = 0;
+    bit random_on = 1'b0;
+    bit changer_active = 1'b0;
+    bit changer_done = 1'b1;
+    bit vc_blocked[8];
+    int limit_change_count = 0;
+
+    // Payload pipe history
+    logic [559:0] payload_last;
+    logic [559:0] payload_before_last;
+    bit payload_reported = 1'b0;
+
+    function automatic void note_limit_reset();
+      foreach (limit_now[vc]) limit_now[vc] = LIMIT_RESET;
+      limit_changes.delete();
+    endfunction
+
+    // Highest limit a VC may have had since the given edge
+    function automatic int limit_upper(int vc, int from_edge);
+      int value;
+      value = limit_now[vc];
+      foreach (limit_changes[n]) begin
+        if (limit_changes[n].vc == vc && limit_changes[n].end_edge >= from_edge && limit_changes[n].old_value > value) begin
+          value = limit_changes[n].old_value;
+        end
+      end
+      return value;
+    endfunction
+
+    function automatic void scoreboard_reset();
+      open_requests.delete();
+      open_per_key.delete();
+      certain_tags.delete();
+      lower_credit.delete();
+      last_return_edge.delete();
+      granted_fifo.delete();
+      answerable = 0;
+      model.clear();
+      note_limit_reset();
+      request_queue.delete();
+      return_queue.delete();
+      request_busy = 1'b0;
+      return_busy = 1'b0;
+      drive_req_valid = 1'b0;
+      drive_ret_valid = 1'b0;
+      halt_tolerant = 1'b0;
+      ports_closed = 1'b0;
+    endfunction
+
+    // Model outcomes become the expected status of their requests
+    function automatic void take_model_responses();
+      response_t response;
+      while (model.responses.size() != 0) begin
+        response = model.responses.pop_front();
+        if (open_requests.exists(int'(response.tag)) && open_requests[int'(response.tag)].expected < 0) begin
+          open_requests[int'(response.tag)].expected = response.status;
+          open_requests[int'(response.tag)].woken = response.woken;
+          answerable++;
+        end
+      end
+    endfunction
+
+    function automatic void score_request(request_item_t item, int edge_number);
+      open_request_t entry;
+      int tag;
+      int key;
+      bit earlier_open;
+
+      tag = int'(item.tag);
+      key = int'(item.key);
+      request_transfers++;
+      run_requests++;
+      if (item.key == watch_key) watch_requests++;
+      if (first_request_edge < 0) first_request_edge = edge_number;
+
+      earlier_open = open_per_key.exists(key) && open_per_key[key] > 0;
+      entry.key = item.key;
+      entry.amount = item.amount;
+      entry.tag = item.tag;
+      entry.edge_number = edge_number;
+      entry.order = request_order++;
+      entry.expected = -1;
+      entry.woken = 1'b0;
+      entry.certain = 1'b0;
+      if (open_requests.exists(tag)) fail($sformatf("tag %04h sent while still open", tag));
+      open_requests[tag] = entry;
+      open_per_key[key] = earlier_open ? open_per_key[key] + 1 : 1;
+
+      model.request(item.key, item.amount, item.tag);
+      take_model_responses();
+
+      // Answered at effect and so in transfer order with every other such
+      // response: every reject, and a grant whose context had nothing open
+      // and took no return in the same cycle.
+      if (open_requests[tag].expected >= 0 && !open_requests[tag].woken) begin
+        if (open_requests[tag].expected != ST_GRANT ||
+            (!earlier_open && !(last_return_edge.exists(key) && last_return_edge[key] == edge_number))) begin
+          open_requests[tag].certain = 1'b1;
+          certain_tags.push_back(tag);
+        end
+      end
+    endfunction
+
+    function automatic void score_return(return_item_t item, int edge_number);
+      int key;
+      key = int'(item.key);
+      return_transfers++;
+      run_returns++;
+      if (item.key == watch_key) watch_returns++;
+      last_return_edge[key] = edge_number;
+      if (lower_credit.exists(key)) begin
+        lower_credit[key] = (lower_credit[key] > item.amount) ? lower_credit[key] - item.amount : 0;
+      end
+      model.credit_return(item.key, item.amount);
+      take_model_responses();
+    endfunction
+
+    function automatic void score_response(logic [63:0] word, int edge_number);
+      open_request_t entry;
+      int tag;
+      int key;
+      int status;
+      int bound;
+
+      tag = int'(grant_tag(word));
+      status = grant_status(word);
+      if (status == ST_GRANT) begin
+        grant_transfers++;
+        run_grants++;
+      end else begin
+        run_rejects++;
+      end
+      if (word[63:54] != '0) fail($sformatf("reserved grant bits set: %016h", word));
+
+      if (!open_requests.exists(tag)) begin
+        if (halt_tolerant && status == ST_ECC) begin
+          ecc_responses++;
+          return;
+        end
+        fail($sformatf("response %s for tag %04h key %06h with no open request",
+                       status_name(status), tag, grant_key(word)));
+        return;
+      end
+      entry = open_requests[tag];
+      key = int'(entry.key);
+      last_latency = int'(edge_number - entry.edge_number);
+
+      if (!(halt_tolerant && status == ST_ECC) && (grant_key(word) != entry.key || grant_amount(word) != entry.amount)) begin
+        fail($sformatf("response for tag %04h carries key %06h amount %0d, request had key %06h amount %0d",
+                       tag, grant_key(word), grant_amount(word), entry.key, entry.amount));
+      end
+
+      if (halt_tolerant && status == ST_ECC) begin
+        ecc_responses++;
+        last_ecc_tag = tag;
+      end else if (entry.expected < 0) begin
+        fail($sformatf("tag %04h key %06h answered %s while it must still wait (sent at edge %0d)",
+                       tag, entry.key, status_name(status), entry.edge_number));
+      end else if (status != entry.expected) begin
+        fail($sformatf("tag %04h key %06h amount %0d answered %s, expected %s",
+                       tag, entry.key, entry.amount, status_name(status), status_name(entry.expected)));
+      end
+
+      // Grants of one context leave in the order of its requests
+      if (status == ST_GRANT && !halt_tolerant && open_per_key[key] > 1) begin
+        foreach (open_requests[other]) begin
+          if (open_requests[other].key == entry.key && open_requests[other].order < entry.order) begin
+            fail($sformatf("grant of tag %04h key %06h passes the earlier open request tag %04h",
+                           tag, entry.key, other));
+            break;
+          end
+        end
+      end
+
+      // Responses of requests that do not wait leave in transfer order
+      if (entry.certain) begin
+        if (certain_tags.size() != 0 && certain_tags[0] == tag) begin
+          void'(certain_tags.pop_front());
+        end else begin
+          if (!halt_tolerant) begin
+            fail($sformatf("response of tag %04h leaves ahead of tag %04h, which was sent earlier and does not wait",
+                           tag, certain_tags.size() != 0 ? certain_tags[0] : -1));
+          end
+          foreach (certain_tags[n]) begin
+            if (certain_tags[n] == tag) begin
+              certain_tags.delete(n);
+              break;
+            end
+          end
+        end
+        if (check_latency && last_latency != GRANT_LATENCY) begin
+          fail($sformatf("tag %04h answered %0d cycles after its transfer, expected %0d",
+                         tag, last_latency, GRANT_LATENCY));
+        end
+      end
+
+      // Outstanding credit never exceeds the VC limit
+      if (status == ST_GRANT) begin
+        lower_credit[key] = (lower_credit.exists(key) ? lower_credit[key] : 0) + entry.amount;
+        bound = limit_upper(key_vc(entry.key), entry.edge_number);
+        if (lower_credit[key] > bound) begin
+          fail($sformatf("key %06h holds at least %0d units after the grant of tag %04h, above its limit %0d",
+                         entry.key, lower_credit[key], tag, bound));
+        end
+        if (entry.key == watch_key) watch_grants++;
+        if (collect_grants) granted_fifo.push_back('{entry.key, entry.amount});
+      end
+
+      if (entry.expected >= 0) answerable--;
+      open_per_key[key]--;
+      open_requests.delete(tag);
+    endfunction
+
+    // Edges at which the core is in reset or clearing its table
+    function automatic bit core_in_reset(int edge_number);
+      if (edge_number < reset_fall_edge + reset_entry_edges) return 1'b0;
+      if (reset_release_edge < 0) return 1'b1;
+      return edge_number < reset_release_edge + SETS;
+    endfunction
+
+    // Work at every falling clk edge: the outputs seen now hold until the next
+    // rising edge, so the transfers of that edge are known here.
+    function automatic void bench_step();
+      int next_edge;
+      bit entering_reset;
+      bit in_reset;
+      bit closed;
+      bit request_sent;
+      logic [559:0] payload;
+
+      next_edge = cycle + 1;
+      entering_reset = reset_release_edge < 0 && next_edge >= reset_fall_edge && next_edge < reset_fall_edge + reset_entry_edges;
+      in_reset = core_in_reset(next_edge);
+      closed = in_reset || ports_closed;
+      request_sent = 1'b0;
+
+      // No control output is unknown once its reset has acted: the core's
+      // from the fourth edge of the power-up reset, the fabric's once the
+      // fabric reset has been released
+      if (!xcheck_reported && next_edge >= 4) begin
+        if ($isunknown({req_ready, ret_ready, gnt_valid}) ||
+            xcheck_armed && $isunknown({ahb_hreadyout, ahb_hresp})) begin
+          fail($sformatf("control output unknown at edge %0d: req_ready %b ret_ready %b gnt_valid %b hreadyout %b hresp %b",
+                         next_edge, req_ready, ret_ready, gnt_valid, ahb_hreadyout, ahb_hresp));
+          xcheck_reported = 1'b1;
+        end else if (gnt_valid === 1'b1 && $isunknown(gnt_data)) begin
+          fail("gnt_data unknown while gnt_valid is high");
+          xcheck_reported = 1'b1;
+        end
+      end
+
+      // The payload bus is delayed by exactly two cycles, reset or not
+      if (cycle > 3 && !payload_reported && pld_out !== payload_before_last) begin
+        fail("pld_out is not pld_in of two cycles before");
+        payload_reported = 1'b1;
+      end
+      payload_before_last = payload_last;
+      for (int word = 0; word < 9; word++) payload[word * 64 +: 64] = payload_rand();
+      drive_pld = payload;
+      payload_last = payload;
+
+      // Discard everything once the core reset has acted
+      if (reset_release_edge < 0 && !reset_discarded && next_edge >= reset_fall_edge + reset_entry_edges) begin
+        scoreboard_reset();
+        reset_discarded = 1'b1;
+      end
+
+      // No port takes a transfer while the logic behind it is in reset
+      if (closed && !closed_reported && (req_ready !== 1'b0 || ret_ready !== 1'b0)) begin
+        fail($sformatf("edge %0d: req_ready %b ret_ready %b while the core is %s", next_edge, req_ready, ret_ready,
+                       in_reset ? "in reset or clearing" : "halted or disabled"));
+        closed_reported = 1'b1;
+      end
+      if (in_reset && !closed_reported && gnt_valid !== 1'b0) begin
+        fail($sformatf("edge %0d: gnt_valid high while the core is in reset", next_edge));
+        closed_reported = 1'b1;
+      end
+      if (ready_pending && reset_release_edge >= 0) begin
+        if (req_ready === 1'b1) begin
+          ready_pending = 1'b0;
+          ready_edge = next_edge;
+          first_request_edge = -1;
+          if (ret_ready !== 1'b1) fail("req_ready rises without ret_ready");
+        end else if (next_edge > reset_release_edge + SETS + READY_SLACK && !reset_reported) begin
+          fail($sformatf("req_ready still low %0d cycles after rst_n rose", next_edge - reset_release_edge));
+          reset_reported = 1'b1;
+        end
+      end
+
+      // Grant port
+      if (gnt_hold && reset_release_edge >= 0 && !ready_pending && !halt_tolerant) begin
+        if (gnt_valid !== 1'b1 || gnt_data !== gnt_hold_data) begin
+          fail($sformatf("grant withdrawn or changed before its transfer: held %016h, now valid %b data %016h",
+                         gnt_hold_data, gnt_valid, gnt_data));
+        end
+      end
+      if (gnt_ready_low) drive_gnt_ready = 1'b0;
+      else if (gnt_ready_percent >= 100) drive_gnt_ready = 1'b1;
+      else drive_gnt_ready = rand_below(100) < gnt_ready_percent;
+      if (gnt_valid === 1'b1 && drive_gnt_ready) begin
+        score_response(gnt_data, next_edge);
+        gnt_hold = 1'b0;
+      end else begin
+        gnt_hold = gnt_valid === 1'b1;
+        gnt_hold_data = gnt_data;
+      end
+
+      // Return port
+      if (!return_busy) begin
+        if (return_queue.size() != 0 && return_queue[0].not_before <= cycle) begin
+          return_held = return_queue.pop_front();
+          return_busy = 1'b1;
+          drive_ret_valid = 1'b1;
+          drive_ret_data = return_word(return_held.key, return_held.amount);
+          drive_ret_data[63:35] = 29'(rand64());
+        end else begin
+          drive_ret_valid = 1'b0;
+          drive_ret_data = rand64();
+        end
+      end
+      if (return_busy && ret_ready === 1'b1) begin
+        if (entering_reset) begin
+          return_transfers++;
+        end else begin
+          score_return(return_held, next_edge);
+        end
+        return_busy = 1'b0;
+      end
+
+      // Request port
+      if (!request_busy) begin
+        if (request_queue.size() != 0 && request_queue[0].not_before <= cycle) begin
+          request_held = request_queue.pop_front();
+          request_busy = 1'b1;
+          drive_req_valid = 1'b1;
+          drive_req_data = request_word(request_held.key, request_held.amount, request_held.tag);
+          drive_req_data[127:51] = {13'(rand64()), rand64()};
+        end else begin
+          drive_req_valid = 1'b0;
+          drive_req_data = {rand64(), rand64()};
+        end
+      end
+      if (request_busy && req_ready === 1'b1) begin
+        if (entering_reset) begin
+          request_transfers++;
+        end else begin
+          score_request(request_held, next_edge);
+        end
+        request_busy = 1'b0;
+        request_sent = 1'b1;
+      end
+      if (steady_count && !request_sent) steady_gaps++;
+    endfunction
+
+    function void tick();
+      follow_core_reset();
+      bench_step();
+      if (cycle > watchdog_cycles) begin
+        fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+        finish_run();
+      end
+    endfunction
+
+    // Stimulus helpers, called at rising edges
+    task automatic step(int count = 1);
+      repeat (count) @(posedge clk);
+    endtask
+
+    task automatic wait_until(int edge_number);
+      while (cycle < edge_number) @(posedge clk);
+    endtask
+
+    function automatic int push_request(logic [22:0] key, int amount, int not_before = 0);
+      request_item_t item;
+      while (open_requests.exists(next_tag & 32'hFFFF)) next_tag++;
+      item.key = key;
+      item.amount = amount;
+      item.tag = 16'(next_tag);
+      item.not_before = not_before;
+      next_tag++;
+      request_queue.push_back(item);
+      return int'(item.tag);
+    endfunction
+
+    function automatic void push_return(logic [22:0] key, int amount, int not_before = 0);
+      return_item_t item;
+      item.key = key;
+      item.amount = amount;
+      item.not_before = not_before;
+      return_queue.push_back(item);
+    endfunction
+
+    function automatic bit drivers_idle();
+      return request_queue.size() == 0 && return_queue.size() == 0 && !request_busy && !return_busy;
+    endfunction
+
+    function automatic void report_open(int count);
+      int shown;
+      shown = 0;
+      foreach (open_requests[tag]) begin
+        if (shown < count) begin
+          $display("  open tag %04h key %06h amount %0d sent at edge %0d expected %s",
+                   tag, open_requests[tag].key, open_requests[tag].amount, open_requests[tag].edge_number,
+                   open_requests[tag].expected < 0 ? "WAIT" : status_name(open_requests[tag].expected));
+        end
+        shown++;
+      end
+    endfunction
+
+    // Wait until everything sent is answered, except what must still wait
+    task automatic settle(int limit_cycles = 3000);
+      int deadline;
+      deadline = cycle + limit_cycles;
+      while ((!drivers_idle() || answerable > 0) && cycle < deadline) @(posedge clk);
+      if (cycle >= deadline) begin
+        fail($sformatf("%0d responses still missing after %0d cycles (%0d items unsent)",
+                       answerable, limit_cycles, request_queue.size() + return_queue.size()));
+        report_open(8);
+      end
+      step(2 * GRANT_LATENCY);
+    endtask
+
+    task automatic expect_none_open(string where);
+      if (open_requests.num() != 0) begin
+        fail($sformatf("%s: %0d requests still without a response", where, open_requests.num()));
+        report_open(8);
+      end
+    endtask
+
+    // Key in a chosen bank and set; number picks the context within the set
+    function automatic logic [22:0] key_at(int bank, int set, int vc, int number);
+      return make_key(bank_set_index(bank, set), 13'((vc << 10) | (number & 32'h3FF)));
+    endfunction
+
+    // AHB-Lite master, one transfer at a time. A test posts the transfer and
+    // waits; ahb_tick moves it at every falling hclk edge, where the outputs
+    // seen hold until the next rising edge.
+    int ahb_wait_states = 0;
+    int ahb_address_waits = 0;
+    int ahb_start_cycle = 0;
+    int ahb_end_cycle = 0;
+    bit ahb_go = 1'b0;
+    int ahb_phase = 0;
+    bit ahb_command_write;
+    logic [31:0] ahb_command_address;
+    logic [31:0] ahb_command_wdata;
+    logic [2:0] ahb_command_size;
+    logic [2:0] ahb_burst = 3'd0;
+    logic [3:0] ahb_prot = 4'b0011;
+    bit ahb_lock = 1'b0;
+    logic [31:0] ahb_result_rdata;
+    bit ahb_result_error;
+    bit ahb_error_first;
+    bit ahb_first_after_reset = 1'b0;
+    bit ahb_fabric_was_reset = 1'b1;
+
+    function void ahb_tick();
+      case (ahb_phase)
+        0: begin
+          drive_hsel = 1'b0;
+          drive_htrans = 2'b00;
+          if (ahb_go && hresetn === 1'b1) begin
+            drive_hsel = 1'b1;
+            drive_haddr = ahb_command_address;
+            drive_htrans = 2'b10;
+            drive_hwrite = ahb_command_write;
+            drive_hsize = ahb_command_size;
+            drive_hburst = ahb_burst;
+            drive_hprot = ahb_prot;
+            drive_hmastlock = ahb_lock;
+            ahb_go = 1'b0;
+            ahb_start_cycle = cycle;
+            ahb_address_waits = 0;
+            ahb_first_after_reset = ahb_fabric_was_reset;
+            ahb_phase = ahb_hready === 1'b1 ? 2 : 1;
+          end
+        end
+        1: begin
+          ahb_address_waits++;
+          if (ahb_hready === 1'b1) ahb_phase = 2;
+          if (ahb_address_waits > 1000) begin
+            fail("AHB address phase never ends");
+            ahb_phase = 0;
+          end
+        end
+        2: begin
+          drive_hsel = 1'b0;
+          drive_htrans = 2'b00;
+          drive_haddr = fill_word();
+          drive_hwdata = ahb_command_write ? ahb_command_wdata : fill_word();
+          ahb_wait_states = 0;
+          ahb_error_first = 1'b0;
+          ahb_phase = 3;
+        end
+        default: begin
+        end
+      endcase
+      ahb_fabric_was_reset = hresetn !== 1'b1;
+
+      if (ahb_phase == 3) begin
+        if (ahb_hreadyout === 1'b1) begin
+          ahb_result_rdata = ahb_hrdata;
+          ahb_result_error = ahb_hresp === 1'b1;
+          if (ahb_result_error && !ahb_error_first) begin
+            fail($sformatf("ERROR response at %03h without its first cycle", ahb_command_address));
+          end
+          if (!ahb_result_error && ahb_error_first) begin
+            fail($sformatf("OKAY response at %03h after hresp was high", ahb_command_address));
+          end
+          ahb_end_cycle = cycle;
+          ahb_phase = 0;
+        end else begin
+          if (ahb_hresp === 1'b1) ahb_error_first = 1'b1;
+          else if (ahb_error_first) fail("hresp falls inside an ERROR response");
+          ahb_wait_states++;
+          if (ahb_wait_states > 1000) begin
+            fail($sformatf("AHB data phase at %03h never ends", ahb_command_address));
+            ahb_phase = 0;
+          end
+        end
+      end
+    endfunction
+
+    // Bus filler outside the phases that carry it, from its own sequence so
+    // that the hclk process never draws from the traffic sequence
+    logic [31:0] fill_state = 32'h2F6B_1C3D;
+
+    function logic [31:0] fill_word();
+      fill_state ^= fill_state << 13;
+      fill_state ^= fill_state >> 17;
+      fill_state ^= fill_state << 5;
+      return fill_state;
+    endfunction
+
+    function void ahb_post(bit write, logic [31:0] address, logic [31:0] wdata, logic [2:0] size);
+      ahb_command_write = write;
+      ahb_command_address = address;
+      ahb_command_wdata = wdata;
+      ahb_command_size = size;
+      ahb_go = 1'b1;
+    endfunction
+
+    task automatic ahb_wait_done(output logic [31:0] rdata, output bit error);
+      while (ahb_go || ahb_phase != 0) @(posedge hclk);
+      rdata = ahb_result_rdata;
+      error = ahb_result_error;
+    endtask
+
+    task automatic ahb_transfer(bit write, logic [31:0] address, logic [31:0] wdata, logic [2:0] size,
+                                output logic [31:0] rdata, output bit error);
+      while (ahb_go || ahb_phase != 0) @(posedge hclk);
+      ahb_post(write, address, wdata, size);
+      ahb_wait_done(rdata, error);
+    endtask
+
+    task automatic csr_write(logic [31:0] address, logic [31:0] data);
+      logic [31:0] rdata;
+      bit error;
+      ahb_transfer(1'b1, address, data, 3'd2, rdata, error);
+      if (error) fail($sformatf("write of %08h to %03h got an ERROR response", data, address));
+    endtask
+
+    task automatic csr_read(logic [31:0] address, output logic [31:0] data);
+      bit error;
+      ahb_transfer(1'b0, address, 32'h0, 3'd2, data, error);
+      if (error) fail($sformatf("read of %03h got an ERROR response", address));
+    endtask
+
+    task automatic csr_expect(logic [31:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+      logic [31:0] data;
+      csr_read(address, data);
+      if ((data & mask) !== (expected & mask)) begin
+        fail($sformatf("%s: register %03h reads %08h, expected %08h (mask %08h)", what, address, data, expected, mask));
+      end
+    endtask
+
+    task automatic set_vc_limit(int vc, int value);
+      limit_change_t change;
+      change.vc = vc;
+      change.old_value = limit_now[vc];
+      csr_write(REG_VC_LIMIT + 32'(4 * vc), 32'(value));
+      change.end_edge = cycle + 1;
+      limit_changes.push_back(change);
+      limit_now[vc] = value;
+      model.set_limit(vc, value);
+    endtask
+
+    // Statistics runs; traffic must be quiet when START and STOP act
+    int stats_start_first = 0;
+    int stats_start_last = 0;
+    int stats_stop_first = 0;
+    int stats_stop_last = 0;
+
+    task automatic stats_start();
+      stats_start_first = cycle;
+      csr_write(REG_STATS_CTRL, 32'h1);
+      stats_start_last = cycle + 1;
+      run_requests = 0;
+      run_returns = 0;
+      run_grants = 0;
+      run_rejects = 0;
+      model.clear_counts();
+    endtask
+
+    task automatic stats_stop();
+      stats_stop_first = cycle;
+      csr_write(REG_STATS_CTRL, 32'h2);
+      stats_stop_last = cycle + 1;
+    endtask
+
+    // Counters against the bench's own counts
+    task automatic stats_check(string where, bit check_queued, int ecc_corrected = 0, int ecc_uncorrectable = 0);
+      logic [31:0] value;
+      bit dirty;
+      csr_read(REG_RUN_CYCLES, value);
+      if (value < 32'(stats_stop_first - stats_start_last) || value > 32'(stats_stop_last - stats_start_first + 2)) begin
+        fail($sformatf("%s: RUN_CYCLES %0d outside %0d to %0d", where, value,
+                       stats_stop_first - stats_start_last, stats_stop_last - stats_start_first + 2));
+      end
+      csr_expect(REG_REQUESTS, 32'(run_requests), '1, {where, ": REQUESTS"});
+      csr_expect(REG_RETURNS, 32'(run_returns), '1, {where, ": RETURNS"});
+      csr_expect(REG_GRANTS, 32'(run_grants), '1, {where, ": GRANTS"});
+      csr_expect(REG_REJECTS, 32'(run_rejects), '1, {where, ": REJECTS"});
+      if (check_queued) begin
+        csr_expect(REG_QUEUED, 32'(model.queued), '1, {where, ": QUEUED"});
+        csr_expect(REG_WAKES, 32'(model.wakes), '1, {where, ": WAKES"});
+      end
+      csr_expect(REG_ECC_CORRECTED, 32'(ecc_corrected), '1, {where, ": ECC_CORRECTED"});
+      csr_expect(REG_ECC_UNCORRECTABLE, 32'(ecc_uncorrectable), '1, {where, ": ECC_UNCORRECTABLE"});
+      csr_expect(REG_RETURN_ERRORS, 32'(model.return_errors), '1, {where, ": RETURN_ERRORS"});
+      dirty = run_rejects != 0 || model.return_errors != 0 || ecc_corrected != 0 || ecc_uncorrectable != 0;
+      csr_expect(REG_STATS_FLAGS, 32'(dirty), 32'h1, {where, ": STATS_FLAGS.DIRTY"});
+    endtask
+
+    // Resets. The pins change at the next falling clk edge, or for hresetn at
+    // the next rising hclk edge, where tick and the fabric see them.
+    task automatic core_reset_assert();
+      drive_rst_n = 1'b0;
+      while (rst_n !== 1'b0) @(posedge clk);
+    endtask
+
+    task automatic core_reset_release();
+      drive_rst_n = 1'b1;
+      while (rst_n !== 1'b1) @(posedge clk);
+    endtask
+
+    task automatic wait_core_ready();
+      while (ready_pending) @(posedge clk);
+    endtask
+
+    task automatic core_reset(int low_cycles = 6);
+      core_reset_assert();
+      step(low_cycles);
+      core_reset_release();
+      wait_core_ready();
+    endtask
+
+    task automatic fabric_reset_assert();
+      drive_hresetn = 1'b0;
+      while (hresetn !== 1'b0) @(posedge hclk);
+    endtask
+
+    // The fabric releases its reset on a rising hclk edge
+    task automatic fabric_reset_release();
+      drive_hresetn = 1'b1;
+      while (hresetn !== 1'b1) @(posedge hclk);
+    endtask
+
+    // Core reset bookkeeping, in the edges at which the pin change is seen
+    function void follow_core_reset();
+      if (drive_rst_n == applied_rst_n) return;
+      if (!drive_rst_n) begin
+        reset_fall_edge = cycle + 1;
+        reset_release_edge = -1;
+        reset_discarded = 1'b0;
+        ready_pending = 1'b1;
+        reset_reported = 1'b0;
+        closed_reported = 1'b0;
+      end else begin
+        reset_release_edge = cycle + 1;
+      end
+      applied_rst_n = drive_rst_n;
+    endfunction
+
+    task automatic start_up();
+      model = new();
+      note_limit_reset();
+      repeat (6) @(posedge hclk);
+      fabric_reset_release();
+      step(4);
+      xcheck_armed = 1'b1;
+      step(4);
+      core_reset_release();
+      wait_core_ready();
+      if (ready_edge < reset_release_edge + SETS) begin
+        fail($sformatf("req_ready rises %0d cycles after rst_n, before the table is cleared", ready_edge - reset_release_edge));
+      end
+    endtask
+
+    // Returns every unit that the bench knows to be outstanding, then asks each
+    // context for its whole limit: a grant shows that its credit is back to zero.
+    task automatic drain_and_probe(logic [22:0] keys[$], string where);
+      int key;
+      int limit;
+      collect_grants = 1'b0;
+      granted_fifo.delete();
+      settle(20000);
+      expect_none_open({where, " before the probe"});
+      foreach (keys[n]) begin
+        key = int'(keys[n]);
+        if (lower_credit.exists(key) && lower_credit[key] > 0) push_return(keys[n], lower_credit[key]);
+      end
+      settle();
+      foreach (keys[n]) begin
+        if (model.pending_of(keys[n]) != 0 || model.credit_of(keys[n]) != 0) begin
+          fail($sformatf("%s: the model still holds credit %0d and %0d waiting on key %06h after the drain",
+                         where, model.credit_of(keys[n]), model.pending_of(keys[n]), keys[n]));
+        end
+        limit = limit_now[key_vc(keys[n])];
+        void'(push_request(keys[n], limit));
+      end
+      settle();
+      expect_none_open({where, " probe"});
+      foreach (keys[n]) begin
+        push_return(keys[n], limit_now[key_vc(keys[n])]);
+      end
+      settle();
+    endtask
+
+    // Background traffic: requests to a key list, returns of seen grants
+    logic [22:0] traffic_keys[$];
+    int traffic_amounts[$];
+    bit traffic_on = 1'b0;
+    bit traffic_requests = 1'b1;
+    bit traffic_returns = 1'b1;
+    int traffic_open_cap = 400;
+
+    task automatic traffic_loop();
+      credit_t credit;
+      int pick;
+      while (traffic_on) begin
+        @(posedge clk);
+        if (traffic_requests && request_queue.size() < 2 && open_requests.num() < traffic_open_cap &&
+            traffic_keys.size() != 0 && !ready_pending && !ports_closed) begin
+          pick = rand_below(traffic_keys.size());
+          void'(push_request(traffic_keys[pick], 1 + rand_below(traffic_amounts[pick])));
+        end
+        if (traffic_returns && return_queue.size() < 2 && granted_fifo.size() != 0 && !ready_pending) begin
+          credit = granted_fifo.pop_front();
+          push_return(credit.key, credit.amount);
+        end
+      end
+    endtask
+
+    task automatic start_traffic();
+      traffic_on = 1'b1;
+      collect_grants = 1'b1;
+      fork
+        traffic_loop();
+      join_none
+    endtask
+
+    task automatic stop_traffic();
+      traffic_on = 1'b0;
+      step(2);
+    endtask
+
+    // Returns the granted credit that traffic still holds, until every open
+    // request is answered
+    task automatic drain_traffic(int limit_cycles);
+      credit_t credit;
+      int deadline;
+      deadline = cycle + limit_cycles;
+      while ((open_requests.num() != 0 || granted_fifo.size() != 0 || !drivers_idle()) && cycle < deadline) begin
+        @(posedge clk);
+        if (return_queue.size() < 2 && granted_fifo.size() != 0) begin
+          credit = granted_fifo.pop_front();
+          push_return(credit.key, credit.amount);
+        end
+      end
+      if (cycle >= deadline) begin
+        fail($sformatf("traffic did not drain in %0d cycles: %0d requests open", limit_cycles, open_requests.num()));
+        report_open(8);
+      end
+    endtask
+
+    // Transfers per thousand cycles over a window of edges
+    function automatic int per_kcycle(int count, int cycles);
+      return int'((count * 1000 + cycles / 2) / cycles);
+    endfunction
+
+    // Sustained traffic: one request and one return a cycle to different banks
+    task automatic run_workload();
+      localparam int STEADY = 3000;
+      localparam int WINDOW = 2000;
+      logic [22:0] keys[$];
+      int base;
+      int requests_before;
+      int returns_before;
+      int grants_before;
+      int group;
+
+      watchdog_cycles = 20000;
+      check_latency = 1'b1;
+      for (int n = 0; n < 4 * NUM_BANKS; n++) begin
+        keys.push_back(key_at(n % NUM_BANKS, 10 + 13 * (n / NUM_BANKS), 0, 100 + n));
+      end
+      foreach (keys[n]) void'(push_request(keys[n], 2048));
+      settle();
+      stats_start();
+
+      base = cycle + 4;
+      for (int n = 0; n < STEADY; n++) begin
+        group = NUM_BANKS * ((n / NUM_BANKS) % 4);
+        void'(push_request(keys[group + n % NUM_BANKS], 1 + rand_below(8), base + n));
+        push_return(keys[group + (n + NUM_BANKS / 2) % NUM_BANKS], 1 + rand_below(8), base + n);
+      end
+
+      wait_until(base + 500);
+      requests_before = request_transfers;
+      returns_before = return_transfers;
+      grants_before = grant_transfers;
+      wait_until(base + 500 + WINDOW);
+      $display("FIGURE req_per_kcycle %0d", per_kcycle(request_transfers - requests_before, WINDOW));
+      $display("FIGURE ret_per_kcycle %0d", per_kcycle(return_transfers - returns_before, WINDOW));
+      $display("FIGURE gnt_per_kcycle %0d", per_kcycle(grant_transfers - grants_before, WINDOW));
+
+      settle();
+      stats_stop();
+      stats_check("workload", 1'b1);
+      drain_and_probe(keys, "workload");
+    endtask
+
+    // One context, one operation a cycle, requests and returns alternating
+    task automatic run_one_context();
+      localparam int STEADY = 2000;
+      localparam int WINDOW = 1500;
+      logic [22:0] keys[$];
+      logic [22:0] key;
+      int base;
+      int operations_before;
+
+      watchdog_cycles = 20000;
+      check_latency = 1'b1;
+      key = key_at(3, 77, 0, 5);
+      keys.push_back(key);
+      void'(push_request(key, 1000));
+      settle();
+      stats_start();
+      watch_key = key;
+
+      base = cycle + 4;
+      for (int n = 0; n < STEADY; n++) begin
+        if (n % 2 == 0) void'(push_request(key, 1 + n % 3, base + n));
+        else push_return(key, 1 + n % 3, base + n);
+      end
+      wait_until(base + 250);
+      operations_before = watch_requests + watch_returns;
+      wait_until(base + 250 + WINDOW);
+      $display("FIGURE ctx_ops_per_kcycle %0d", per_kcycle(watch_requests + watch_returns - operations_before, WINDOW));
+      settle();
+
+      // A request and a return of one context in the same cycle: the order is
+      // free, and both must take effect.
+      base = cycle + 4;
+      for (int n = 0; n < 64; n++) begin
+        void'(push_request(key, 1 + n % 3, base + n));
+        push_return(key, 1 + (n + 1) % 3, base + n);
+      end
+      settle();
+
+      stats_stop();
+      stats_check("one_context", 1'b1);
+      drain_and_probe(keys, "one_context");
+    endtask
+
+    // Request-to-grant latency of every bank, for a new and a live context
+    task automatic run_latency();
+      logic [22:0] keys[$];
+      int new_latency[NUM_BANKS];
+      int live_latency[NUM_BANKS];
+      int worst;
+
+      watchdog_cycles = 10000;
+      check_latency = 1'b1;
+      for (int bank = 0; bank < NUM_BANKS; bank++) keys.push_back(key_at(bank, (37 * bank + 5) % SETS, 0, 200 + bank));
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        void'(push_request(keys[bank], 1));
+        settle(200);
+        new_latency[bank] = last_latency;
+      end
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        void'(push_request(keys[bank], 2));
+        settle(200);
+        live_latency[bank] = last_latency;
+      end
+
+      worst = 0;
+      $display("request-to-grant latency in clk cycles, gnt_ready high");
+      $display("bank  key      new context  live context");
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        $display("%4d  %06h  %11d  %12d", bank, keys[bank], new_latency[bank], live_latency[bank]);
+        if (new_latency[bank] > worst) worst = new_latency[bank];
+        if (live_latency[bank] > worst) worst = live_latency[bank];
+      end
+      $display("FIGURE latency_max_cycles %0d", worst);
+      drain_and_probe(keys, "latency");
+    endtask
+
+    // Waiting traffic, order within each context, and recovery after a pause
+    task automatic run_waiting();
+      localparam int WINDOW = 2000;
+      logic [22:0] keys[$];
+      logic [22:0] key;
+      int requests_before;
+      int returns_before;
+      int grants_before;
+      int queued_before;
+      int resume_edge;
+      int operations_before;
+      int pending_peak;
+      credit_t credit;
+
+      watchdog_cycles = 80000;
+      set_vc_limit(1, 16);
+      set_vc_limit(2, 100);
+      set_vc_limit(3, 16);
+
+      // mixed traffic: a quarter of the requests go to contexts that must wait
+      traffic_keys.delete();
+      traffic_amounts.delete();
+      for (int n = 0; n < 24; n++) begin
+        traffic_keys.push_back(key_at(n % NUM_BANKS, 20 + n, 0, 300 + n));
+        traffic_amounts.push_back(4);
+      end
+      for (int n = 0; n < 8; n++) begin
+        traffic_keys.push_back(key_at(n, 60 + n, 1, 400 + n));
+        traffic_amounts.push_back(8);
+      end
+      keys = traffic_keys;
+      stats_start();
+      start_traffic();
+      step(300);
+      requests_before = request_transfers;
+      returns_before = return_transfers;
+      grants_before = grant_transfers;
+      queued_before = model.queued;
+      step(WINDOW);
+      $display("FIGURE wait_req_per_kcycle %0d", per_kcycle(request_transfers - requests_before, WINDOW));
+      $display("FIGURE wait_ret_per_kcycle %0d", per_kcycle(return_transfers - returns_before, WINDOW));
+      $display("FIGURE wait_gnt_per_kcycle %0d", per_kcycle(grant_transfers - grants_before, WINDOW));
+      $display("FIGURE wait_queued_per_kcycle %0d", per_kcycle(model.queued - queued_before, WINDOW));
+      stop_traffic();
+      drain_traffic(20000);
+      stats_stop();
+      stats_check("waiting traffic", 1'b0);
+      drain_and_probe(keys, "waiting traffic");
+
+      // The request lane's share with wakes pending: requests every cycle to
+      // banks 0 to 3, and eight contexts in banks 4 to 7 with long lists whose
+      // grants are returned at once, so that wakes always wait for the lane.
+      // Requests must keep at least 15 cycles in 16.
+      set_vc_limit(4, 1);
+      traffic_keys.delete();
+      traffic_amounts.delete();
+      keys.delete();
+      for (int n = 0; n < 8; n++) keys.push_back(key_at(4 + n % 4, 30 + n, 4, 700 + n));
+      foreach (keys[n]) void'(push_request(keys[n], 1));
+      settle();
+      for (int round = 0; round < 100; round++) begin
+        foreach (keys[n]) void'(push_request(keys[n], 1));
+      end
+      settle();
+      for (int n = 0; n < 16; n++) traffic_keys.push_back(key_at(n % 4, 40 + n, 0, 710 + n));
+      collect_grants = 1'b1;
+      granted_fifo.delete();
+      foreach (keys[n]) push_return(keys[n], 1);
+      for (int n = 0; n < 3300; n++) begin
+        @(posedge clk);
+        if (n == 300) begin
+          requests_before = request_transfers;
+          queued_before = model.wakes;
+        end
+        if (request_queue.size() < 2) void'(push_request(traffic_keys[n % 16], 1));
+        while (granted_fifo.size() != 0 && key_vc(granted_fifo[0].key) == 0) void'(granted_fifo.pop_front());
+        if (return_queue.size() < 2 && granted_fifo.size() != 0) begin
+          credit = granted_fifo.pop_front();
+          push_return(credit.key, credit.amount);
+        end
+      end
+      $display("FIGURE wake_share_req_per_kcycle %0d", per_kcycle(request_transfers - requests_before, 3000));
+      $display("FIGURE wake_share_wakes_per_kcycle %0d", per_kcycle(model.wakes - queued_before, 3000));
+      // requests keep at least 15 cycles in 16 while wakes wait for the lane,
+      // give or take two cycles at the ends of the window
+      if ((request_transfers - requests_before) < 15 * 3000 / 16 - 2) begin
+        fail($sformatf("requests got %0d of 3000 cycles with wakes pending, fewer than 15 in 16",
+                       request_transfers - requests_before));
+      end
+      settle();
+      foreach (traffic_keys[n]) keys.push_back(traffic_keys[n]);
+      drain_traffic(20000);
+      drain_and_probe(keys, "wake share");
+      traffic_keys.delete();
+
+      // a list of 40 on one context, woken by returns as its grants come back
+      key = key_at(5, 3, 2, 500);
+      collect_grants = 1'b1;
+      void'(push_request(key, 100));
+      settle();
+      for (int n = 0; n < 40; n++) void'(push_request(key, 1 + rand_below(30)));
+      settle();
+      if (model.pending_of(key) != 40) fail($sformatf("model holds %0d waiting requests, expected 40", model.pending_of(key)));
+      drain_traffic(20000);
+      keys.delete();
+      keys.push_back(key);
+      drain_and_probe(keys, "long list");
+
+      // Recovery after a credit pause on one busy context. The requirement asks
+      // for one operation a cycle on a single context, and that rate should come
+      // back once returns resume. We print the rate after the pause as a figure
+      // to be held to its goal, not as a failing check.
+      key = key_at(6, 99, 3, 600);
+      watch_key = key;
+      collect_grants = 1'b1;
+      traffic_keys.delete();
+      traffic_amounts.delete();
+      resume_edge = -1;
+      pending_peak = 0;
+      for (int n = 0; n < 1200; n++) begin
+        @(posedge clk);
+        if (n % 2 == 0 && request_queue.size() == 0) void'(push_request(key, 1));
+        if (n % 2 == 1 && return_queue.size() == 0 && granted_fifo.size() != 0 && (n < 200 || resume_edge >= 0)) begin
+          credit = granted_fifo.pop_front();
+          push_return(key, credit.amount);
+        end
+        if (n >= 200 && resume_edge < 0 && model.pending_of(key) != 0) resume_edge = cycle;
+        if (resume_edge >= 0 && cycle == resume_edge + 100) operations_before = watch_grants + watch_returns;
+        if (model.pending_of(key) > pending_peak) pending_peak = model.pending_of(key);
+        if (resume_edge >= 0 && cycle >= resume_edge + 700) break;
+      end
+      if (resume_edge < 0) begin
+        fail("no request had to wait during the credit pause");
+      end else begin
+        $display("FIGURE recovery_ops_per_kcycle %0d", per_kcycle(watch_grants + watch_returns - operations_before, 600));
+        $display("FIGURE recovery_pending_peak %0d", pending_peak);
+      end
+      drain_traffic(30000);
+      keys.delete();
+      keys.push_back(key);
+      drain_and_probe(keys, "recovery");
+    endtask
+
+    // Full set, full waiting table, full pending count and the VC limits
+    task automatic run_limits();
+      logic [22:0] keys[$];
+      logic [22:0] key;
+      logic [22:0] fifth;
+
+      watchdog_cycles = 60000;
+
+      // an amount above its VC limit is rejected and leaves nothing behind
+      set_vc_limit(3, 1000);
+      key = key_at(1, 5, 3, 700);
+      void'(push_request(key, 1500));
+      void'(push_request(key, 10));
+      void'(push_request(key, 1001));
+      settle();
+      push_return(key, 10);
+      settle();
+
+      // a fifth key in a set of four live contexts
+      for (int way = 0; way < WAYS; way++) begin
+        keys.push_back(key_at(5, 9, 0, 710 + way));
+        void'(push_request(keys[way], 1));
+      end
+      settle();
+      fifth = key_at(5, 9, 0, 714);
+      void'(push_request(fifth, 1));
+      settle();
+      push_return(keys[2], 1);
+      settle();
+      void'(push_request(fifth, 1));
+      void'(push_request(keys[2], 1));
+      settle();
+      keys[2] = fifth;
+      drain_and_probe(keys, "full set");
+
+      // a VC limit lowered under a waiting head: the head is rejected when
+      // woken and the next one is woken
+      set_vc_limit(4, 100);
+      key = key_at(2, 33, 4, 720);
+      void'(push_request(key, 100));
+      settle();
+      void'(push_request(key, 60));
+      void'(push_request(key, 20));
+      settle();
+      set_vc_limit(4, 50);
+      step(20);
+      push_return(key, 100);
+      settle();
+      if (model.pending_of(key) != 0) fail("model still holds the lowered-limit list");
+      push_return(key, 20);
+      settle();
+
+      // 1,023 waiting requests on one context, then PENDING_FULL
+      stats_start();
+      set_vc_limit(5, 1);
+      key = key_at(6, 70, 5, 730);
+      void'(push_request(key, 1));
+      settle();
+      for (int n = 0; n < PENDING_MAX + 1; n++) void'(push_request(key, 1));
+      settle(4000);
+      if (model.pending_of(key) != PENDING_MAX) fail($sformatf("model holds %0d waiting, expected %0d", model.pending_of(key), PENDING_MAX));
+      for (int n = 0; n < 3; n++) begin
+        push_return(key, 1);
+        settle();
+      end
+      stats_stop();
+      stats_check("pending count", 1'b1);
+      core_reset();
+
+      // 4,096 live contexts holding credit
+      set_vc_limit(0, 1);
+      for (int index = 0; index < SETS * NUM_BANKS; index++) begin
+        for (int way = 0; way < WAYS; way++) void'(push_request(make_key(index, 13'(way + 1)), 1));
+      end
+      settle(8000);
+      if (model.live_contexts() != CONTEXTS) fail($sformatf("model holds %0d live contexts", model.live_contexts()));
+      void'(push_request(make_key(17, 13'd5), 1));
+      settle();
+
+      // then one waiting request on each of 1,024 contexts, and one more
+      stats_start();
+      for (int index = 0; index < SETS * NUM_BANKS; index++) void'(push_request(make_key(index, 13'd1), 1));
+      settle(4000);
+      void'(push_request(make_key(1, 13'd2), 1));
+      settle();
+      for (int n = 0; n < 8; n++) push_return(make_key(n * 97, 13'd1), 1);
+      settle();
+      void'(push_request(make_key(3, 13'd3), 1));
+      settle();
+      stats_stop();
+      stats_check("waiting table", 1'b1);
+      core_reset();
+    endtask
+
+    // Waits until the armed ECC flip has been applied, or gives up
+    task automatic wait_flip_applied(output bit applied, input int limit_cycles = 200);
+      logic [31:0] value;
+      int deadline;
+      deadline = cycle + limit_cycles;
+      applied = 1'b0;
+      while (!applied && cycle < deadline) begin
+        csr_read(REG_ECC_INJECT, value);
+        applied = !value[31];
+      end
+    endtask
+
+    // Queues one request on each of eight new contexts at a time until the
+    // armed flip of a waiting-table macro lands on one of their records. The
+    // batch that took it is returned; the others are drained.
+    task automatic flip_waiting_record(int first_set, int vc, output logic [22:0] batch[$], output bit applied);
+      applied = 1'b0;
+      for (int round = 0; round < 16 && !applied; round++) begin
+        batch.delete();
+        for (int n = 0; n < NUM_BANKS; n++) begin
+          batch.push_back(key_at(n, first_set + round, vc, 820 + n));
+          void'(push_request(batch[n], 10));
+        end
+        settle();
+        foreach (batch[n]) void'(push_request(batch[n], 4));
+        settle();
+        wait_flip_applied(applied, 60);
+        if (!applied) begin
+          foreach (batch[n]) push_return(batch[n], 10);
+          settle();
+          drain_and_probe(batch, "records without the flip");
+        end
+      end
+      if (!applied) fail("the armed waiting-table flip was never applied");
+    endtask
+
+    task automatic expect_halt(string where);
+      int deadline;
+      deadline = cycle + 400;
+      while (ecc_responses == 0 && cycle < deadline) @(posedge clk);
+      if (ecc_responses == 0) fail({where, ": no response with status ECC"});
+      step(8);
+      ports_closed = 1'b1;
+      closed_reported = 1'b0;
+      step(300);
+      csr_expect(REG_STATUS, 32'h2, 32'h2, {where, ": STATUS.HALTED"});
+      csr_expect(REG_STATS_FLAGS, 32'h1, 32'h1, {where, ": STATS_FLAGS.DIRTY after a halt"});
+    endtask
+
+    // ECC errors injected into both tables, and return errors
+    task automatic run_errors();
+      logic [22:0] keys[$];
+      logic [22:0] key;
+      bit applied;
+      int tag;
+
+      watchdog_cycles = 60000;
+      stats_start();
+
+      // a return for an unknown context, and one above the outstanding credit
+      push_return(key_at(0, 1, 0, 800), 5);
+      settle();
+      key = key_at(1, 2, 0, 801);
+      void'(push_request(key, 10));
+      settle();
+      push_return(key, 25);
+      settle();
+      void'(push_request(key, LIMIT_RESET));
+      settle();
+      push_return(key, LIMIT_RESET);
+      settle();
+
+      // corrected context-table errors, in a data bit and in a check bit; the
+      // request after the flipped write reads the word from memory
+      for (int n = 0; n < 2; n++) begin
+        key = key_at(2 + 2 * n, 12 + n, 0, 810 + n);
+        csr_write(REG_ECC_INJECT, inject_word(1'b0, key_bank(key), n == 0 ? 7 : 60, 1'b1, 0, 1'b0, 1'b1));
+        csr_expect(REG_ECC_INJECT, 32'h8000_0000, 32'h8000_0000, "ECC_INJECT.ARMED after arming");
+        void'(push_request(key, 5));
+        settle();
+        wait_flip_applied(applied);
+        if (!applied) fail("context-table flip not applied by the next write");
+        step(20);
+
+        // a request rejected for its amount ignores the error in its set
+        void'(push_request(key, 0));
+        settle();
+        void'(push_request(key, 6));
+        settle();
+        keys.delete();
+        keys.push_back(key);
+        drain_and_probe(keys, "corrected context error");
+      end
+      csr_expect(REG_STATUS, 32'h1, 32'h3, "STATUS after corrected errors");
+
+      // a corrected error in a waiting record
+      set_vc_limit(1, 10);
+      csr_write(REG_ECC_INJECT, inject_word(1'b1, 3, 10, 1'b1, 0, 1'b0, 1'b1));
+      flip_waiting_record(20, 1, keys, applied);
+      if (applied) begin
+        foreach (keys[n]) push_return(keys[n], 10);
+        settle();
+        drain_and_probe(keys, "corrected waiting error");
+      end
+      stats_stop();
+      stats_check("corrected errors", 1'b1, 3, 0);
+
+      // an uncorrectable error in a waiting record halts the tracker
+      stats_start();
+      csr_write(REG_ECC_INJECT, inject_word(1'b1, 5, 12, 1'b1, 30, 1'b1, 1'b1));
+      flip_waiting_record(60, 1, keys, applied);
+      if (applied) begin
+        halt_tolerant = 1'b1;
+        ecc_responses = 0;
+        foreach (keys[n]) push_return(keys[n], 10);
+        expect_halt("waiting-table error");
+        csr_expect(REG_ECC_UNCORRECTABLE, 32'h1, '1, "waiting-table error: ECC_UNCORRECTABLE");
+      end
+      core_reset();
+      csr_expect(REG_STATUS, 32'h1, 32'h3, "STATUS after rst_n");
+      csr_expect(REG_STATS_FLAGS, 32'h0, 32'h1, "STATS_FLAGS after rst_n");
+
+      // an uncorrectable context error, outside a run: DIRTY is set all the same
+      key = key_at(6, 50, 0, 850);
+      csr_write(REG_ECC_INJECT, inject_word(1'b0, key_bank(key), 3, 1'b1, 40, 1'b1, 1'b1));
+      void'(push_request(key, 5));
+      settle();
+      wait_flip_applied(applied);
+      if (!applied) fail("double context-table flip not applied");
+      step(20);
+      halt_tolerant = 1'b1;
+      ecc_responses = 0;
+      tag = push_request(key, 6);
+      expect_halt("context-table error");
+      if (open_requests.exists(tag) || last_ecc_tag != tag) fail("the request that met the uncorrectable error was not answered ECC");
+      core_reset();
+
+      // the tracker works again after rst_n
+      keys.delete();
+      keys.push_back(key);
+      void'(push_request(key, 5));
+      settle();
+      drain_and_probe(keys, "after the halt");
+    endtask
+
+    // Long stretches of gnt_ready low
+    task automatic run_backpressure();
+      logic [22:0] keys[$];
+      int accepted;
+
+      watchdog_cycles = 60000;
+      set_vc_limit(1, 16);
+      traffic_keys.delete();
+      traffic_amounts.delete();
+      for (int n = 0; n < 16; n++) begin
+        traffic_keys.push_back(key_at(n % NUM_BANKS, 30 + n, 0, 1100 % 1024 + n));
+        traffic_amounts.push_back(4);
+      end
+      for (int n = 0; n < 8; n++) begin
+        traffic_keys.push_back(key_at(n, 90 + n, 1, 40 + n));
+        traffic_amounts.push_back(8);
+      end
+      keys = traffic_keys;
+      stats_start();
+      start_traffic();
+      for (int n = 0; n < 3000; n++) begin
+        @(posedge clk);
+        if (n == 0) accepted = int'(request_transfers);
+        if (n == 399) $display("requests accepted during 400 cycles of gnt_ready low: %0d", request_transfers - accepted);
+        gnt_ready_low = n < 400 || (n >= 450 && n < 1000) || (n >= 2000 && n < 2500 && n % 2 == 0);
+        gnt_ready_percent = (n >= 1000 && n < 2000) ? 25 : (n >= 2500 ? 90 : 100);
+      end
+      gnt_ready_low = 1'b0;
+      gnt_ready_percent = 100;
+      stop_traffic();
+      drain_traffic(20000);
+      stats_stop();
+      stats_check("backpressure", 1'b0);
+      drain_and_probe(keys, "backpressure");
+    endtask
+
+    // Each reset alone in mid-traffic, and an access in the first cycle after it
+    task automatic run_resets();
+      logic [22:0] keys[$];
+      logic [31:0] rdata;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      bit error;
+      int tag;
+      int okay_count;
+      int error_count;
+      int requests_before;
+      int cycles_before;
+
+      watchdog_cycles = 60000;
+      traffic_keys.delete();
+      traffic_amounts.delete();
+      for (int n = 0; n < 16; n++) begin
+        traffic_keys.push_back(key_at(n % NUM_BANKS, 50 + n, 0, 60 + n));
+        traffic_amounts.push_back(4);
+      end
+      keys = traffic_keys;
+
+      // rst_n alone, with an AHB write to a core register across its falling edge
+      okay_count = 0;
+      error_count = 0;
+      for (int offset = 0; offset < 6; offset++) begin
+        set_vc_limit(5, 32'h123);
+        stats_start();
+        start_traffic();
+        step(100 + 17 * offset);
+        fork
+          begin
+            ahb_transfer(1'b1, REG_VC_LIMIT + 32'd12, 32'h055, 3'd2, rdata, error);
+            if (error) error_count++;
+            else okay_count++;
+          end
+          begin
+            repeat (offset) @(posedge hclk);
+            core_reset_assert();
+          end
+        join
+        stop_traffic();
+        step(reset_entry_edges + 2);
+
+        // in reset: core registers answer ERROR, fabric registers work
+        ahb_transfer(1'b0, REG_STATUS, 32'h0, 3'd2, rdata, error);
+        if (!error) fail("STATUS read while the core is in reset did not get ERROR");
+        csr_write(REG_SCRATCH, 32'hA5A5_0000 + 32'(offset));
+        csr_expect(REG_SCRATCH, 32'hA5A5_0000 + 32'(offset), '1, "SCRATCH while the core is in reset");
+
+        // a request waits for the first cycle that req_ready allows
+        tag = push_request(keys[offset], 3);
+        core_reset_release();
+        ahb_transfer(1'b1, REG_VC_LIMIT + 32'd12, 32'h066, 3'd2, rdata, error);
+        if (!error) fail("VC_LIMIT write while the table clears did not get ERROR");
+        wait_core_ready();
+        step(2);
+        if (first_request_edge != ready_edge) begin
+          fail($sformatf("the held request transferred at edge %0d, req_ready allowed it at edge %0d",
+                         first_request_edge, ready_edge));
+        end
+        settle();
+        if (open_requests.exists(tag)) fail("the first request after rst_n got no response");
+        csr_expect(REG_VC_LIMIT + 32'd12, 32'hFFF, 32'hFFF, "VC_LIMIT 3 written across rst_n");
+        csr_expect(REG_VC_LIMIT + 32'd20, 32'hFFF, 32'hFFF, "VC_LIMIT 5 after rst_n");
+        csr_expect(REG_STATS_CTRL, 32'h0, 32'h3, "STATS_CTRL after rst_n");
+        csr_expect(REG_REQUESTS, 32'h0, '1, "REQUESTS after rst_n");
+        csr_expect(REG_STATUS, 32'h1, 32'h3, "STATUS after rst_n");
+        stop_traffic();
+        drain_traffic(5000);
+      end
+      $display("AHB writes across the rst_n edge: %0d OKAY, %0d ERROR", okay_count, error_count);
+
+      // hresetn alone, with the first access in the first hclk cycle after it
+      set_vc_limit(6, 32'h0AB);
+      stats_start();
+      start_traffic();
+      for (int variant = 0; variant < 3; variant++) begin
+        csr_write(REG_SCRATCH, 32'h1234_5678);
+        step(150);
+        csr_read(REG_REQUESTS, count_before);
+        requests_before = request_transfers;
+        cycles_before = cycle;
+        fabric_reset_assert();
+        repeat (5) @(posedge hclk);
+
+        // posted while the fabric is in reset, so the master drives it in the
+        // first hclk cycle after hresetn rises
+        case (variant)
+          0: ahb_post(1'b1, REG_VC_LIMIT + 32'd28, 32'h0CD, 3'd2);
+          1: ahb_post(1'b1, REG_SCRATCH, 32'h0000_0077, 3'd2);
+          default: ahb_post(1'b0, REG_VC_LIMIT + 32'd24, 32'h0, 3'd2);
+        endcase
+        fabric_reset_release();
+        ahb_wait_done(rdata, error);
+        if (!ahb_first_after_reset) fail("the access after hresetn did not start in the first hclk cycle");
+        if (ahb_address_waits != 0) fail("hready was low when the first address phase after hresetn ended");
+        if (error) fail($sformatf("first access after hresetn (variant %0d) got ERROR", variant));
+        if (variant == 2 && rdata[11:0] !== 12'h0AB) fail($sformatf("first read after hresetn returned %08h", rdata));
+        if (variant == 0) begin
+          limit_now[7] = 32'h0CD;
+          model.set_limit(7, 32'h0CD);
+          csr_expect(REG_VC_LIMIT + 32'd28, 32'h0CD, 32'hFFF, "VC_LIMIT 7 written in the first cycle after hresetn");
+          csr_expect(REG_SCRATCH, 32'h0, '1, "SCRATCH after hresetn");
+        end else if (variant == 1) begin
+          csr_expect(REG_SCRATCH, 32'h77, '1, "SCRATCH written in the first cycle after hresetn");
+        end
+        csr_expect(REG_VC_LIMIT + 32'd24, 32'h0AB, 32'hFFF, "VC_LIMIT 6 kept through hresetn");
+        csr_expect(REG_STATS_CTRL, 32'h1, 32'h3, "statistics still running after hresetn");
+        csr_read(REG_REQUESTS, count_after);
+        if (count_after <= count_before) fail("REQUESTS stopped counting through hresetn");
+        if (request_transfers - requests_before < (cycle - cycles_before) / 2) begin
+          fail($sformatf("only %0d requests in %0d cycles around hresetn", request_transfers - requests_before,
+                         cycle - cycles_before));
+        end
+      end
+      stop_traffic();
+      drain_traffic(5000);
+      stats_stop();
+      stats_check("hresetn", 1'b0);
+      drain_and_probe(keys, "resets");
+    endtask
+
+    // Steady traffic for the statistics epochs: a request and a return every
+    // cycle to different banks, all finding credit
+    task automatic steady_loop();
+      int n;
+      int group;
+      n = 0;
+      while (steady_on) begin
+        @(posedge clk);
+        if (request_queue.size() < 2) begin
+          group = NUM_BANKS * ((n / NUM_BANKS) % 4);
+          void'(push_request(steady_keys[group + n % NUM_BANKS], 1 + rand_below(4)));
+          push_return(steady_keys[group + (n + NUM_BANKS / 2) % NUM_BANKS], 1 + rand_below(4));
+          n++;
+        end
+      end
+    endtask
+
+    task automatic read_counters(output logic [31:0] values[10]);
+      foreach (values[n]) csr_read(REG_RUN_CYCLES + 32'(4 * n), values[n]);
+    endtask
+
+    // Every register, the error responses and the statistics epoch rules
+    task automatic run_csr();
+      logic [31:0] patterns[5];
+      logic [31:0] rdata;
+      logic [31:0] scratch;
+      logic [31:0] first[10];
+      logic [31:0] second[10];
+      logic [31:0] unmapped[8];
+      logic [31:0] running_before;
+      logic [31:0] running_after;
+      logic [22:0] keys[$];
+      logic [22:0] key;
+      bit error;
+      int span_first;
+      int span_last;
+      int requests_at[4];
+      int open_before;
+      int grants_while_disabled;
+
+      watchdog_cycles = 60000;
+
+      // fabric registers answer without wait states
+      csr_expect(REG_ID, ID_VALUE, '1, "ID");
+      if (ahb_wait_states != 0) fail($sformatf("ID read took %0d wait states", ahb_wait_states));
+      csr_expect(REG_SCRATCH, 32'h0, '1, "SCRATCH reset value");
+      patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h1234_5678};
+      foreach (patterns[n]) begin
+        csr_write(REG_SCRATCH, patterns[n]);
+        if (ahb_wait_states != 0) fail("SCRATCH write took wait states");
+        csr_expect(REG_SCRATCH, patterns[n], '1, "SCRATCH");
+      end
+
+      // reset values of the core registers
+      csr_expect(REG_CTRL, 32'h1, 32'h1, "CTRL reset value");
+      csr_expect(REG_STATUS, 32'h1, 32'h3, "STATUS ready and not halted");
+      csr_expect(REG_STATS_CTRL, 32'h0, 32'h3, "STATS_CTRL reset value");
+      csr_expect(REG_STATS_FLAGS, 32'h0, 32'h1, "STATS_FLAGS reset value");
+      csr_expect(REG_ECC_INJECT, 32'h0, 32'h8713_3F3F, "ECC_INJECT reset value");
+      $display("core register read took %0d hclk wait states", ahb_wait_states);
+      read_counters(first);
+      foreach (first[n]) if (first[n] != 0) fail($sformatf("counter %03h reads %0d after reset", REG_RUN_CYCLES + 4 * n, first[n]));
+
+      // VC limits
+      for (int vc = 0; vc < 8; vc++) csr_expect(REG_VC_LIMIT + 32'(4 * vc), 32'hFFF, 32'hFFF, "VC_LIMIT reset value");
+      for (int vc = 0; vc < 8; vc++) csr_write(REG_VC_LIMIT + 32'(4 * vc), 32'(12'h111 * (vc + 1)));
+      for (int vc = 0; vc < 8; vc++) csr_expect(REG_VC_LIMIT + 32'(4 * vc), 32'(12'h111 * (vc + 1)), 32'hFFF, "VC_LIMIT");
+      for (int vc = 0; vc < 8; vc++) set_vc_limit(vc, LIMIT_RESET);
+
+      // ECC_INJECT fields; an armed injection that flips no bit is used up by
+      // the next write of its bank and changes nothing
+      csr_write(REG_ECC_INJECT, inject_word(1'b1, 5, 33, 1'b1, 17, 1'b0, 1'b0));
+      csr_expect(REG_ECC_INJECT, inject_word(1'b1, 5, 33, 1'b1, 17, 1'b0, 1'b0), 32'h8713_3F3F, "ECC_INJECT fields");
+      csr_write(REG_ECC_INJECT, inject_word(1'b0, 2, 62, 1'b0, 9, 1'b1, 1'b0));
+      csr_expect(REG_ECC_INJECT, inject_word(1'b0, 2, 62, 1'b0, 9, 1'b1, 1'b0), 32'h8713_3F3F, "ECC_INJECT fields");
+      key = key_at(2, 44, 0, 77);
+      csr_write(REG_ECC_INJECT, inject_word(1'b0, 2, 0, 1'b0, 0, 1'b0, 1'b1));
+      csr_expect(REG_ECC_INJECT, 32'h8000_0000, 32'h8000_0000, "ECC_INJECT.ARMED");
+      void'(push_request(key, 9));
+      settle();
+      csr_expect(REG_ECC_INJECT, 32'h0, 32'h8000_0000, "ECC_INJECT.ARMED after the next write of the bank");
+      keys.push_back(key);
+      drain_and_probe(keys, "unflipped injection");
+
+      // error responses: bad size, unaligned and unmapped addresses
+      csr_write(REG_SCRATCH, 32'hC0DE_0001);
+      for (int size = 0; size < 8; size++) begin
+        if (size == 2) continue;
+        ahb_transfer(1'b1, REG_SCRATCH, 32'hBAD0_0000 + 32'(size), 3'(size), rdata, error);
+        if (!error) fail($sformatf("write of size %0d got OKAY", size));
+        ahb_transfer(1'b0, REG_ID, 32'h0, 3'(size), rdata, error);
+        if (!error) fail($sformatf("read of size %0d got OKAY", size));
+      end
+      for (int offset = 1; offset < 4; offset++) begin
+        ahb_transfer(1'b1, REG_SCRATCH + 32'(offset), 32'hBAD1_0000, 3'd2, rdata, error);
+        if (!error) fail($sformatf("unaligned write at %03h got OKAY", REG_SCRATCH + offset));
+        ahb_transfer(1'b0, REG_VC_LIMIT + 32'(offset), 32'h0, 3'd2, rdata, error);
+        if (!error) fail($sformatf("unaligned read at %03h got OKAY", REG_VC_LIMIT + offset));
+      end
+      unmapped = '{32'h008, 32'h00C, 32'h018, 32'h028, 32'h034, 32'h060, 32'h0A8, 32'hFFC};
+      foreach (unmapped[n]) begin
+        ahb_transfer(1'b1, unmapped[n], 32'hBAD2_0000, 3'd2, rdata, error);
+        if (!error) fail($sformatf("write to unmapped %03h got OKAY", unmapped[n]));
+        ahb_transfer(1'b0, unmapped[n], 32'h0, 3'd2, rdata, error);
+        if (!error) fail($sformatf("read of unmapped %03h got OKAY", unmapped[n]));
+      end
+      csr_expect(REG_SCRATCH, 32'hC0DE_0001, '1, "SCRATCH after refused writes");
+      csr_expect(REG_VC_LIMIT, 32'hFFF, 32'hFFF, "VC_LIMIT 0 after refused writes");
+
+      // only haddr[11:0] is decoded; bursts, hprot and hmastlock are ignored
+      csr_expect(32'h0001_2000 | REG_ID, ID_VALUE, '1, "ID through upper address bits");
+      ahb_prot = 4'b0000;
+      ahb_lock = 1'b1;
+      ahb_burst = 3'd3;
+      ahb_transfer(1'b0, REG_SCRATCH, 32'h0, 3'd2, rdata, error);
+      if (error || rdata !== 32'hC0DE_0001) fail("read with a burst type, hprot and hmastlock failed");
+      ahb_burst = 3'd1;
+      ahb_transfer(1'b1, REG_SCRATCH, 32'hC0DE_0002, 3'd2, rdata, error);
+      if (error) fail("write with a burst type, hprot and hmastlock failed");
+      ahb_prot = 4'b0011;
+      ahb_lock = 1'b0;
+      ahb_burst = 3'd0;
+      csr_expect(REG_SCRATCH, 32'hC0DE_0002, '1, "SCRATCH written with a burst type");
+
+      // CTRL.ENABLE low holds the ready outputs low, and wakes go on
+      set_vc_limit(2, 30);
+      key = key_at(4, 21, 2, 88);
+      keys.delete();
+      keys.push_back(key);
+      void'(push_request(key, 30));
+      settle();
+      for (int n = 0; n < 30; n++) void'(push_request(key, 1));
+      settle();
+      push_return(key, 30);
+      while (!drivers_idle()) @(posedge clk);
+      open_before = open_requests.num();
+      csr_write(REG_CTRL, 32'h0);
+      step(4);
+      ports_closed = 1'b1;
+      closed_reported = 1'b0;
+      keys.push_back(key_at(4, 22, 2, 89));
+      void'(push_request(keys[1], 1));
+      step(800);
+      grants_while_disabled = int'(open_before) - open_requests.num();
+      $display("wakes granted while CTRL.ENABLE was low: %0d of %0d", grants_while_disabled, open_before);
+      if (open_requests.num() != 0) fail("wakes did not go on while CTRL.ENABLE was low");
+      csr_expect(REG_CTRL, 32'h0, 32'h1, "CTRL.ENABLE low");
+      ports_closed = 1'b0;
+      csr_write(REG_CTRL, 32'h1);
+      settle();
+      drain_and_probe(keys, "enable");
+      set_vc_limit(2, LIMIT_RESET);
+
+      // a STOP while idle is ignored
+      csr_write(REG_STATS_CTRL, 32'h2);
+      csr_expect(REG_STATS_CTRL, 32'h0, 32'h3, "STATS_CTRL after STOP while idle");
+
+      // one request every cycle through a whole run: REQUESTS equals RUN_CYCLES
+      steady_keys.delete();
+      for (int n = 0; n < 4 * NUM_BANKS; n++) steady_keys.push_back(key_at(n % NUM_BANKS, 100 + n / NUM_BANKS, 0, 130 + n));
+      foreach (steady_keys[n]) void'(push_request(steady_keys[n], 2048));
+      settle();
+      steady_on = 1'b1;
+      fork
+        steady_loop();
+      join_none
+      step(60);
+      steady_gaps = 0;
+      steady_count = 1'b1;
+      span_first = cycle;
+      requests_at[0] = request_transfers;
+      csr_write(REG_STATS_CTRL, 32'h1);
+      requests_at[1] = request_transfers;
+      span_last = cycle;
+      csr_expect(REG_STATS_CTRL, 32'h1, 32'h3, "STATS_CTRL running");
+      step(300);
+      csr_read(REG_REQUESTS, running_before);
+      csr_write(REG_STATS_CTRL, 32'h1);
+      csr_read(REG_REQUESTS, running_after);
+      if (running_after < running_before) fail($sformatf("START while running zeroed REQUESTS (%0d, then %0d)", running_before, running_after));
+      step(200);
+      requests_at[2] = request_transfers;
+      csr_write(REG_STATS_CTRL, 32'h2);
+      requests_at[3] = request_transfers;
+      steady_count = 1'b0;
+      read_counters(first);
+      if (steady_gaps != 0) begin
+        fail($sformatf("%0d cycles of the run had no request, so REQUESTS cannot be held to RUN_CYCLES", steady_gaps));
+      end else if (first[1] != first[0] || first[2] != first[0] || first[3] != first[0]) begin
+        fail($sformatf("one request, return and grant every cycle: RUN_CYCLES %0d REQUESTS %0d RETURNS %0d GRANTS %0d",
+                       first[0], first[1], first[2], first[3]));
+      end
+      if (first[1] > 32'(requests_at[3] - requests_at[0]) || first[1] < 32'(requests_at[2] - requests_at[1])) begin
+        fail($sformatf("REQUESTS %0d outside the %0d to %0d the bench sent", first[1],
+                       requests_at[2] - requests_at[1], requests_at[3] - requests_at[0]));
+      end
+      csr_expect(REG_STATS_CTRL, 32'h2, 32'h3, "STATS_CTRL frozen");
+      csr_expect(REG_STATS_FLAGS, 32'h0, 32'h1, "DIRTY after a clean run");
+      step(100);
+      csr_write(REG_STATS_CTRL, 32'h2);
+      read_counters(second);
+      foreach (first[n]) if (second[n] != first[n]) fail($sformatf("counter %03h moved after STOP: %0d then %0d", REG_RUN_CYCLES + 4 * n, first[n], second[n]));
+      steady_on = 1'b0;
+      step(2);
+      settle();
+      drain_and_probe(steady_keys, "steady");
+
+      // DIRTY: set by a reject or a return error in a run, cleared by START
+      stats_start();
+      void'(push_request(key_at(1, 1, 0, 99), 0));
+      settle();
+      stats_stop();
+      stats_check("reject in a run", 1'b1);
+      stats_start();
+      csr_expect(REG_STATS_FLAGS, 32'h0, 32'h1, "DIRTY cleared by START");
+      csr_expect(REG_REQUESTS, 32'h0, '1, "REQUESTS zeroed by START");
+      push_return(key_at(1, 1, 0, 98), 3);
+      settle();
+      stats_stop();
+      stats_check("return error in a run", 1'b1);
+      stats_start();
+      stats_stop();
+      void'(push_request(key_at(1, 1, 0, 99), 0));
+      settle();
+      csr_expect(REG_STATS_FLAGS, 32'h0, 32'h1, "DIRTY after a reject outside a run");
+      csr_expect(REG_REJECTS, 32'h0, '1, "REJECTS after a reject outside a run");
+    endtask
+
+    // Limit changes during random traffic. Operations on the VC stop and the
+    // grant port runs freely for a while first, so that nothing of the VC is
+    // in flight when the limit moves, and the new limit stays at or above every
+    // amount still waiting; the outcome of each request is then exact.
+    task automatic limit_changer();
+      int vc;
+      int value;
+      int deadline;
+      bit busy;
+      while (random_on) begin
+        step(250 + rand_below(200));
+        if (!random_on) break;
+        vc = rand_below(4);
+        vc_blocked[vc] = 1'b1;
+        changer_active = 1'b1;
+        deadline = cycle + 3000;
+        do begin
+          @(posedge clk);
+          busy = request_busy && key_vc(request_held.key) == vc || return_busy && key_vc(return_held.key) == vc;
+          foreach (request_queue[n]) if (key_vc(request_queue[n].key) == vc) busy = 1'b1;
+          foreach (return_queue[n]) if (key_vc(return_queue[n].key) == vc) busy = 1'b1;
+          foreach (open_requests[tag]) begin
+            if (key_vc(open_requests[tag].key) == vc && open_requests[tag].expected >= 0) busy = 1'b1;
+          end
+        end while (busy && cycle < deadline);
+        if (!busy) begin
+          step(64);
+          value = 8 + rand_below(200);
+          foreach (open_requests[tag]) begin
+            if (key_vc(open_requests[tag].key) == vc && open_requests[tag].amount > value) value = open_requests[tag].amount;
+          end
+          set_vc_limit(vc, value);
+          limit_change_count++;
+          step(4);
+        end
+        vc_blocked[vc] = 1'b0;
+        changer_active = 1'b0;
+      end
+      changer_done = 1'b1;
+    endtask
+
+    // Random requests, returns and limit changes against the model
+    task automatic run_random();
+      logic [22:0] keys[$];
+      int pool[$];
+      int per_set[int];
+      bit used[int];
+      int index;
+      int vc;
+      int amount;
+      int limit;
+      int pick;
+      int roll;
+      logic [22:0] key;
+      int deadline;
+
+      watchdog_cycles = 80000;
+      for (int n = 0; n < 20; n++) pool.push_back(rand_below(SETS * NUM_BANKS));
+      while (keys.size() < 40) begin
+        index = pool[rand_below(pool.size())];
+        vc = rand_below(4);
+        key = make_key(index, 13'((vc << 10) | rand_below(1024)));
+        if (!used.exists(int'(key)) && (!per_set.exists(index) || per_set[index] < 3)) begin
+          used[int'(key)] = 1'b1;
+          per_set[index] = per_set.exists(index) ? per_set[index] + 1 : 1;
+          keys.push_back(key);
+        end
+      end
+      for (int n = 0; n < 4; n++) set_vc_limit(n, 24 + rand_below(180));
+
+      stats_start();
+      random_on = 1'b1;
+      changer_done = 1'b0;
+      fork
+        limit_changer();
+      join_none
+      for (int n = 0; n < 8000; n++) begin
+        @(posedge clk);
+
+        // grant backpressure, released while a limit changes
+        if (changer_active) begin
+          gnt_ready_low = 1'b0;
+          gnt_ready_percent = 100;
+        end else if (n % 100 == 0) begin
+          roll = rand_below(10);
+          gnt_ready_percent = roll < 7 ? 90 : 40;
+          gnt_ready_low = roll == 9;
+        end else if (n % 100 == 40) begin
+          gnt_ready_low = 1'b0;
+        end
+
+        if (request_queue.size() == 0 && rand_below(100) < 60 && open_requests.num() < 300) begin
+          pick = rand_below(keys.size());
+          key = keys[pick];
+          vc = key_vc(key);
+          if (!vc_blocked[vc] && model.pending_of(key) < 50) begin
+            limit = limit_now[vc];
+            roll = rand_below(100);
+            if (roll < 2) amount = 0;
+            else if (roll < 6) amount = limit + 1 + rand_below(40);
+            else amount = 1 + rand_below(limit / 3 > 1 ? limit / 3 : 1);
+            if (amount > CREDIT_MAX) amount = CREDIT_MAX;
+            void'(push_request(key, amount));
+          end
+        end
+
+        if (return_queue.size() == 0 && !return_busy && rand_below(100) < 60) begin
+          pick = rand_below(keys.size());
+          for (int step_count = 0; step_count < keys.size(); step_count++) begin
+            key = keys[(pick + step_count) % keys.size()];
+            if (!vc_blocked[key_vc(key)] && lower_credit.exists(int'(key)) && lower_credit[int'(key)] > 0) begin
+              push_return(key, 1 + rand_below(lower_credit[int'(key)]));
+              break;
+            end
+          end
+        end
+      end
+
+      random_on = 1'b0;
+      while (!changer_done) @(posedge clk);
+      $display("random traffic: %0d requests, %0d returns, %0d limit changes", run_requests, run_returns, limit_change_count);
+      gnt_ready_low = 1'b0;
+      gnt_ready_percent = 100;
+
+      // give back everything until every request is answered
+      deadline = cycle + 30000;
+      while (open_requests.num() != 0 && cycle < deadline) begin
+        @(posedge clk);
+        if (return_queue.size() == 0 && !return_busy) begin
+          foreach (keys[n]) begin
+            if (lower_credit.exists(int'(keys[n])) && lower_credit[int'(keys[n])] > 0) begin
+              push_return(keys[n], lower_credit[int'(keys[n])]);
+              break;
+            end
+          end
+        end
+      end
+      if (open_requests.num() != 0) begin
+        fail($sformatf("%0d random requests never answered", open_requests.num()));
+        report_open(8);
+      end
+      drain_and_probe(keys, "random");
+      stats_stop();
+      stats_check("random", 1'b0);
+    endtask
+
+    // Hazards of the bank pipeline and the waiting lists
+    task automatic run_hazards();
+      logic [22:0] keys[$];
+      logic [22:0] set_keys[$];
+      logic [22:0] key;
+      logic [22:0] other;
+      int base;
+
+      watchdog_cycles = 80000;
+      stats_start();
+
+      // back-to-back misses to one set take four different ways
+      base = cycle + 4;
+      for (int way = 0; way < WAYS; way++) begin
+        set_keys.push_back(key_at(2, 40, 0, 900 + way));
+        void'(push_request(set_keys[way], 1, base + way));
+      end
+      void'(push_request(key_at(2, 40, 0, 904), 1, base + WAYS));
+      settle();
+      base = cycle + 4;
+      foreach (set_keys[way]) push_return(set_keys[way], 1, base + way);
+      settle();
+
+      // a way freed by a return goes to a miss in a later cycle, gap 1 to 6
+      for (int gap = 1; gap <= 6; gap++) begin
+        set_keys.delete();
+        for (int way = 0; way < WAYS; way++) begin
+          set_keys.push_back(key_at(3, 50 + gap, 0, 910 + way));
+          void'(push_request(set_keys[way], 2));
+        end
+        settle();
+        key = key_at(3, 50 + gap, 0, 915);
+        base = cycle + 4;
+        push_return(set_keys[0], 2, base);
+        void'(push_request(key, 1, base + gap));
+        void'(push_request(set_keys[0], 1, base + gap + 1));
+        settle();
+        set_keys[0] = key;
+        drain_and_probe(set_keys, "freed way");
+      end
+
+      // a second return while the head's wake is in flight must not wake the
+      // slot twice
+      set_vc_limit(2, 20);
+      for (int gap = 1; gap <= 16; gap++) begin
+        key = key_at(gap % NUM_BANKS, 70 + gap, 2, 920 + gap);
+        void'(push_request(key, 20));
+        void'(push_request(key, 10));
+        settle();
+        base = cycle + 2;
+        push_return(key, 10, base);
+        push_return(key, 5, base + gap);
+        void'(push_request(key, 10, base + gap + 1));
+        settle();
+        if (model.pending_of(key) != 1) fail("the model does not hold the second request waiting");
+        push_return(key, 15);
+        settle();
+        push_return(key, 10);
+        settle();
+      end
+
+      // a request above its limit is rejected and does not block the key
+      set_vc_limit(3, 1000);
+      key = key_at(4, 80, 3, 940);
+      void'(push_request(key, 1500));
+      void'(push_request(key, 10));
+      settle();
+      push_return(key, 10);
+      settle();
+
+      // a wake is held to the limit of its own VC, which only the stored tag
+      // gives: 120 units wait on a VC with limit 200 while another VC has 100,
+      // and 90 units wait on a VC with limit 100 while another has 50
+      set_vc_limit(5, 100);
+      set_vc_limit(6, 200);
+      set_vc_limit(7, 50);
+      key = key_at(5, 60, 6, 945);
+      other = key_at(5, 61, 5, 946);
+      void'(push_request(key, 200));
+      void'(push_request(other, 100));
+      settle();
+      void'(push_request(key, 120));
+      void'(push_request(other, 90));
+      settle();
+      push_return(key, 200);
+      push_return(other, 100);
+      settle();
+      push_return(key, 120);
+      push_return(other, 90);
+      settle();
+
+      // a wake that reads a null next field while the context has a second
+      // request is re-armed; the link write and the wake's read of the same
+      // record meet for some gap
+      set_vc_limit(4, 10);
+      for (int gap = 0; gap <= 24; gap++) begin
+        key = key_at((gap + 3) % NUM_BANKS, 90 + gap, 4, 950 + gap);
+        void'(push_request(key, 10));
+        void'(push_request(key, 5));
+        settle();
+        base = cycle + 2;
+        push_return(key, 10, base);
+        void'(push_request(key, 5, base + gap));
+        settle();
+        push_return(key, 10);
+        settle();
+      end
+
+      // two operations on one set a few cycles apart, where the later read can
+      // meet the earlier write of the same word
+      for (int gap = 1; gap <= 8; gap++) begin
+        key = key_at(1, 100 + gap, 0, 980 + gap);
+        other = key_at(1, 100 + gap, 0, 990 + gap);
+        void'(push_request(key, 7));
+        settle();
+        base = cycle + 4;
+        void'(push_request(key, 3, base));
+        void'(push_request(key, 2, base + gap));
+        void'(push_request(other, 4, base + 2 * gap));
+        push_return(key, 5, base + 3 * gap);
+        void'(push_request(key, 1, base + 4 * gap));
+        push_return(other, 4, base + 4 * gap + 1);
+        push_return(key, 8, base + 5 * gap);
+        settle();
+      end
+      csr_expect(REG_STATUS, 32'h1, 32'h3, "STATUS after same-word collisions");
+      stats_stop();
+      stats_check("hazards", 1'b0, 0, 0);
+
+      // the next-field writes of one macro: eight contexts fill the waiting
+      // table in turn, the first drains and then queues 128 requests back to
+      // back into its own freed slots
+      set_vc_limit(5, 128);
+      keys.delete();
+      for (int n = 0; n < NUM_BANKS; n++) keys.push_back(key_at(n, 110 + n, 5, 1000 + n));
+      foreach (keys[n]) void'(push_request(keys[n], 128));
+      settle();
+      for (int n = 0; n < WAIT_SLOTS; n++) void'(push_request(keys[n % NUM_BANKS], 1));
+      settle(4000);
+      push_return(keys[0], 128);
+      settle(8000);
+      for (int n = 0; n < 128; n++) void'(push_request(keys[0], 1));
+      settle(2000);
+      foreach (keys[n]) push_return(keys[n], 128);
+      settle(20000);
+      drain_and_probe(keys, "next-field writes");
+      csr_expect(REG_STATUS, 32'h1, 32'h3, "STATUS at the end");
+    endtask
+
+  endclass
+
+  tufa_bench bench;
+
+  // Every input of the design is written here, from the values that the
+  // bench prepared at the same edge
+  always @(negedge clk) begin
+    cycle++;
+    if (bench != null) begin
+      if (!finished) bench.tick();
+      rst_n = bench.drive_rst_n;
+      req_valid = bench.drive_req_valid;
+      req_data = bench.drive_req_data;
+      ret_valid = bench.drive_ret_valid;
+      ret_data = bench.drive_ret_data;
+      gnt_ready = bench.drive_gnt_ready;
+      pld_in = bench.drive_pld;
+    end
+  end
+
+  always @(negedge hclk) begin
+    if (bench != null) begin
+      bench.ahb_tick();
+      ahb_hsel = bench.drive_hsel;
+      ahb_haddr = bench.drive_haddr;
+      ahb_htrans = bench.drive_htrans;
+      ahb_hwrite = bench.drive_hwrite;
+      ahb_hsize = bench.drive_hsize;
+      ahb_hburst = bench.drive_hburst;
+      ahb_hprot = bench.drive_hprot;
+      ahb_hmastlock = bench.drive_hmastlock;
+      ahb_hwdata = bench.drive_hwdata;
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (bench != null) hresetn <= bench.drive_hresetn;
+  end
+
+  // Test selection
+  initial begin
+    bench = new();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng_state = rng_state ^ (longint'(seed) * 64'h2545_F491_4F6C_DD1D);
+    if (rng_state == 0) rng_state = 1;
+    $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
+    bench.start_up();
+    case (test_name)
+      "workload": bench.run_workload();
+      "one_context": bench.run_one_context();
+      "latency": bench.run_latency();
+      "waiting": bench.run_waiting();
+      "limits": bench.run_limits();
+      "errors": bench.run_errors();
+      "backpressure": bench.run_backpressure();
+      "resets": bench.run_resets();
+      "csr": bench.run_csr();
+      "random": bench.run_random();
+      "hazards": bench.run_hazards();
+      default: bench.fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    bench.step(4);
+    bench.finish_run();
+  end
+
+endmodule
