@@ -1,0 +1,15 @@
+# Slow and fast corners of the cells and the register file, for the stages from the clock tree on
+
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+    foreach vt {R L SL} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+            read_liberty -corner $corner \
+                $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_${date}.lib.gz
+        }
+        read_liberty -corner $corner $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
+    }
+    # The register file has a typical view only, which serves both corners under the SDC's derates.
+    read_liberty -corner $corner $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+}
