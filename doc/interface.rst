@@ -239,9 +239,10 @@ for 50 is granted (950). A second request for 100 waits. A return of 200 brings
 the credit to 750, wakes the waiting request, and it is granted (850).
 
 The waiting table holds 1,024 requests. A slot is taken only by a waiting
-request. Note that a request in flight holds a slot that it may not need, so up
-to six requests can be rejected with ``WAITQ_FULL`` while up to six slots are
-still held that way. Near a full table the testbench must accept either outcome.
+request. Note that a request in flight holds a slot that it may not need, so a
+request can be rejected with ``WAITQ_FULL`` while up to ten slots are still held
+that way (eight requests in flight and two offers queued at the allocator). Near
+a full table the testbench must accept either outcome.
 
 Returns and wakes
 -----------------
@@ -275,7 +276,8 @@ Order and timing
      - Both take effect. A return takes effect before every request on its set
        transferred in a later cycle. In the same cycle the order is free. A
        request takes effect before a later return unless the request is held
-       back by grant backpressure or a wake, so that order is free.
+       back at the crossbar (grant backpressure, a wake taking the lane, or a
+       full next-write buffer), so that order is free.
    * - Two requests to one set
      - Take effect in transfer order, so back-to-back misses take different ways.
    * - A wake and a request on one context
@@ -292,7 +294,8 @@ Order and timing
    * - A VC limit write during traffic
      - Requests transferred after the write's AHB data phase has ended see the new
        limit, and those transferred before its address phase see the old one
-       unless they are held back. In between the order is free.
+       unless they are held back at the crossbar. In between the order is
+       free.
 
 Throughput and latency, with ``gnt_ready`` high:
 
@@ -312,8 +315,12 @@ Errors
 ------
 
 Both tables are protected by SEC-DED. A corrected error is counted in
-``ECC_CORRECTED`` and the correct value is written back with the operation. An
-uncorrectable error halts the tracker:
+``ECC_CORRECTED`` once for the operation that met it. In the context table the
+correct entry is written back when the operation writes that way. An error in
+another way of the set, or in a waiting record, stays in memory and is counted
+again by the next operation that reads it. A request rejected for ``AMOUNT_ZERO``
+or ``VC_LIMIT`` ignores errors in its set. An uncorrectable error halts the
+tracker:
 
 * the operation that met it is rejected with ``ECC`` (a request or a wake) or
   dropped (a return);
@@ -335,11 +342,13 @@ Resets
 
 Each reset acts in its own clock domain.
 
-``rst_n`` low resets the core domain within two ``clk`` cycles. All contexts,
-waiting requests and grants not yet transferred are discarded, the statistics are
-cleared and stopped, and the core registers return to their reset values.
-``req_ready`` and ``ret_ready`` stay low, and ``gnt_valid`` goes low within two
-cycles. After ``rst_n`` rises the tracker clears its context table for 128
+``rst_n`` low resets the core domain from the second ``clk`` edge after it
+falls (the synchronizer), and the registered outputs follow on the third. All
+contexts, waiting requests and grants not yet transferred are discarded, the
+statistics are cleared and stopped, and the core registers return to their
+reset values. ``req_ready``, ``ret_ready`` and ``gnt_valid`` are low from the
+third ``clk`` edge after ``rst_n`` falls until the end of the table clear (for
+``gnt_valid``, until a new grant). After ``rst_n`` rises the tracker clears its context table for 128
 cycles and then raises ``req_ready`` and ``ret_ready`` (``STATUS.READY``). While
 the core is in reset or clearing, an AHB access to a core register ends with an
 ERROR response and has no effect, and the fabric registers still work.
@@ -466,13 +475,13 @@ and back, so it takes wait states (about 6 ``hclk`` cycles).
      - core
      - RO
      - 0
-     - Wakes that took effect
+     - Wakes that left the waiting list (granted or rejected)
    * - 0x09C
      - ``ECC_CORRECTED``
      - core
      - RO
      - 0
-     - Operations that corrected a memory error
+     - Operations that corrected a memory error (at most one count each)
    * - 0x0A0
      - ``ECC_UNCORRECTABLE``
      - core

@@ -234,14 +234,16 @@ Lane A counted in clock edges from the request transfer, for every bank alike:
      - address setup to the four way macros
    * - 4
      - read data register
-     - macro clock-to-output, 4 x 64 bits
+     - macro clock-to-output, 4 x 64 bits; a read that met the write of the
+       operation five ahead is marked
    * - 5
      - corrected register
-     - syndrome and correction of the four ways
+     - syndrome and correction of the four ways, merged with the writes of the
+       operations three to five ahead; the wake's headroom against its limit
    * - 6
      - merge register
-     - forwarding from the history, tag compare, liveness, wake limit select,
-       key equality with the operation ahead
+     - the write of the operation two ahead merged in, hit and free vectors,
+       key equality with the operation ahead, key rebuild for wakes
    * - 7
      - update register
      - the update loop
@@ -259,8 +261,12 @@ That is 10 cycles from request to grant, the requirement's limit. The plan
 first counted 9 and kept the tenth for the ECC stage. We spend it here on a
 stage of its own for correction (edge 5), because the correction of four 64-bit
 words and the wake's limit select would not both fit the cycle in front of the
-loop. The limit select has to follow correction, because the wake's VC comes
-from the stored tag.
+loop.
+
+The wake's limit is selected from the VC bits of the stored tag as read, beside
+the decoder, to keep it off the correction path. If correction changes one of
+those bits, the wake is treated as not yet readable and re-armed, and the retry
+reads the corrected word that the first pass wrote back.
 
 Forwarding
 ~~~~~~~~~~
@@ -275,9 +281,10 @@ up to five ahead:
 * ``k = 1`` is still in the loop when the reader is at edge 6. Its result is
   forwarded straight from the update register into the reader's loop.
 * ``k = 2`` to ``5`` are the update register and three history registers, each
-  holding the set, the way and the unencoded entry it wrote. The merge stage
-  replaces a way's read value with the youngest of them that wrote it, and
-  ignores that way's ECC flags, so a colliding read never raises a false error.
+  holding the set, the way and the unencoded entry it wrote. The corrected stage
+  (edge 5) replaces a way's value with the youngest of ``k = 3`` to ``5`` that
+  wrote it, and the merge stage (edge 6) with ``k = 2``. A forwarded way's ECC
+  flags are ignored, so a colliding read never raises a false error.
 
 The loop sees the operation ahead only through fix-ups of four-bit vectors. The
 merge stage hands it a hit vector (live ways whose tag equals the key's), a free
@@ -367,7 +374,10 @@ reset has ended, and then performed. Without this the address phase would be
 lost, because the slave cannot refuse it.
 
 The counters follow the epoch rules of ``doc/interface.rst``. They are gated
-off outside a run.
+off outside a run. Since every core access answers ERROR while the core is in
+reset or clearing, ``STATUS.READY`` only ever reads as 1. It is there for
+software that polls after a reset. ``ECC_INJECT.ARMED`` is cleared only by the
+injection itself or a core reset, so software cannot cancel an armed flip.
 
 Clocks and resets
 -----------------
@@ -394,7 +404,8 @@ reset is asserted, so the reset reaches gated registers.
 
 Clock gates (``tufa_clock_gate``, an ICGx1 with its test enable on
 ``scan_en``) gate each bank's pipeline, the scheduler's bitmaps in 32-bit
-groups, the grant FIFO and the counters outside a run. The payload stages are
+groups, the grant FIFO, the counters outside a run, and the core registers of
+the CSR block between writes. The payload stages are
 never gated.
 
 Port delays count from the mean clock arrival at the registers, so the tree's
