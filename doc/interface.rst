@@ -218,8 +218,8 @@ Requests
 
 Each key has a context, which holds its outstanding credit (0 to 4,095) and a
 list of its waiting requests. A context is live while its outstanding credit or
-its count of waiting requests is not zero. The tracker holds up to 4,096 live
-contexts, four in each of the 1,024 sets that the key hashes to (the plan gives
+its count of waiting requests is not zero. The tracker holds up to 2,048 live
+contexts, four in each of the 512 sets that the key hashes to (the plan gives
 the hash). A request is decided in this order:
 
 1. An amount of zero is rejected with ``AMOUNT_ZERO``.
@@ -342,13 +342,14 @@ Resets
 
 Each reset acts in its own clock domain.
 
-``rst_n`` low resets the core domain from the second ``clk`` edge after it
-falls (the synchronizer), and the registered outputs follow on the third. All
-contexts, waiting requests and grants not yet transferred are discarded, the
-statistics are cleared and stopped, and the core registers return to their
-reset values. ``req_ready``, ``ret_ready`` and ``gnt_valid`` are low from the
-third ``clk`` edge after ``rst_n`` falls until the end of the table clear (for
-``gnt_valid``, until a new grant). After ``rst_n`` rises the tracker clears its context table for 128
+``rst_n`` low is seen after the second ``clk`` edge that samples it (the
+synchronizer). ``req_ready``, ``ret_ready`` and ``gnt_valid`` are low after the
+third edge, and the rest of the core enters reset at the fourth. A transfer on
+the third edge is therefore taken before the core is in reset, and is then
+discarded with everything else: all contexts, waiting requests and grants not
+yet transferred are lost, the statistics are cleared and stopped, and the core
+registers return to their reset values. ``gnt_valid`` stays low until a new
+grant. After ``rst_n`` rises the tracker clears its context table for 128
 cycles and then raises ``req_ready`` and ``ret_ready`` (``STATUS.READY``). While
 the core is in reset or clearing, an AHB access to a core register ends with an
 ERROR response and has no effect, and the fabric registers still work.

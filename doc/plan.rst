@@ -6,8 +6,8 @@ A source asks for buffer credit with a reservation request, and the tracker
 grants it when the credit is there, queues it when it is not, and rejects it
 when it has no room to hold it. The buffer manager gives credit back with
 returns, and a return wakes the requests that wait on its context. The block
-is one flat level, ``tufa_crt``, in ASAP7 at 1.2 GHz, with 40
-``fakeregfile_128x64`` macros (1R1W, 128 words of 64 bits) and about 80,000
+is one flat level, ``tufa_crt``, in ASAP7 at 1.2 GHz, with 24
+``fakeregfile_128x64`` macros (1R1W, 128 words of 64 bits) and about 77,000
 placed standard cells. What the ports and registers do is in
 ``doc/interface.rst``. This document is the specification of the inside, with
 its floorplan and clocking.
@@ -19,25 +19,30 @@ Keys and the hash
 ~~~~~~~~~~~~~~~~~
 
 A context is named by its key, the 20-bit source endpoint and the 3-bit virtual
-channel, ``key = {vc, src}``. With ``NUM_BANKS`` = 8 the table has 8 banks of
-4 ways and 128 sets, so 1,024 sets of four contexts. The set index is 10 bits
-(``IB`` = 10), the low 3 bits of which pick the bank:
+channel, ``key = {vc, src}``. The table has ``NUM_BANKS`` banks of 4 ways and
+128 sets. ``NUM_BANKS`` is 4 (the trial synthesis in ``runs/`` set it), so the
+table has 512 sets of four contexts, 2,048 in all, in 16 macros. The set index
+is 9 bits (``IB`` = 9), the low 2 bits of which pick the bank:
 
 .. code-block:: text
 
-   index = key[9:0] ^ key[19:10] ^ {7'b0, key[22:20]}
-   bank  = index[2:0]
-   set   = index[9:3]
-   tag   = key[22:10]          (13 bits, the top three are the VC)
+   index = key[8:0] ^ key[17:9] ^ {4'b0, key[22:18]}
+   bank  = index[1:0]
+   set   = index[8:2]
+   tag   = key[22:9]           (14 bits, the top three are the VC)
 
 The index is the low key bits XORed with a fold of the tag, so the key is
-rebuilt from the tag and the index, and the tag stores only 13 bits. Because
+rebuilt from the tag and the index, and the tag stores only 14 bits. Because
 the VC is the top of the tag, a bank knows a context's VC from its entry
-alone, which a wake needs (below). With ``NUM_BANKS`` = 4, ``IB`` = 9:
-``index = key[8:0] ^ key[17:9] ^ {4'b0, key[22:18]}``, and the tag is
-``key[22:9]`` (14 bits). Other bank counts are not allowed, since the fold
-would not be invertible. A context index is ``{bank, set, way}``, 12 bits at
-8 banks.
+alone, which a wake needs (below). For example, source 0x12345 on VC 2 has
+key 0x212345, index 0x145 ^ 0x091 ^ 0x008 = 0x1DC, so bank 0, set 0x77, tag
+0x1091.
+
+The RTL also takes ``NUM_BANKS`` = 8, the plan's first size (``IB`` = 10,
+``index = key[9:0] ^ key[19:10] ^ {7'b0, key[22:20]}``, a 13-bit tag and 4,096
+contexts). Other bank counts are not allowed, since the fold would not be
+invertible. A context index is ``{bank, set, way}``, 11 bits at 4 banks and
+12 at 8.
 
 Context entry
 ~~~~~~~~~~~~~
@@ -68,16 +73,16 @@ an extended Hamming code (single error correct, double error detect).
      - ``tail``
      - 10
      - last waiting slot
-   * - 54:42 (55:42)
+   * - 55:42 (54:42)
      - ``tag``
-     - 13 (14)
-     - upper key bits at 8 (4) banks
+     - 14 (13)
+     - upper key bits at 4 (8) banks
    * - 63:56
      - check bits
      - 8
      - SEC-DED over bits 55:0
 
-That is 55 data bits at 8 banks and 56 at 4, within the 56 of a (64,56) word.
+That is 56 data bits at 4 banks and 55 at 8, within the 56 of a (64,56) word.
 There is no valid bit. A context is live while ``credit`` or ``pending`` is not
 zero, and an operation never leaves a live context without one of them, so a
 dead way is free. After ``rst_n`` each bank writes an all-zero entry with its
@@ -99,7 +104,8 @@ written with the macro's bit mask:
      - Contents
    * - 46:0
      - request part
-     - context index (12), amount (12), request tag (16), 7 check bits
+     - context index (12, the top bit zero at 4 banks), amount (12), request
+       tag (16), 7 check bits
    * - 62:47
      - next part
      - next-valid (1), next slot (10), 5 check bits
@@ -141,7 +147,9 @@ Units
    * - Module
      - Job
    * - ``tufa_ingress``
-     - two-entry skid buffers for requests and returns, so ready is registered
+     - two-entry skid buffers for requests and returns, so ready is registered;
+       the key hash, and the zero and limit checks against local copies of the
+       VC limits
    * - ``tufa_xbar``
      - hash and bank select, the VC limit lookup and the zero and limit rejects,
        slot pre-assignment, lane arbitration and admission
@@ -159,7 +167,8 @@ Units
    * - ``tufa_sched``
      - ready and busy bitmaps of 1,024 bits and a two-level round-robin picker
    * - ``tufa_gnt_out``
-     - 16-entry grant FIFO ahead of the grant port
+     - grant port: an output register, a pre-loaded next register and a
+       14-entry FIFO, 16 entries in all
    * - ``tufa_stats``
      - event counters with run epochs
    * - ``tufa_csr``
@@ -330,6 +339,19 @@ no request ready to go, or ahead of the request after waiting 16 cycles, so
 requests keep at least 15 cycles in 16. The scheduler picks only while the wake
 buffer has room for the reads in flight.
 
+The grant port keeps ``gnt_ready`` off any FIFO logic. It only enables the
+output register and a next register that is loaded ahead from the FIFO, and
+chooses among pointer and count values worked out in advance. That way the
+ready input, with 375 ps of its 833 ps taken outside, drives little more than a
+buffer tree and the enables.
+
+The ingress compares each request's amount with its VC limit as the request is
+captured, against two local copies of the limits, and hands the crossbar the
+result together with the limit that the banks will use. The limits come from
+the CSR block on the east side, and a comparison against them directly would
+not fit the cycle. A limit write reaches the comparison two cycles after the
+register changes, long before the AHB data phase ends.
+
 The crossbar pre-assigns the slot that the allocator offers to each request it
 issues. A request that does not need its slot returns it at the merge. Frees
 come only from lane A (an unused pre-assigned slot, or a wake that left its
@@ -398,7 +420,11 @@ Clocks and resets
 
 Both resets pass through ``tufa_reset_sync`` in their own domain, and
 ``hresetn`` also through a second one on ``clk`` for the handshake's ``clk``
-end. Every register uses a synchronous reset from them, because no ASAP7 scan
+end. The core reset then splits. The port handshake registers (the ingress
+ready registers and the grant port's valid register) take the synchronizer's
+output, and every other core register takes a copy delayed by one flop
+(``core_rst_n_q``). So the ready and valid outputs are already low when the core
+enters reset, and no port takes a transfer into logic that is in reset. Every register uses a synchronous reset from them, because no ASAP7 scan
 flop has an asynchronous one. Every clock gate is enabled while its domain's
 reset is asserted, so the reset reaches gated registers.
 
@@ -428,39 +454,42 @@ Floorplan
 ---------
 
 The die is a 3:2 rectangle with its long side north to south, sized for 62%
-utilization (standard cells and macros over the core). The plan's estimate,
-11,000 um\ :sup:`2` of cells and 11,236 um\ :sup:`2` of macros (40 x 8.36 x
-33.6 um), gives a core of 35,900 um\ :sup:`2`, about 155 x 232 um. The flow
-sizes the die from the synthesized netlist in the same way.
+utilization (standard cells and macros over the core). The flow sizes it from
+the synthesized netlist, counting each flop at its scan twin's size. At 4 banks
+that is about 9,500 um\ :sup:`2` of cells and 6,742 um\ :sup:`2` of macros (24
+x 8.36 x 33.6 um), a die of about 137 x 207 um (``runs/`` has the figures of
+each run).
 
 The macros block only M1 to M4, so the payload bus runs straight down the middle
 on M5 and M7, over the two central macro columns, in a band of about 25 um. Its
 first stage is a strip along the north edge and its second a strip along the
-south edge, and between them the bus is plain wire with repeaters.
+south edge, and between them the bus is plain wire with repeaters. The pins
+spread over about 64 um and funnel in.
 
-From north to south the die holds the payload strip, two banks on each side, a
-middle band of about 75 um, two more banks on each side, and the south payload
-strip. A bank is a 2 x 2 group of macros, about 39 x 67 um. Its two left macros
-are flipped (FN, pins east) and its two right ones are not (N, pins west), so
-all pins face the bank's own channel of about 22 um, which opens onto the middle
-band. Banks 0 and 1 sit at the north-west, 2 and 3 at the south-west, 4 and 5 at
-the north-east and 6 and 7 at the south-east, each pair ordered west to east,
-with their back sides abutting each other and the die edges.
+Each quadrant holds one bank: bank 0 at the north-west, 1 at the south-west, 2
+at the north-east and 3 at the south-east. A bank is a 2 x 2 group of macros
+that spans its half of the die. Its left column is flipped (FN, pins east) and
+its right column is not (N, pins west), so all pins face the bank's own channel
+of about 50 um. In the west half the left column stands at the die edge and the
+right one at the centre line, and in the east half the other way round, so the
+two inner columns abut at the centre line under the payload bus. Way 0 and way 1 are the north and south macros of
+the west column, ways 2 and 3 those of the east column. The bank's logic is
+held to a region in the channel next to the middle band, at 68% density, and
+the rest of the channel is free for the units of the middle band.
 
-The west middle band holds the ingress and crossbar against the west pins, the
-slot allocator and waiting-table macros 0 to 3. The east middle band holds
-macros 4 to 7, the scheduler with its bitmaps in one region, the grant output,
-and the CSR block and statistics against the east pins. Each waiting-table half
-is a row of two facing macro pairs. The west banks are near the crossbar and far
-from the grant port, and the east banks the other way round, so the path from
-crossbar to grant is about equally long for every bank. Each hop of up to
-230 um has a cycle of its own. Requests and results cross the payload band on
-M4 and M6 at right angles to the bus.
+The middle band between the north and south banks holds the waiting table as
+two rows of facing macro pairs (macros 0 to 3 west of the centre, 4 to 7 east),
+the ingress and crossbar against the west pins, the slot allocator, the
+scheduler with its bitmaps, the grant output, and the CSR block and statistics
+against the east pins. The west banks are near the crossbar and far from the
+grant port, and the east banks the other way round, so the path from crossbar
+to grant is about equally long for every bank. Each hop of up to 230 um has a
+cycle of its own. Requests and results cross the payload band on M4 and M6 at
+right angles to the bus.
 
-Region densities are budgeted at 65% or less. A bank's logic (about 750 to 900
-um\ :sup:`2`) stands in its channel of about 1,480 um\ :sup:`2`, 51 to 61%.
-Each macro input needs hold padding (the macro's 50 ps hold, derated), so room
-is left at the channel walls.
+Region densities are budgeted at 65% or less. Each macro input needs hold
+padding (the macro's 50 ps hold, derated), so a 2 um strip along every pin wall
+is kept free of logic for hold buffers.
 
 Power
 -----

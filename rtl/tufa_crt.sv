@@ -55,6 +55,15 @@ module tufa_crt
     .rst_n    (core_rst_n)
   );
 
+  // The port handshake registers take the synchronized reset and the rest of
+  // the core a copy one cycle later, so a transfer at the edge where the
+  // ports close is taken before the core enters reset.
+  logic core_rst_n_q;
+
+  always_ff @(posedge clk) begin
+    core_rst_n_q <= core_rst_n;
+  end
+
   tufa_reset_sync u_fabric_reset (
     .clk      (hclk),
     .rst_in_n (hresetn),
@@ -105,7 +114,7 @@ module tufa_crt
     .ahb_hreadyout  (ahb_hreadyout),
     .ahb_hresp      (ahb_hresp),
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_rst_n_q),
     .scan_en        (scan_en),
     .ctrl_enable    (ctrl_enable),
     .vc_limit       (vc_limit),
@@ -132,29 +141,39 @@ module tufa_crt
   ingress_entry_t return_head;
   logic           request_pop;
   logic           return_pop;
+  logic           request_older;
+  logic           return_older;
+  logic           request_over_limit;
+  logic [95:0]    request_limits;
   logic           ev_request;
   logic           ev_return;
 
   tufa_ingress #(
     .NUM_BANKS (NUM_BANKS)
   ) u_ingress (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .req_valid    (req_valid),
-    .req_ready    (req_ready),
-    .req_data     (req_data),
-    .ret_valid    (ret_valid),
-    .ret_ready    (ret_ready),
-    .ret_data     (ret_data),
-    .core_ready   (core_ready),
-    .halted       (halted),
-    .ctrl_enable  (ctrl_enable),
-    .request_head (request_head),
-    .request_pop  (request_pop),
-    .return_head  (return_head),
-    .return_pop   (return_pop),
-    .ev_request   (ev_request),
-    .ev_return    (ev_return)
+    .clk                (clk),
+    .port_rst_n         (core_rst_n),
+    .rst_n              (core_rst_n_q),
+    .req_valid          (req_valid),
+    .req_ready          (req_ready),
+    .req_data           (req_data),
+    .ret_valid          (ret_valid),
+    .ret_ready          (ret_ready),
+    .ret_data           (ret_data),
+    .core_ready         (core_ready),
+    .halted             (halted),
+    .ctrl_enable        (ctrl_enable),
+    .vc_limit           (vc_limit),
+    .request_head       (request_head),
+    .request_pop        (request_pop),
+    .return_head        (return_head),
+    .return_pop         (return_pop),
+    .request_older      (request_older),
+    .return_older       (return_older),
+    .request_over_limit (request_over_limit),
+    .limit              (request_limits),
+    .ev_request         (ev_request),
+    .ev_return          (ev_return)
   );
 
   // crossbar
@@ -175,11 +194,14 @@ module tufa_crt
     .NUM_BANKS (NUM_BANKS)
   ) u_xbar (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_rst_n_q),
     .request_head       (request_head),
     .request_pop        (request_pop),
     .return_head        (return_head),
     .return_pop         (return_pop),
+    .request_older      (request_older),
+    .return_older       (return_older),
+    .request_over_limit (request_over_limit),
     .wake_in            (wake),
     .wake_taken         (wake_taken),
     .offer_valid        (offer_valid),
@@ -188,7 +210,7 @@ module tufa_crt
     .grant_credit_merge (grant_credit_merge),
     .grant_credit_port  (grant_credit_port),
     .link_credit        (link_credit),
-    .vc_limit           (vc_limit),
+    .vc_limit           (request_limits),
     .halted             (halted),
     .core_ready         (core_ready),
     .lane_a             (lane_a),
@@ -209,7 +231,7 @@ module tufa_crt
     ) u_bank (
       .clk            (clk),
       .scan_en        (scan_en),
-      .rst_n          (core_rst_n),
+      .rst_n          (core_rst_n_q),
       .lane_a         (lane_a),
       .lane_a_here    (lane_a_bank[b]),
       .lane_b         (lane_b),
@@ -259,7 +281,7 @@ module tufa_crt
     .NUM_BANKS (NUM_BANKS)
   ) u_merge (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (core_rst_n_q),
     .results              (bank_results),
     .clear_done           (clear_done),
     .bank_inject_applied  (bank_inject_applied),
@@ -298,7 +320,7 @@ module tufa_crt
   tufa_slot_alloc u_slot_alloc (
     .clk         (clk),
     .scan_en     (scan_en),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_n_q),
     .free_valid  (free_valid),
     .free_slot   (free_slot),
     .offer_valid (offer_valid),
@@ -312,7 +334,7 @@ module tufa_crt
   tufa_sched u_sched (
     .clk         (clk),
     .scan_en     (scan_en),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_n_q),
     .halted      (halted),
     .arm_a_valid (arm_a_valid),
     .arm_a_slot  (arm_a_slot),
@@ -328,7 +350,7 @@ module tufa_crt
   tufa_waitq u_waitq (
     .clk            (clk),
     .scan_en        (scan_en),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_rst_n_q),
     .pick_valid     (pick_valid),
     .pick_slot      (pick_slot),
     .record_valid   (record_valid),
@@ -359,7 +381,8 @@ module tufa_crt
   tufa_gnt_out u_gnt_out (
     .clk           (clk),
     .scan_en       (scan_en),
-    .rst_n         (core_rst_n),
+    .port_rst_n    (core_rst_n),
+    .rst_n         (core_rst_n_q),
     .push_valid    (grant_push),
     .push_data     (grant_data),
     .gnt_valid     (gnt_valid),
@@ -374,7 +397,7 @@ module tufa_crt
   tufa_stats u_stats (
     .clk                  (clk),
     .scan_en              (scan_en),
-    .rst_n                (core_rst_n),
+    .rst_n                (core_rst_n_q),
     .start                (stats_start),
     .stop                 (stats_stop),
     .ev_request           (ev_request),

@@ -1,12 +1,14 @@
 // Request and return ports: two-entry skid buffers with registered ready.
-// Each entry is hashed on capture and stamped with its transfer cycle, which
-// the crossbar uses to order a return against a request on one bank.
+// Each entry is hashed on capture and stamped with its transfer cycle. The
+// crossbar orders a return against a request on one bank by the age flags
+// formed here from the stamps of the next heads.
 module tufa_ingress
   import tufa_pkg::*;
 #(
   parameter int NUM_BANKS = 8
 ) (
   input  logic           clk,
+  input  logic           port_rst_n,
   input  logic           rst_n,
   input  logic           req_valid,
   output logic           req_ready,
@@ -17,10 +19,15 @@ module tufa_ingress
   input  logic           core_ready,
   input  logic           halted,
   input  logic           ctrl_enable,
+  input  logic [95:0]    vc_limit,
   output ingress_entry_t request_head,
   input  logic           request_pop,
   output ingress_entry_t return_head,
   input  logic           return_pop,
+  output logic           request_older,
+  output logic           return_older,
+  output logic           request_over_limit,
+  output logic [95:0]    limit,
   output logic           ev_request,
   output logic           ev_return
 );
@@ -28,21 +35,26 @@ module tufa_ingress
   localparam int REQUEST = 0;
   localparam int RETURN = 1;
 
-  logic           enable_q;
-  logic           allow;
-  logic [5:0]     stamp_q;
-  ingress_entry_t incoming [2];
-  logic [1:0]     port_valid;
-  logic [1:0]     pop;
-  logic [1:0]     push;
-  logic [1:0]     ready_q;
-  logic [1:0]     count_q [2];
-  logic [1:0]     count_next [2];
-  ingress_entry_t head_q [2];
-  ingress_entry_t tail_q [2];
+  localparam int BANK_BITS = bank_bits(NUM_BANKS);
+
+  logic                 enable_q;
+  logic                 allow;
+  logic [5:0]           stamp_q;
+  ingress_entry_t       incoming [2];
+  logic [1:0]           port_valid;
+  logic [1:0]           pop;
+  logic [1:0]           push;
+  logic [1:0]           ready_q;
+  logic [1:0]           count_q [2];
+  logic [1:0]           count_next [2];
+  ingress_entry_t       entry_q [2][2];
+  logic [1:0]           write_q;
+  logic [1:0]           read_q;
+  logic [BANK_BITS-1:0] head_bank_q [2];
+  logic [5:0]           head_stamp_q [2];
 
   always_ff @(posedge clk) begin
-    enable_q <= rst_n & ctrl_enable;
+    enable_q <= port_rst_n & ctrl_enable;
     if (!rst_n) begin
       stamp_q <= '0;
     end else begin
@@ -83,21 +95,25 @@ module tufa_ingress
     end
   end
 
+  // Each buffer is a pair of entries with read and write pointers, so a pop
+  // only steps a pointer and the entries are written by the port alone.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (pop[p] && count_q[p] == 2'd2) begin
-        head_q[p] <= tail_q[p];
-      end else if (push[p] && (count_q[p] == 2'd0 || pop[p])) begin
-        head_q[p] <= incoming[p];
-      end
-      if (push[p] && count_q[p] == 2'd1 && !pop[p]) begin
-        tail_q[p] <= incoming[p];
+      if (push[p]) begin
+        entry_q[p][write_q[p]] <= incoming[p];
       end
       if (!rst_n) begin
         count_q[p] <= '0;
-        ready_q[p] <= 1'b0;
+        write_q[p] <= 1'b0;
+        read_q[p] <= 1'b0;
       end else begin
         count_q[p] <= count_next[p];
+        write_q[p] <= write_q[p] ^ push[p];
+        read_q[p] <= read_q[p] ^ pop[p];
+      end
+      if (!port_rst_n) begin
+        ready_q[p] <= 1'b0;
+      end else begin
         ready_q[p] <= allow && count_next[p] <= 2'd1;
       end
     end
@@ -108,11 +124,123 @@ module tufa_ingress
   assign req_ready = ready_q[REQUEST];
   assign ret_ready = ready_q[RETURN];
 
+  // head bank and stamp
+  // The crossbar arbitrates on these two fields, so they are kept in
+  // registers of their own instead of behind the read pointer.
+  logic [BANK_BITS-1:0] bank_popped [2];
+  logic [BANK_BITS-1:0] bank_held [2];
+  logic [5:0]           stamp_popped [2];
+  logic [5:0]           stamp_held [2];
+
   always_comb begin
-    request_head = head_q[REQUEST];
+    for (int p = 0; p < 2; p++) begin
+      if (count_q[p] == 2'd2) begin
+        bank_popped[p] = entry_q[p][!read_q[p]].index[BANK_BITS-1:0];
+        stamp_popped[p] = entry_q[p][!read_q[p]].stamp;
+      end else begin
+        bank_popped[p] = incoming[p].index[BANK_BITS-1:0];
+        stamp_popped[p] = stamp_q;
+      end
+      if (count_q[p] == 2'd0) begin
+        bank_held[p] = incoming[p].index[BANK_BITS-1:0];
+        stamp_held[p] = stamp_q;
+      end else begin
+        bank_held[p] = head_bank_q[p];
+        stamp_held[p] = head_stamp_q[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (pop[p]) begin
+        head_bank_q[p] <= bank_popped[p];
+        head_stamp_q[p] <= stamp_popped[p];
+      end else begin
+        head_bank_q[p] <= bank_held[p];
+        head_stamp_q[p] <= stamp_held[p];
+      end
+    end
+  end
+
+  // Age of the request head against the return head, formed for each pair of
+  // pops ahead of the pops themselves. Stamps count transfer cycles. A
+  // request held back for 32 cycles or more can look younger than it is,
+  // which only lets a return go first.
+  logic [1:0] order_next;
+
+  function automatic logic [1:0] stamp_order(logic [5:0] request_stamp, logic [5:0] return_stamp);
+    logic [5:0] difference;
+    difference = request_stamp - return_stamp;
+    return {difference[5], !difference[5] && difference != 6'd0};
+  endfunction
+
+  always_comb begin
+    logic [1:0] order [4];
+    for (int c = 0; c < 4; c++) begin
+      order[c] = stamp_order(c[0] ? stamp_popped[REQUEST] : stamp_held[REQUEST],
+                             c[1] ? stamp_popped[RETURN] : stamp_held[RETURN]);
+    end
+    order_next = order[pop];
+  end
+
+  always_ff @(posedge clk) begin
+    request_older <= order_next[1];
+    return_older <= order_next[0];
+  end
+
+  // The VC limits come from the far side of the block and are registered
+  // twice here. Each stored request is compared with the first copy a cycle
+  // ahead, so the crossbar gets the outcome from a register, and it agrees
+  // with the second copy, which the crossbar hands to the bank.
+  logic [95:0] limit_early_q;
+  logic [95:0] limit_q;
+  logic [1:0]  over_limit_q;
+
+  always_ff @(posedge clk) begin
+    limit_early_q <= vc_limit;
+    limit_q <= limit_early_q;
+  end
+
+  assign limit = limit_q;
+
+  function automatic logic above_limit(logic [11:0] amount, logic [2:0] vc, logic [95:0] limits);
+    return amount > limits[12 * vc +: 12];
+  endfunction
+
+  // A request arriving at the port is compared with all eight limits, and
+  // its VC only selects the outcome, since it comes late from the pins.
+  logic [7:0] incoming_above;
+  logic       incoming_over;
+
+  always_comb begin
+    for (int v = 0; v < 8; v++) begin
+      incoming_above[v] = req_data[34:23] > limit_early_q[12 * v +: 12];
+    end
+    incoming_over = incoming_above[req_data[22:20]];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (push[REQUEST] && write_q[REQUEST] == 1'(k)) begin
+        over_limit_q[k] <= incoming_over;
+      end else begin
+        over_limit_q[k] <= above_limit(entry_q[REQUEST][k].amount, tag_vc(entry_q[REQUEST][k].tag, NUM_BANKS),
+                                       limit_early_q);
+      end
+    end
+  end
+
+  assign request_over_limit = over_limit_q[read_q[REQUEST]];
+
+  // heads
+  always_comb begin
+    request_head = entry_q[REQUEST][read_q[REQUEST]];
     request_head.valid = count_q[REQUEST] != 2'd0;
-    return_head = head_q[RETURN];
+    request_head.index[BANK_BITS-1:0] = head_bank_q[REQUEST];
+    return_head = entry_q[RETURN][read_q[RETURN]];
     return_head.valid = count_q[RETURN] != 2'd0;
+    return_head.index[BANK_BITS-1:0] = head_bank_q[RETURN];
   end
 
   // checks

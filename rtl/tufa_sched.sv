@@ -43,24 +43,32 @@ module tufa_sched (
   end
 
   // Round robin: the first set bit above the last one taken, else the first.
-  function automatic logic [5:0] round_robin(logic [31:0] bits, logic [4:0] last);
+  // The choice is one-hot, so the bitmaps and the group registers take it
+  // without a decoder.
+  function automatic logic [31:0] first_set(logic [31:0] bits);
+    logic [31:0] upto;
+    upto = bits;
+    for (int span = 1; span < 32; span = span * 2) begin
+      upto = upto | (upto << span);
+    end
+    return bits & ~(upto << 1);
+  endfunction
+
+  function automatic logic [31:0] round_robin(logic [31:0] bits, logic [4:0] last);
     logic [31:0] above;
-    logic [5:0]  choice;
     for (int i = 0; i < 32; i++) begin
       above[i] = bits[i] && (5'(i) > last);
     end
-    choice = '0;
-    for (int i = 31; i >= 0; i--) begin
-      if (bits[i]) begin
-        choice = {1'b1, 5'(i)};
-      end
+    return (|above) ? first_set(above) : first_set(bits);
+  endfunction
+
+  function automatic logic [4:0] encode(logic [31:0] hot);
+    logic [4:0] number;
+    number = '0;
+    for (int i = 0; i < 32; i++) begin
+      number |= {5{hot[i]}} & 5'(i);
     end
-    for (int i = 31; i >= 0; i--) begin
-      if (above[i]) begin
-        choice = {1'b1, 5'(i)};
-      end
-    end
-    return choice;
+    return number;
   endfunction
 
   logic [31:0] ready_q [GROUPS];
@@ -70,16 +78,19 @@ module tufa_sched (
   logic [GROUPS-1:0] group_clk;
 
   // first level: a group with ready slots
-  logic       group_valid_q;
-  logic [4:0] group_q;
-  logic [4:0] last_group_q;
-  logic [5:0] group_choice;
+  logic              group_valid_q;
+  logic [4:0]        group_q;
+  logic [GROUPS-1:0] group_hot_q;
+  logic [4:0]        last_group_q;
+  logic [GROUPS-1:0] group_choice;
+  logic [4:0]        group_number;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       group_any[g] = |ready_q[g];
     end
     group_choice = round_robin(group_any, last_group_q);
+    group_number = encode(group_choice);
   end
 
   always_ff @(posedge clk) begin
@@ -87,29 +98,45 @@ module tufa_sched (
       group_valid_q <= 1'b0;
       last_group_q <= '0;
     end else begin
-      group_valid_q <= group_choice[5];
-      if (group_choice[5]) begin
-        group_q <= group_choice[4:0];
-        last_group_q <= group_choice[4:0];
+      group_valid_q <= |group_any;
+      if (|group_any) begin
+        group_q <= group_number;
+        group_hot_q <= group_choice;
+        last_group_q <= group_number;
       end
     end
   end
 
   // second level: a slot of that group
-  logic [3:0]  credits_q;
-  logic [31:0] candidates;
-  logic [5:0]  bit_choice;
-  logic        pick;
+  logic [3:0]        credits_q;
+  logic [31:0]       candidates;
+  logic [4:0]        candidate_last;
+  logic [31:0]       bit_choice;
+  logic              pick;
+  logic [GROUPS-1:0] pick_group_hot_q;
+  logic [31:0]       pick_bit_hot_q;
+
+  // The group is selected by its one-hot copy, which spreads the select over
+  // 32 registers instead of five.
+  always_comb begin
+    candidates = '0;
+    candidate_last = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      candidates |= {32{group_hot_q[g]}} & ready_q[g];
+      candidate_last |= {5{group_hot_q[g]}} & last_bit_q[g];
+    end
+  end
 
   // The bitmaps take a pick one cycle after it is made, so the search
   // leaves out the slot picked last.
   always_comb begin
-    candidates = ready_q[group_q];
+    logic [31:0] search;
+    search = candidates;
     if (pick_valid && pick_slot[9:5] == group_q) begin
-      candidates[pick_slot[4:0]] = 1'b0;
+      search = candidates & ~pick_bit_hot_q;
     end
-    bit_choice = round_robin(candidates, last_bit_q[group_q]);
-    pick = group_valid_q && bit_choice[5] && credits_q != 4'd0 && !halted_q;
+    bit_choice = round_robin(search, candidate_last);
+    pick = group_valid_q && (|search) && credits_q != 4'd0 && !halted_q;
   end
 
   // Picks stop when every wake buffer entry is held by a read in flight or a wake.
@@ -117,11 +144,14 @@ module tufa_sched (
     if (!rst_n) begin
       credits_q <= 4'(WAKE_CREDITS);
       pick_valid <= 1'b0;
+      pick_group_hot_q <= '0;
     end else begin
       credits_q <= credits_q - 4'(pick) + 4'(wake_taken_q);
       pick_valid <= pick;
+      pick_group_hot_q <= {GROUPS{pick}} & group_hot_q;
     end
-    pick_slot <= {group_q, bit_choice[4:0]};
+    pick_slot <= {group_q, encode(bit_choice)};
+    pick_bit_hot_q <= bit_choice;
   end
 
   // bitmaps, in clock-gated groups of 32
@@ -137,7 +167,7 @@ module tufa_sched (
     assign group_enable[g] = !rst_n || (arm_a_q.valid && arm_a_q.slot[9:5] == 5'(g))
                              || (arm_b_q.valid && arm_b_q.slot[9:5] == 5'(g))
                              || (clear_q.valid && clear_q.slot[9:5] == 5'(g))
-                             || (pick_valid && pick_slot[9:5] == 5'(g));
+                             || pick_group_hot_q[g];
 
     tufa_clock_gate u_gate (
       .clk     (clk),
@@ -151,7 +181,7 @@ module tufa_sched (
         arm[i] = (arm_a_q.valid && arm_a_q.slot == 10'(32 * g + i))
                  || (arm_b_q.valid && arm_b_q.slot == 10'(32 * g + i));
         clear[i] = clear_q.valid && clear_q.slot == 10'(32 * g + i);
-        picked[i] = pick_valid && pick_slot == 10'(32 * g + i);
+        picked[i] = pick_group_hot_q[g] && pick_bit_hot_q[i];
       end
       busy_left = busy_bits_q & ~clear;
     end
@@ -167,7 +197,7 @@ module tufa_sched (
       end else begin
         ready_bits_q <= (ready_bits_q | (arm & ~busy_left)) & ~picked;
         busy_bits_q <= busy_left | picked;
-        if (|picked) begin
+        if (pick_group_hot_q[g]) begin
           last_q <= pick_slot[4:0];
         end
       end

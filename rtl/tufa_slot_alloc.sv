@@ -24,6 +24,7 @@ module tufa_slot_alloc (
   logic [7:0]   has_free;
   logic         search_valid_q;
   logic [2:0]   search_macro_q;
+  logic [7:0]   search_hot_q;
   logic [2:0]   next_macro;
   logic         next_valid;
   logic         search_enable;
@@ -56,9 +57,13 @@ module tufa_slot_alloc (
   logic [9:0] found_bit_q;
 
   // The bitmap clears a found slot one cycle later, so the search leaves out
-  // the slot found last.
+  // the slot found last. The macro is selected by a one-hot copy of its
+  // number, which spreads the select of 128 bits over eight registers.
   always_comb begin
-    search_bits = free_q[128 * search_macro_q +: 128];
+    search_bits = '0;
+    for (int m = 0; m < 8; m++) begin
+      search_bits |= {128{search_hot_q[m]}} & free_q[128 * m +: 128];
+    end
     if (found_q && found_bit_q[9:7] == search_macro_q) begin
       search_bits[found_bit_q[6:0]] = 1'b0;
     end
@@ -93,9 +98,11 @@ module tufa_slot_alloc (
     if (!rst_n) begin
       search_valid_q <= 1'b0;
       search_macro_q <= '0;
+      search_hot_q <= 8'd1;
     end else if (search_enable || !search_valid_q) begin
       search_valid_q <= next_valid;
       search_macro_q <= next_macro;
+      search_hot_q <= 8'd1 << next_macro;
     end
   end
 

@@ -121,13 +121,37 @@ module tufa_stats (
   assign increment[8] = ecc_uncorrectable_q;
   assign increment[9] = {1'b0, return_error_q};
 
+  // Count plus one, with the carries formed by a prefix AND of log depth
+  function automatic logic [31:0] increment_one(logic [31:0] value);
+    logic [31:0] upto;
+    upto = value;
+    for (int span = 1; span < 32; span = span * 2) begin
+      upto = upto & ~(~upto << span);
+    end
+    return value ^ {upto[30:0], 1'b1};
+  endfunction
+
   for (genvar i = 0; i < NUM_COUNTERS; i++) begin : g_counter
     logic [31:0] count_q;
-    logic [32:0] sum;
+    logic [31:0] sum;
+    logic        saturate;
     logic [31:0] next_count;
 
-    assign sum = {1'b0, count_q} + {31'b0, increment[i]};
-    assign next_count = sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+    // The sums for an increment of one and two are formed from the count
+    // alone and the increment only selects among them. The saturation test is
+    // also taken from the count rather than from a carry out.
+    always_comb begin
+      logic [31:0] upper;
+      upper = increment_one({1'b0, count_q[31:1]});
+      case (increment[i])
+        2'd1:    sum = increment_one(count_q);
+        2'd2:    sum = {upper[30:0], count_q[0]};
+        default: sum = count_q;
+      endcase
+    end
+
+    assign saturate = (&count_q[31:1]) && (increment[i][1] || (increment[i][0] && count_q[0]));
+    assign next_count = saturate ? 32'hFFFF_FFFF : sum;
 
     always_ff @(posedge counter_clk) begin
       if (!rst_n || start_act) begin

@@ -15,6 +15,9 @@ module tufa_xbar
   output logic                 request_pop,
   input  ingress_entry_t       return_head,
   output logic                 return_pop,
+  input  logic                 request_older,
+  input  logic                 return_older,
+  input  logic                 request_over_limit,
   input  wake_t                wake_in,
   output logic                 wake_taken,
   input  logic                 offer_valid,
@@ -38,7 +41,6 @@ module tufa_xbar
   localparam int WAKE_DEPTH = 8;
   localparam logic [3:0] WAKE_PATIENCE = 4'd15;
 
-  logic [95:0] limit_q;
   logic        halted_q;
   logic        ready_q;
   logic [4:0]  grant_credits_q;
@@ -48,7 +50,6 @@ module tufa_xbar
   logic        turn_a_q;
 
   always_ff @(posedge clk) begin
-    limit_q <= vc_limit;
     halted_q <= rst_n & halted;
     ready_q <= rst_n & core_ready;
   end
@@ -109,10 +110,10 @@ module tufa_xbar
 
   always_comb begin
     request_vc = tag_vc(request_head.tag, NUM_BANKS);
-    request_limit = limit_q[12 * request_vc +: 12];
+    request_limit = vc_limit[12 * request_vc +: 12];
     if (request_head.amount_zero) begin
       request_status = STATUS_AMOUNT_ZERO;
-    end else if (request_head.amount > request_limit) begin
+    end else if (request_over_limit) begin
       request_status = STATUS_VC_LIMIT;
     end else begin
       request_status = STATUS_GRANT;
@@ -131,9 +132,6 @@ module tufa_xbar
   logic [BANK_BITS-1:0] a_bank;
   logic [BANK_BITS-1:0] b_bank;
   logic                 conflict;
-  logic [5:0]           stamp_difference;
-  logic                 request_older;
-  logic                 return_older;
   logic                 take_turn;
   logic                 a_first;
   logic                 issue_a;
@@ -155,12 +153,6 @@ module tufa_xbar
     end
     b_bank = return_head.index[BANK_BITS-1:0];
     conflict = a_valid && b_valid && a_bank == b_bank;
-
-    // Stamps count transfer cycles. A request held back for 32 cycles or more
-    // can look younger than it is, which only lets a return go first.
-    stamp_difference = request_head.stamp - return_head.stamp;
-    request_older = stamp_difference[5];
-    return_older = !stamp_difference[5] && stamp_difference != 6'd0;
     take_turn = 1'b0;
     if (pick_request && request_older) begin
       a_first = 1'b1;
