@@ -257,7 +257,9 @@ woken. A wake is granted if the context's credit plus its amount is within the
 VC limit, and then the next waiting request is woken in turn. A wake that does
 not fit stays at the head until the next return. The limit is read when the
 wake takes effect, so a waiting request whose amount is above a lowered limit is
-rejected with ``VC_LIMIT``, and the next one is woken.
+rejected with ``VC_LIMIT``, and the next one is woken. Credit that was granted
+before a limit was lowered stays outstanding, above the new limit, until it is
+returned.
 
 Order and timing
 ----------------

@@ -300,9 +300,12 @@ merge stage hands it a hit vector (live ways whose tag equals the key's), a free
 vector (dead ways), the four entries, and whether the key equals the key of the
 operation ahead. If that operation wrote the same set, the loop sets the hit bit
 of its way from the key equality and its liveness after the write, and the free
-bit from its liveness. It then takes the lowest hit or free way, selects the
-entry (the forwarded one for that way), adds or subtracts the amount, compares
-against the limit and builds the result. Two misses to one set in a row thus
+bit from its liveness. It then takes the hit way if there is one, and the
+lowest free way only on a miss, selects the entry (the forwarded one for that
+way), adds or subtracts the amount, compares against the limit and builds the
+result. The key equality for an operation ahead that is a wake compares with
+the key rebuilt from the wake's stored tag at its merge stage, since a wake
+carries no key of its own. Two misses to one set in a row thus
 take different ways, and a way that a return has just freed can be reused at
 once.
 
@@ -358,6 +361,34 @@ come only from lane A (an unused pre-assigned slot, or a wake that left its
 list), so the allocator takes back at most one slot a cycle. It offers one a
 cycle, rotating over the macros, which keeps consecutive enqueues in different
 macros.
+
+Rules from the protocol models
+------------------------------
+
+The two Murphi models in ``model/`` (``make model``) check credit conservation,
+order within a context, no lost or repeated response, no slot leak and no
+stranded list, at the smallest sizes at which requests collide. They found no
+fault in the rules above. Writing them settled these points, which the design
+follows:
+
+* A wake is checked against the VC limit first and then for fit. Only a wake
+  that would leave the list is re-armed on a null next with ``pending`` of 2 or
+  more. A wake that does not fit is never re-armed.
+* An arm that reaches the scheduler's bitmaps on the edge at which its slot's
+  pick is applied is dropped, so a slot is never picked again behind its own
+  wake.
+* An arm can reach the scheduler after the wake that freed its slot, when two
+  returns meet one waiting request. The busy bit alone drops it.
+* A request rejected at the crossbar takes no slot.
+* A request is decided against the limit looked up at the crossbar and a wake
+  against the limit at the bank. Credit granted before a limit is lowered can
+  stay above the new limit until it is returned.
+* A record write takes its macro's write port first, then the head of the
+  next-write buffer, then a new link write, which joins the buffer whenever the
+  buffer is not empty.
+
+Each of the models' counterexample traces, found on deliberately broken
+variants (``tests/cases/model/``), is also a testbench case.
 
 Errors
 ------
