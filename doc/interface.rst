@@ -248,6 +248,8 @@ Returns and wakes
 -----------------
 
 A return lowers the outstanding credit of its context by its amount. A return
+of zero is allowed and changes nothing, but it still wakes the head of a
+waiting list. A return
 for a key with no live context is dropped and counted in ``RETURN_ERRORS``. A
 return above the outstanding credit sets the credit to zero and is counted in
 ``RETURN_ERRORS`` as well. Returns have no response.

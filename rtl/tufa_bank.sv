@@ -7,7 +7,7 @@
 module tufa_bank
   import tufa_pkg::*;
 #(
-  parameter int NUM_BANKS = 8,
+  parameter int NUM_BANKS = 4,
   parameter int BANK = 0
 ) (
   input  logic         clk,

@@ -2,7 +2,7 @@
 module tufa_crt
   import tufa_pkg::*;
 #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 4
 ) (
   input  logic         clk,
   input  logic         hclk,

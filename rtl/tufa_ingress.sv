@@ -5,7 +5,7 @@
 module tufa_ingress
   import tufa_pkg::*;
 #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 4
 ) (
   input  logic           clk,
   input  logic           port_rst_n,

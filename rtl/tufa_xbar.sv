@@ -7,7 +7,7 @@
 module tufa_xbar
   import tufa_pkg::*;
 #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 4
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

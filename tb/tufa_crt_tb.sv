@@ -42,7 +42,7 @@ module tufa_crt_tb;
   logic [31:0] ahb_hrdata;
   logic ahb_hreadyout;
   logic ahb_hresp;
-  logic scan_en = 1'b0;
+  logic scan_en = 1'b1;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
@@ -159,6 +159,8 @@ module tufa_crt_tb;
     // Values for the design's inputs, applied by the module at the next edge
     logic drive_rst_n = 1'b0;
     logic applied_rst_n = 1'b0;
+    logic drive_scan_en = 1'b1;
+    logic [15:0] drive_scan_in = '0;
     logic drive_hresetn = 1'b0;
     logic drive_req_valid = 1'b0;
     logic [127:0] drive_req_data = '0;
@@ -201,7 +203,8 @@ module tufa_crt_tb;
     return_item_t return_held;
     bit request_busy = 1'b0;
     bit return_busy = 1'b0;
-    int next_tag = 1;
+    // Tags start near the top, so that every long run wraps them
+    int next_tag = 32'hFF00;
 
     // Grant-ready policy
     int gnt_ready_percent = 100;
@@ -539,6 +542,7 @@ module tufa_crt_tb;
       for (int word = 0; word < 9; word++) payload[word * 64 +: 64] = payload_rand();
       drive_pld = payload;
       payload_last = payload;
+      drive_scan_in = 16'(payload_rand());
 
       // Discard everything once the core reset has acted
       if (reset_release_edge < 0 && !reset_discarded && next_edge >= reset_fall_edge + reset_entry_edges) begin
@@ -710,7 +714,8 @@ module tufa_crt_tb;
 
     // Key in a chosen bank and set; number picks the context within the set
     function automatic logic [22:0] key_at(int bank, int set, int vc, int number);
-      return make_key(bank_set_index(bank, set), 13'((vc << 10) | (number & 32'h3FF)));
+      if (bank >= NUM_BANKS || set >= SETS) fail($sformatf("no bank %0d set %0d in the table", bank, set));
+      return make_key(bank_set_index(bank, set), key_tag_t'((vc << VC_SHIFT) | (number & ((1 << VC_SHIFT) - 1))));
     endfunction
 
     // AHB-Lite master, one transfer at a time. A test posts the transfer and
@@ -727,6 +732,8 @@ module tufa_crt_tb;
     logic [31:0] ahb_command_wdata;
     logic [2:0] ahb_command_size;
     logic [2:0] ahb_burst = 3'd0;
+    bit ahb_sequential = 1'b0;
+    bit ahb_busy = 1'b0;
     logic [3:0] ahb_prot = 4'b0011;
     bit ahb_lock = 1'b0;
     logic [31:0] ahb_result_rdata;
@@ -738,12 +745,12 @@ module tufa_crt_tb;
     function void ahb_tick();
       case (ahb_phase)
         0: begin
-          drive_hsel = 1'b0;
-          drive_htrans = 2'b00;
+          drive_hsel = ahb_busy;
+          drive_htrans = {1'b0, ahb_busy};
           if (ahb_go && hresetn === 1'b1) begin
             drive_hsel = 1'b1;
             drive_haddr = ahb_command_address;
-            drive_htrans = 2'b10;
+            drive_htrans = {1'b1, ahb_sequential};
             drive_hwrite = ahb_command_write;
             drive_hsize = ahb_command_size;
             drive_hburst = ahb_burst;
@@ -765,8 +772,8 @@ module tufa_crt_tb;
           end
         end
         2: begin
-          drive_hsel = 1'b0;
-          drive_htrans = 2'b00;
+          drive_hsel = ahb_busy;
+          drive_htrans = {1'b0, ahb_busy};
           drive_haddr = fill_word();
           drive_hwdata = ahb_command_write ? ahb_command_wdata : fill_word();
           ahb_wait_states = 0;
@@ -963,9 +970,19 @@ module tufa_crt_tb;
       applied_rst_n = drive_rst_n;
     endfunction
 
+    // scan_en is high for the first two cycles, while both resets are low.
+    // It opens every clock gate and closes the memories, and the resets that
+    // follow must clear whatever that left behind.
     task automatic start_up();
+      if (NUM_BANKS != 4 && NUM_BANKS != 8) fail($sformatf("the hash has no form for %0d banks", NUM_BANKS));
       model = new();
       note_limit_reset();
+      fork
+        begin
+          step(2);
+          drive_scan_en = 1'b0;
+        end
+      join_none
       repeat (6) @(posedge hclk);
       fabric_reset_release();
       step(4);
@@ -1215,7 +1232,7 @@ module tufa_crt_tb;
         traffic_amounts.push_back(4);
       end
       for (int n = 0; n < 8; n++) begin
-        traffic_keys.push_back(key_at(n, 60 + n, 1, 400 + n));
+        traffic_keys.push_back(key_at(n % NUM_BANKS, 60 + n, 1, 400 + n));
         traffic_amounts.push_back(8);
       end
       keys = traffic_keys;
@@ -1238,21 +1255,21 @@ module tufa_crt_tb;
       drain_and_probe(keys, "waiting traffic");
 
       // The request lane's share with wakes pending: requests every cycle to
-      // banks 0 to 3, and eight contexts in banks 4 to 7 with long lists whose
-      // grants are returned at once, so that wakes always wait for the lane.
-      // Requests must keep at least 15 cycles in 16.
+      // the lower half of the banks, and eight contexts in the upper half with
+      // long lists whose grants are returned at once, so that wakes always
+      // wait for the lane. Requests must keep at least 15 cycles in 16.
       set_vc_limit(4, 1);
       traffic_keys.delete();
       traffic_amounts.delete();
       keys.delete();
-      for (int n = 0; n < 8; n++) keys.push_back(key_at(4 + n % 4, 30 + n, 4, 700 + n));
+      for (int n = 0; n < 8; n++) keys.push_back(key_at(NUM_BANKS / 2 + n % (NUM_BANKS / 2), 30 + n, 4, 700 + n));
       foreach (keys[n]) void'(push_request(keys[n], 1));
       settle();
       for (int round = 0; round < 100; round++) begin
         foreach (keys[n]) void'(push_request(keys[n], 1));
       end
       settle();
-      for (int n = 0; n < 16; n++) traffic_keys.push_back(key_at(n % 4, 40 + n, 0, 710 + n));
+      for (int n = 0; n < 16; n++) traffic_keys.push_back(key_at(n % (NUM_BANKS / 2), 40 + n, 0, 710 + n));
       collect_grants = 1'b1;
       granted_fifo.delete();
       foreach (keys[n]) push_return(keys[n], 1);
@@ -1284,7 +1301,7 @@ module tufa_crt_tb;
       traffic_keys.delete();
 
       // a list of 40 on one context, woken by returns as its grants come back
-      key = key_at(5, 3, 2, 500);
+      key = key_at(5 % NUM_BANKS, 3, 2, 500);
       collect_grants = 1'b1;
       void'(push_request(key, 100));
       settle();
@@ -1300,7 +1317,7 @@ module tufa_crt_tb;
       // for one operation a cycle on a single context, and that rate should come
       // back once returns resume. We print the rate after the pause as a figure
       // to be held to its goal, not as a failing check.
-      key = key_at(6, 99, 3, 600);
+      key = key_at(6 % NUM_BANKS, 99, 3, 600);
       watch_key = key;
       collect_grants = 1'b1;
       traffic_keys.delete();
@@ -1337,7 +1354,7 @@ module tufa_crt_tb;
       logic [22:0] key;
       logic [22:0] fifth;
 
-      watchdog_cycles = 60000;
+      watchdog_cycles = 100000;
 
       // an amount above its VC limit is rejected and leaves nothing behind
       set_vc_limit(3, 1000);
@@ -1349,13 +1366,23 @@ module tufa_crt_tb;
       push_return(key, 10);
       settle();
 
+      // a wake for nearly the whole limit
+      key = key_at(3, 6, 0, 701);
+      void'(push_request(key, 96));
+      void'(push_request(key, 4000));
+      settle();
+      push_return(key, 96);
+      settle();
+      push_return(key, 4000);
+      settle();
+
       // a fifth key in a set of four live contexts
       for (int way = 0; way < WAYS; way++) begin
-        keys.push_back(key_at(5, 9, 0, 710 + way));
+        keys.push_back(key_at(5 % NUM_BANKS, 9, 0, 710 + way));
         void'(push_request(keys[way], 1));
       end
       settle();
-      fifth = key_at(5, 9, 0, 714);
+      fifth = key_at(5 % NUM_BANKS, 9, 0, 714);
       void'(push_request(fifth, 1));
       settle();
       push_return(keys[2], 1);
@@ -1386,7 +1413,7 @@ module tufa_crt_tb;
       // 1,023 waiting requests on one context, then PENDING_FULL
       stats_start();
       set_vc_limit(5, 1);
-      key = key_at(6, 70, 5, 730);
+      key = key_at(6 % NUM_BANKS, 70, 5, 730);
       void'(push_request(key, 1));
       settle();
       for (int n = 0; n < PENDING_MAX + 1; n++) void'(push_request(key, 1));
@@ -1400,25 +1427,48 @@ module tufa_crt_tb;
       stats_check("pending count", 1'b1);
       core_reset();
 
-      // 4,096 live contexts holding credit
+      // the same in every way of every bank, with the ways below it held by
+      // contexts of VC 0. The last request comes alone, so that it reads the
+      // full count from memory and not from the operation ahead.
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          set_vc_limit(5, 1);
+          for (int n = 0; n < way; n++) void'(push_request(key_at(bank, 71, 0, 740 + n), 1));
+          key = key_at(bank, 71, 5, 731);
+          void'(push_request(key, 1));
+          settle();
+          for (int n = 0; n < PENDING_MAX; n++) void'(push_request(key, 1));
+          settle(4000);
+          void'(push_request(key, 1));
+          settle();
+          if (model.pending_of(key) != PENDING_MAX) fail($sformatf("model holds %0d waiting, expected %0d", model.pending_of(key), PENDING_MAX));
+          core_reset();
+        end
+      end
+
+      // every context of the table live and holding credit
       set_vc_limit(0, 1);
-      for (int index = 0; index < SETS * NUM_BANKS; index++) begin
-        for (int way = 0; way < WAYS; way++) void'(push_request(make_key(index, 13'(way + 1)), 1));
+      for (int index = 0; index < TABLE_SETS; index++) begin
+        for (int way = 0; way < WAYS; way++) void'(push_request(make_key(index, key_tag_t'(way + 1)), 1));
       end
       settle(8000);
       if (model.live_contexts() != CONTEXTS) fail($sformatf("model holds %0d live contexts", model.live_contexts()));
-      void'(push_request(make_key(17, 13'd5), 1));
+      void'(push_request(make_key(17, key_tag_t'(5)), 1));
       settle();
 
-      // then one waiting request on each of 1,024 contexts, and one more
+      // then one waiting request on each of 1,024 contexts, which fills the
+      // waiting table, and one more
       stats_start();
-      for (int index = 0; index < SETS * NUM_BANKS; index++) void'(push_request(make_key(index, 13'd1), 1));
+      for (int n = 0; n < WAIT_SLOTS; n++) begin
+        void'(push_request(make_key(n % TABLE_SETS, key_tag_t'(1 + n / TABLE_SETS)), 1));
+      end
       settle(4000);
-      void'(push_request(make_key(1, 13'd2), 1));
+      if (model.slots_used != WAIT_SLOTS) fail($sformatf("model holds %0d waiting requests, expected a full table", model.slots_used));
+      void'(push_request(make_key(1, key_tag_t'(2)), 1));
       settle();
-      for (int n = 0; n < 8; n++) push_return(make_key(n * 97, 13'd1), 1);
+      for (int n = 0; n < 8; n++) push_return(make_key(n * 97 % TABLE_SETS, key_tag_t'(1)), 1);
       settle();
-      void'(push_request(make_key(3, 13'd3), 1));
+      void'(push_request(make_key(3, key_tag_t'(3)), 1));
       settle();
       stats_stop();
       stats_check("waiting table", 1'b1);
@@ -1437,15 +1487,15 @@ module tufa_crt_tb;
       end
     endtask
 
-    // Queues one request on each of eight new contexts at a time until the
-    // armed flip of a waiting-table macro lands on one of their records. The
-    // batch that took it is returned; the others are drained.
+    // Queues one request on each of eight new contexts at a time, one for each
+    // waiting-table macro, until the armed flip lands on one of their records.
+    // The batch that took it is returned; the others are drained.
     task automatic flip_waiting_record(int first_set, int vc, output logic [22:0] batch[$], output bit applied);
       applied = 1'b0;
       for (int round = 0; round < 16 && !applied; round++) begin
         batch.delete();
-        for (int n = 0; n < NUM_BANKS; n++) begin
-          batch.push_back(key_at(n, first_set + round, vc, 820 + n));
+        for (int n = 0; n < WAIT_MACROS; n++) begin
+          batch.push_back(key_at(n % NUM_BANKS, first_set + round, vc, 820 + n));
           void'(push_request(batch[n], 10));
         end
         settle();
@@ -1480,6 +1530,7 @@ module tufa_crt_tb;
       logic [22:0] key;
       bit applied;
       int tag;
+      int base;
 
       watchdog_cycles = 60000;
       stats_start();
@@ -1500,7 +1551,7 @@ module tufa_crt_tb;
       // corrected context-table errors, in a data bit and in a check bit; the
       // request after the flipped write reads the word from memory
       for (int n = 0; n < 2; n++) begin
-        key = key_at(2 + 2 * n, 12 + n, 0, 810 + n);
+        key = key_at((2 + 2 * n) % NUM_BANKS, 12 + n, 0, 810 + n);
         csr_write(REG_ECC_INJECT, inject_word(1'b0, key_bank(key), n == 0 ? 7 : 60, 1'b1, 0, 1'b0, 1'b1));
         csr_expect(REG_ECC_INJECT, 32'h8000_0000, 32'h8000_0000, "ECC_INJECT.ARMED after arming");
         void'(push_request(key, 5));
@@ -1518,6 +1569,24 @@ module tufa_crt_tb;
         keys.push_back(key);
         drain_and_probe(keys, "corrected context error");
       end
+
+      // corrected errors in two banks, met by a request and a return in the
+      // same cycle, count two in that cycle
+      keys.delete();
+      for (int n = 0; n < 2; n++) begin
+        keys.push_back(key_at(n, 14, 0, 812 + n));
+        csr_write(REG_ECC_INJECT, inject_word(1'b0, n, 2 + n, 1'b1, 0, 1'b0, 1'b1));
+        void'(push_request(keys[n], 5));
+        settle();
+        wait_flip_applied(applied);
+        if (!applied) fail("context-table flip not applied by the next write");
+      end
+      step(20);
+      base = cycle + 4;
+      void'(push_request(keys[0], 2, base));
+      push_return(keys[1], 2, base);
+      settle();
+      drain_and_probe(keys, "two corrected errors");
       csr_expect(REG_STATUS, 32'h1, 32'h3, "STATUS after corrected errors");
 
       // a corrected error in a waiting record
@@ -1530,7 +1599,7 @@ module tufa_crt_tb;
         drain_and_probe(keys, "corrected waiting error");
       end
       stats_stop();
-      stats_check("corrected errors", 1'b1, 3, 0);
+      stats_check("corrected errors", 1'b1, 5, 0);
 
       // an uncorrectable error in a waiting record halts the tracker
       stats_start();
@@ -1548,7 +1617,7 @@ module tufa_crt_tb;
       csr_expect(REG_STATS_FLAGS, 32'h0, 32'h1, "STATS_FLAGS after rst_n");
 
       // an uncorrectable context error, outside a run: DIRTY is set all the same
-      key = key_at(6, 50, 0, 850);
+      key = key_at(NUM_BANKS - 1, 50, 0, 850);
       csr_write(REG_ECC_INJECT, inject_word(1'b0, key_bank(key), 3, 1'b1, 40, 1'b1, 1'b1));
       void'(push_request(key, 5));
       settle();
@@ -1584,7 +1653,7 @@ module tufa_crt_tb;
         traffic_amounts.push_back(4);
       end
       for (int n = 0; n < 8; n++) begin
-        traffic_keys.push_back(key_at(n, 90 + n, 1, 40 + n));
+        traffic_keys.push_back(key_at(n % NUM_BANKS, 90 + n, 1, 40 + n));
         traffic_amounts.push_back(8);
       end
       keys = traffic_keys;
@@ -1804,8 +1873,8 @@ module tufa_crt_tb;
       csr_expect(REG_ECC_INJECT, inject_word(1'b1, 5, 33, 1'b1, 17, 1'b0, 1'b0), 32'h8713_3F3F, "ECC_INJECT fields");
       csr_write(REG_ECC_INJECT, inject_word(1'b0, 2, 62, 1'b0, 9, 1'b1, 1'b0));
       csr_expect(REG_ECC_INJECT, inject_word(1'b0, 2, 62, 1'b0, 9, 1'b1, 1'b0), 32'h8713_3F3F, "ECC_INJECT fields");
-      key = key_at(2, 44, 0, 77);
-      csr_write(REG_ECC_INJECT, inject_word(1'b0, 2, 0, 1'b0, 0, 1'b0, 1'b1));
+      key = key_at(1, 44, 0, 77);
+      csr_write(REG_ECC_INJECT, inject_word(1'b0, 1, 0, 1'b0, 0, 1'b0, 1'b1));
       csr_expect(REG_ECC_INJECT, 32'h8000_0000, 32'h8000_0000, "ECC_INJECT.ARMED");
       void'(push_request(key, 9));
       settle();
@@ -1845,7 +1914,8 @@ module tufa_crt_tb;
       ahb_burst = 3'd3;
       ahb_transfer(1'b0, REG_SCRATCH, 32'h0, 3'd2, rdata, error);
       if (error || rdata !== 32'hC0DE_0001) fail("read with a burst type, hprot and hmastlock failed");
-      ahb_burst = 3'd1;
+      ahb_burst = 3'd7;
+      ahb_prot = 4'b1111;
       ahb_transfer(1'b1, REG_SCRATCH, 32'hC0DE_0002, 3'd2, rdata, error);
       if (error) fail("write with a burst type, hprot and hmastlock failed");
       ahb_prot = 4'b0011;
@@ -1853,9 +1923,22 @@ module tufa_crt_tb;
       ahb_burst = 3'd0;
       csr_expect(REG_SCRATCH, 32'hC0DE_0002, '1, "SCRATCH written with a burst type");
 
+      // an INCR read burst of three beats with BUSY between them. Each SEQ
+      // beat is taken as a single transfer, and BUSY is no transfer.
+      ahb_burst = 3'd1;
+      ahb_busy = 1'b1;
+      csr_expect(REG_ID, ID_VALUE, '1, "ID as the first beat of a burst");
+      ahb_sequential = 1'b1;
+      csr_expect(REG_SCRATCH, 32'hC0DE_0002, '1, "SCRATCH as a SEQ beat");
+      ahb_transfer(1'b0, REG_SCRATCH + 32'd4, 32'h0, 3'd2, rdata, error);
+      if (!error) fail("SEQ beat at an unmapped address got OKAY");
+      ahb_sequential = 1'b0;
+      ahb_busy = 1'b0;
+      ahb_burst = 3'd0;
+
       // CTRL.ENABLE low holds the ready outputs low, and wakes go on
       set_vc_limit(2, 30);
-      key = key_at(4, 21, 2, 88);
+      key = key_at(4 % NUM_BANKS, 21, 2, 88);
       keys.delete();
       keys.push_back(key);
       void'(push_request(key, 30));
@@ -1869,7 +1952,7 @@ module tufa_crt_tb;
       step(4);
       ports_closed = 1'b1;
       closed_reported = 1'b0;
-      keys.push_back(key_at(4, 22, 2, 89));
+      keys.push_back(key_at(4 % NUM_BANKS, 22, 2, 89));
       void'(push_request(keys[1], 1));
       step(800);
       grants_while_disabled = int'(open_before) - open_requests.num();
@@ -2014,11 +2097,11 @@ module tufa_crt_tb;
       int deadline;
 
       watchdog_cycles = 80000;
-      for (int n = 0; n < 20; n++) pool.push_back(rand_below(SETS * NUM_BANKS));
+      for (int n = 0; n < 20; n++) pool.push_back(rand_below(TABLE_SETS));
       while (keys.size() < 40) begin
         index = pool[rand_below(pool.size())];
         vc = rand_below(4);
-        key = make_key(index, 13'((vc << 10) | rand_below(1024)));
+        key = make_key(index, key_tag_t'((vc << VC_SHIFT) | rand_below(1 << VC_SHIFT)));
         if (!used.exists(int'(key)) && (!per_set.exists(index) || per_set[index] < 3)) begin
           used[int'(key)] = 1'b1;
           per_set[index] = per_set.exists(index) ? per_set[index] + 1 : 1;
@@ -2068,7 +2151,7 @@ module tufa_crt_tb;
           for (int step_count = 0; step_count < keys.size(); step_count++) begin
             key = keys[(pick + step_count) % keys.size()];
             if (!vc_blocked[key_vc(key)] && lower_credit.exists(int'(key)) && lower_credit[int'(key)] > 0) begin
-              push_return(key, 1 + rand_below(lower_credit[int'(key)]));
+              push_return(key, rand_below(50) == 0 ? 0 : 1 + rand_below(lower_credit[int'(key)]));
               break;
             end
           end
@@ -2166,7 +2249,7 @@ module tufa_crt_tb;
 
       // a request above its limit is rejected and does not block the key
       set_vc_limit(3, 1000);
-      key = key_at(4, 80, 3, 940);
+      key = key_at(4 % NUM_BANKS, 80, 3, 940);
       void'(push_request(key, 1500));
       void'(push_request(key, 10));
       settle();
@@ -2179,8 +2262,8 @@ module tufa_crt_tb;
       set_vc_limit(5, 100);
       set_vc_limit(6, 200);
       set_vc_limit(7, 50);
-      key = key_at(5, 60, 6, 945);
-      other = key_at(5, 61, 5, 946);
+      key = key_at(5 % NUM_BANKS, 60, 6, 945);
+      other = key_at(5 % NUM_BANKS, 61, 5, 946);
       void'(push_request(key, 200));
       void'(push_request(other, 100));
       settle();
@@ -2237,10 +2320,10 @@ module tufa_crt_tb;
       // back into its own freed slots
       set_vc_limit(5, 128);
       keys.delete();
-      for (int n = 0; n < NUM_BANKS; n++) keys.push_back(key_at(n, 110 + n, 5, 1000 + n));
+      for (int n = 0; n < WAIT_MACROS; n++) keys.push_back(key_at(n % NUM_BANKS, 110 + n, 5, 1000 + n));
       foreach (keys[n]) void'(push_request(keys[n], 128));
       settle();
-      for (int n = 0; n < WAIT_SLOTS; n++) void'(push_request(keys[n % NUM_BANKS], 1));
+      for (int n = 0; n < WAIT_SLOTS; n++) void'(push_request(keys[n % WAIT_MACROS], 1));
       settle(4000);
       push_return(keys[0], 128);
       settle(8000);
@@ -2269,6 +2352,8 @@ module tufa_crt_tb;
       ret_data = bench.drive_ret_data;
       gnt_ready = bench.drive_gnt_ready;
       pld_in = bench.drive_pld;
+      scan_en = bench.drive_scan_en;
+      scan_in = bench.drive_scan_in;
     end
   end
 

@@ -1,13 +1,17 @@
 // Reference model of the credit tracker, applied in order of effect
 package tufa_ref_pkg;
 
-  // Sizes at the default bank count
-  localparam int NUM_BANKS = 8;
-  localparam int INDEX_BITS = 10;
+  // Sizes, all following the bank count (4 or 8)
+  localparam int NUM_BANKS = 4;
+  localparam int INDEX_BITS = NUM_BANKS == 8 ? 10 : 9;
+  localparam int TAG_BITS = 23 - INDEX_BITS;
+  localparam int VC_SHIFT = TAG_BITS - 3;
   localparam int SETS = 128;
+  localparam int TABLE_SETS = SETS * NUM_BANKS;
   localparam int WAYS = 4;
-  localparam int CONTEXTS = 4096;
+  localparam int CONTEXTS = TABLE_SETS * WAYS;
   localparam int WAIT_SLOTS = 1024;
+  localparam int WAIT_MACROS = 8;
   localparam int PENDING_MAX = 1023;
   localparam int CREDIT_MAX = 4095;
   localparam int LIMIT_RESET = 4095;
@@ -58,14 +62,15 @@ package tufa_ref_pkg;
     endcase
   endfunction
 
+  typedef logic [TAG_BITS-1:0] key_tag_t;
+
   // Key hash
-  // The key is {vc, src}. The context index is the low ten key bits folded
-  // with the next ten and the VC; bank and set come from the index, and the
-  // stored tag is key[22:10].
+  // The key is {vc, src}. The context index is the low key bits folded with
+  // the next ones and the rest. Bank and set come from the index, and the
+  // stored tag is the key above the index bits, with the VC at its top.
   function automatic int key_index(logic [22:0] key);
-    logic [9:0] index;
-    index = key[9:0] ^ key[19:10] ^ {7'b0, key[22:20]};
-    return int'(index);
+    if (NUM_BANKS == 8) return int'(key[9:0] ^ key[19:10] ^ {7'b0, key[22:20]});
+    return int'(key[8:0] ^ key[17:9] ^ {4'b0, key[22:18]});
   endfunction
 
   function automatic int key_bank(logic [22:0] key);
@@ -80,11 +85,13 @@ package tufa_ref_pkg;
     return int'(key[22:20]);
   endfunction
 
-  // Key with a chosen index and tag, the inverse of the hash
-  function automatic logic [22:0] make_key(int index, logic [12:0] tag);
+  // Key with a chosen index and tag, the inverse of the hash. The hash is
+  // linear, so the low bits are the index folded with the tag alone.
+  function automatic logic [22:0] make_key(int index, key_tag_t tag);
     logic [22:0] key;
-    key[22:10] = tag;
-    key[9:0] = 10'(index) ^ key[19:10] ^ {7'b0, key[22:20]};
+    key = '0;
+    key[22:INDEX_BITS] = tag;
+    key[INDEX_BITS-1:0] = INDEX_BITS'(index) ^ INDEX_BITS'(key_index(key));
     return key;
   endfunction
 
@@ -173,7 +180,7 @@ package tufa_ref_pkg;
   // waiting request while its wake may be in flight.
   class tufa_model;
     int limit[8];
-    tufa_entry ways[SETS * NUM_BANKS][WAYS];
+    tufa_entry ways[TABLE_SETS][WAYS];
     int slots_used;
     response_t responses[$];
 
