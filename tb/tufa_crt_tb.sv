@@ -248,6 +248,11 @@ module tufa_crt_tb;
     int ecc_responses = 0;
     int last_ecc_tag = -1;
 
+    // Transfer and response edges by tag, kept only while a case asks
+    bit track_edges = 1'b0;
+    int sent_edge[int];
+    int answer_edge[int];
+
     // Transfer counts, since reset and since the statistics run started
     int request_transfers = 0;
     int return_transfers = 0;
@@ -318,6 +323,8 @@ module tufa_crt_tb;
       lower_credit.delete();
       last_return_edge.delete();
       granted_fifo.delete();
+      sent_edge.delete();
+      answer_edge.delete();
       answerable = 0;
       model.clear();
       note_limit_reset();
@@ -356,6 +363,7 @@ module tufa_crt_tb;
       run_requests++;
       if (item.key == watch_key) watch_requests++;
       if (first_request_edge < 0) first_request_edge = edge_number;
+      if (track_edges) sent_edge[tag] = edge_number;
 
       earlier_open = open_per_key.exists(key) && open_per_key[key] > 0;
       entry.key = item.key;
@@ -428,6 +436,7 @@ module tufa_crt_tb;
       entry = open_requests[tag];
       key = int'(entry.key);
       last_latency = int'(edge_number - entry.edge_number);
+      if (track_edges) answer_edge[tag] = edge_number;
 
       if (!(halt_tolerant && status == ST_ECC) && (grant_key(word) != entry.key || grant_amount(word) != entry.amount)) begin
         fail($sformatf("response for tag %04h carries key %06h amount %0d, request had key %06h amount %0d",
@@ -2186,6 +2195,209 @@ module tufa_crt_tb;
       stats_check("random", 1'b0);
     endtask
 
+    // Pick and arm of one slot on one edge. Two 1-unit returns, gap cycles
+    // apart, meet the one request waiting on a context at its limit, so the
+    // second arm reaches the scheduler around the pick of the first. This
+    // checks the rule that an arm on the edge that applies its slot's pick is
+    // dropped (Tufa-CRT plan, Rules from the protocol models). A slot picked
+    // again behind its own wake would answer its request twice.
+    task automatic case_pick_and_arm();
+      logic [22:0] keys[$];
+      int base;
+      int grants_before;
+      int rejects_before;
+
+      set_vc_limit(1, 4);
+      for (int gap = 1; gap <= 8; gap++) begin
+        keys.delete();
+        keys.push_back(key_at(gap % NUM_BANKS, gap, 1, 1100));
+        void'(push_request(keys[0], 4));
+        settle();
+        void'(push_request(keys[0], 1));
+        settle();
+
+        grants_before = run_grants;
+        rejects_before = run_rejects;
+        base = cycle + 2;
+        push_return(keys[0], 1, base);
+        push_return(keys[0], 1, base + gap);
+        settle();
+        if (run_grants - grants_before != 1 || run_rejects != rejects_before) begin
+          fail($sformatf("pick and arm, gap %0d: %0d grants and %0d rejects after the two returns, expected one grant",
+                         gap, run_grants - grants_before, run_rejects - rejects_before));
+        end
+        drain_and_probe(keys, "pick and arm");
+      end
+    endtask
+
+    // Key equality in the loop behind a wake. A has one request waiting, a
+    // return wakes it, and a request of A is sent at a sweep of offsets around
+    // the wake's lane A slot, on a fresh set each time. This checks the rule
+    // that the loop compares with the context key of the operation ahead, for
+    // a wake the key rebuilt from its stored tag (Tufa-CRT plan, Rules from
+    // the protocol models). A miss of A's way shows as SET_FULL in a full set,
+    // and with a free way as a second context of A granted above its limit.
+    task automatic case_wake_key(bit free_way);
+      localparam int OFFSETS = 15;
+      logic [22:0] keys[$];
+      logic [22:0] key;
+      int set;
+      int fillers;
+      int head_tag;
+      int tag;
+      int base;
+      int lag;
+      int lag_high;
+      int ahead;
+      bit behind_seen;
+      string label;
+
+      set_vc_limit(1, 4);
+      track_edges = 1'b1;
+      fillers = free_way ? WAYS - 2 : WAYS - 1;
+      if (free_way) label = "wake key, free way";
+      else label = "wake key, full set";
+      lag_high = 0;
+      ahead = 0;
+      behind_seen = 1'b0;
+      for (int step_number = 0; step_number < OFFSETS; step_number++) begin
+        set = (free_way ? 25 : 10) + step_number;
+        key = key_at(step_number % NUM_BANKS, set, 1, 1200);
+        keys.delete();
+        for (int n = 0; n < fillers; n++) keys.push_back(key_at(step_number % NUM_BANKS, set, 1, 1201 + n));
+        keys.insert(step_number % (fillers + 1), key);
+        foreach (keys[n]) void'(push_request(keys[n], keys[n] == key ? 4 : 1));
+        settle();
+        head_tag = push_request(key, 2);
+        settle();
+
+        // In a full set the wake leaves credit 3 and the request is granted.
+        // With a free way it leaves credit 4 and the request waits.
+        base = cycle + 2;
+        push_return(key, free_way ? 2 : 3, base);
+        tag = push_request(key, 1, base + 10 + step_number);
+        settle();
+        if (free_way) begin
+          push_return(key, 1);
+          settle();
+        end
+
+        // A request that is not held issues on lane A one edge after its
+        // transfer, and a wake GRANT_LATENCY - 1 edges before its grant. A
+        // request that goes ahead of the wake is linked behind the head after
+        // the record was read, so the wake is re-armed and the lag comes out
+        // negative.
+        if (answer_edge.exists(head_tag) && sent_edge.exists(tag)) begin
+          lag = sent_edge[tag] + 1 - (answer_edge[head_tag] - (GRANT_LATENCY - 1));
+          if (lag < 1) ahead++;
+          if (lag > lag_high) lag_high = lag;
+          if (lag == 1) behind_seen = 1'b1;
+        end else begin
+          fail($sformatf("%s, set %0d: no transfer or grant edge for tags %04h and %04h", label, set, head_tag, tag));
+        end
+        drain_and_probe(keys, label);
+      end
+      track_edges = 1'b0;
+      answer_edge.delete();
+      sent_edge.delete();
+      $display("%s: request up to %0d lane A slots behind the wake, ahead of it at %0d of %0d offsets",
+               label, lag_high, ahead, OFFSETS);
+      if (!behind_seen) fail({label, ": no offset put the request in the lane A slot right behind the wake"});
+      if (ahead == 0) fail({label, ": no offset sent the request ahead of the wake"});
+    endtask
+
+    // Hit before the lowest free way. F takes way 0 and A way 1, F returns all
+    // its credit, which frees way 0, and A fills its limit and asks for one
+    // more, gap cycles after the return. This checks the rule that the loop
+    // takes the hit way if there is one and the lowest free way only on a miss
+    // (Tufa-CRT plan, Rules from the protocol models), so the last request
+    // must wait.
+    task automatic case_hit_first();
+      logic [22:0] keys[$];
+      int base;
+      int tag;
+
+      set_vc_limit(1, 4);
+      for (int gap = 0; gap <= 6; gap++) begin
+        keys.delete();
+        keys.push_back(key_at(gap % NUM_BANKS, 41 + gap, 1, 1300));
+        keys.push_back(key_at(gap % NUM_BANKS, 41 + gap, 1, 1301));
+        void'(push_request(keys[0], 1));
+        settle();
+        void'(push_request(keys[1], 1));
+        settle();
+
+        base = cycle + 2;
+        push_return(keys[0], 1, base);
+        void'(push_request(keys[1], 3, base + gap));
+        tag = push_request(keys[1], 1, base + gap + 1);
+        settle();
+        if (!open_requests.exists(tag)) fail($sformatf("hit before free, gap %0d: the request above A's limit did not wait", gap));
+        push_return(keys[1], 1);
+        settle();
+        drain_and_probe(keys, "hit before free");
+      end
+    endtask
+
+    // Clear before arm. A holds 1 unit with 2 waiting, returns its unit, and
+    // asks for 1 more at each offset from 0 to 20 cycles after the return, so
+    // that the new link is written around the edge that reads the head's
+    // record. This checks the rule that a wake which reads a null next while
+    // two requests are listed is re-armed, and that its result clears the busy
+    // bit before the re-arm is looked at (Tufa-CRT plan, Operations and Rules
+    // from the protocol models). A dropped re-arm strands the list at credit 0.
+    task automatic case_clear_before_arm();
+      localparam int OFFSETS = 21;
+      logic [22:0] keys[$];
+      int base;
+      int second;
+      int third;
+      int latency[OFFSETS];
+      int fastest;
+      int reread;
+
+      set_vc_limit(1, 2);
+      track_edges = 1'b1;
+      for (int offset = 0; offset < OFFSETS; offset++) begin
+        keys.delete();
+        keys.push_back(key_at((offset + 2) % NUM_BANKS, offset + 1, 1, 1400));
+        void'(push_request(keys[0], 1));
+        settle();
+        second = push_request(keys[0], 2);
+        settle();
+
+        base = cycle + 2;
+        push_return(keys[0], 1, base);
+        third = push_request(keys[0], 1, base + offset);
+        settle();
+        if (open_requests.exists(second)) begin
+          fail($sformatf("clear before arm, offset %0d: the 2-unit request was not granted after the first return", offset));
+        end
+        if (!open_requests.exists(third)) begin
+          fail($sformatf("clear before arm, offset %0d: the 1-unit request was answered while the 2-unit one held the credit",
+                         offset));
+        end
+        latency[offset] = answer_edge.exists(second) ? answer_edge[second] - base : -1;
+        push_return(keys[0], 2);
+        settle();
+        if (open_requests.exists(third)) fail($sformatf("clear before arm, offset %0d: the 1-unit request was never granted", offset));
+        drain_and_probe(keys, "clear before arm");
+      end
+      track_edges = 1'b0;
+      answer_edge.delete();
+      sent_edge.delete();
+
+      // A re-armed head is read twice, which shows as a longer wait for its
+      // grant. The sweep must have reached that case at least once.
+      fastest = 1000;
+      foreach (latency[n]) if (latency[n] >= 0 && latency[n] < fastest) fastest = latency[n];
+      reread = 0;
+      foreach (latency[n]) if (latency[n] > fastest + 8) reread++;
+      $display("clear before arm: head granted %0d cycles after the return, later at %0d of %0d offsets",
+               fastest, reread, OFFSETS);
+      if (reread == 0) fail("clear before arm: no offset made the head's wake read a null next");
+    endtask
+
     // Hazards of the bank pipeline and the waiting lists
     task automatic run_hazards();
       logic [22:0] keys[$];
@@ -2312,6 +2524,13 @@ module tufa_crt_tb;
         settle();
       end
       csr_expect(REG_STATUS, 32'h1, 32'h3, "STATUS after same-word collisions");
+
+      // the counterexamples of the protocol models
+      case_pick_and_arm();
+      case_wake_key(1'b0);
+      case_wake_key(1'b1);
+      case_hit_first();
+      case_clear_before_arm();
       stats_stop();
       stats_check("hazards", 1'b0, 0, 0);
 
