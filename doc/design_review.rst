@@ -28,8 +28,8 @@ First review
      - The entry holds a head and a tail slot. An enqueue writes the new record
        and the old tail's separately coded next field under the bit mask. One
        waiting request takes one slot, and an idle context takes none.
-     - ``test=limits`` (1,024 waiting requests on 1,024 contexts; 4,096 live
-       contexts, then a request that must wait), ``tufa_pipeline``
+     - ``test=limits`` (1,024 waiting requests on 1,024 contexts; every context
+       of the table live, then a request that must wait), ``tufa_pipeline``
    * - 2
      - A return armed the head while its wake was in flight, so the slot was
        picked twice and the stale wake granted a reused slot's request again.
@@ -37,7 +37,8 @@ First review
      - A busy bit per slot, set on pick and cleared by that wake's result. Arms
        for a busy slot are dropped. Lane A and lane B results reach the
        scheduler with one fixed latency.
-     - ``test=waiting``, ``test=random``, ``tufa_pipeline``
+     - ``test=waiting``, ``test=random``, ``test=hazards`` (a pick meeting an
+       arm), ``tufa_messages``, ``tufa_pipeline``
    * - 3
      - A request above its VC limit was queued on an empty context and waited
        forever, and so did a waiting head after its limit was lowered.
@@ -50,7 +51,8 @@ First review
      - high
      - The merge stage hands the loop hit and free vectors, and the loop fixes
        the bit of the way that the operation ahead wrote before it chooses.
-     - ``test=limits`` (full set), ``test=random``, ``tufa_pipeline``
+     - ``test=limits`` (full set), ``test=hazards`` (misses behind a wake, a hit
+       against a freed lower way), ``test=random``, ``tufa_pipeline``
    * - 5
      - With alternating priority on lane A, waiting traffic halved the request
        rate.
@@ -84,7 +86,8 @@ First review
      - medium
      - ``NUM_BANKS`` is 4 or 8, the valid bit is dropped, and the tag width
        follows the parameter.
-     - elaboration at ``NUM_BANKS`` = 4 in the lint target
+     - lint and elaboration at both bank counts (``make lint-banks``), and the
+       testbench at both sizes
    * - 10
      - IR drop was to be checked at the typical corner.
      - medium
@@ -152,7 +155,8 @@ Second review
      - high
      - A request is admitted only while the buffer has room for it and for every
        request in flight. Returns and wakes go on, so the buffer drains.
-     - ``test=waiting``, ``tufa_pipeline``
+     - ``test=hazards`` (eight contexts fill the table, then one queues 128
+       requests into its own macro's freed slots), ``tufa_pipeline``
    * - 19
      - After one credit shortage, a busy context queues every later request and
        wakes cannot keep up, so it never returns to one operation a cycle.
@@ -169,7 +173,8 @@ Second review
        ECC result is ignored. In the waiting table a colliding read takes the
        next field as null and ignores its ECC result. Our macro model mixes old
        and new bits on such a read.
-     - ``test=one_context``, ``test=waiting``
+     - ``test=one_context``, ``test=hazards`` (reads that meet the write of the
+       same word in each table), ``tufa_pipeline``
    * - 21
      - An AHB access in the first cycle after fabric reset was lost, because the
        slave's address register was still held in reset.
