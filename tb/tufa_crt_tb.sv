@@ -591,7 +591,9 @@ module tufa_crt_tb;
       if (gnt_ready_low) drive_gnt_ready = 1'b0;
       else if (gnt_ready_percent >= 100) drive_gnt_ready = 1'b1;
       else drive_gnt_ready = rand_below(100) < gnt_ready_percent;
-      if (gnt_valid === 1'b1 && drive_gnt_ready) begin
+      // Before the power-up reset has acted the outputs come from a random
+      // start state, so they are not judged
+      if (gnt_valid === 1'b1 && drive_gnt_ready && next_edge >= 4) begin
         score_response(gnt_data, next_edge);
         gnt_hold = 1'b0;
       end else begin
