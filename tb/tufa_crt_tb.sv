@@ -271,7 +271,11 @@ module tufa_crt_tb;
     // is allowed and discarded; from the fourth, req_ready, ret_ready and
     // gnt_valid must be low until the table is cleared.
     int reset_entry_edges = 3;
-    int reset_fall_edge = 1;
+    localparam int POWER_UP_EDGES = 6;
+    // The power-up reset counts from edge 3: on a netlist with its scan chains
+    // stitched, the scan_en pulse of the first two edges shifts the reset
+    // synchronizers instead of loading them.
+    int reset_fall_edge = 3;
     int reset_release_edge = -1;
     bit reset_discarded = 1'b0;
     bit ready_pending = 1'b1;
@@ -528,9 +532,9 @@ module tufa_crt_tb;
       request_sent = 1'b0;
 
       // No control output is unknown once its reset has acted: the core's
-      // from the fourth edge of the power-up reset, the fabric's once the
+      // from the sixth edge of the power-up reset, the fabric's once the
       // fabric reset has been released
-      if (!xcheck_reported && next_edge >= 4) begin
+      if (!xcheck_reported && next_edge >= POWER_UP_EDGES) begin
         if ($isunknown({req_ready, ret_ready, gnt_valid}) ||
             xcheck_armed && $isunknown({ahb_hreadyout, ahb_hresp})) begin
           fail($sformatf("control output unknown at edge %0d: req_ready %b ret_ready %b gnt_valid %b hreadyout %b hresp %b",
@@ -593,7 +597,7 @@ module tufa_crt_tb;
       else drive_gnt_ready = rand_below(100) < gnt_ready_percent;
       // Before the power-up reset has acted the outputs come from a random
       // start state, so they are not judged
-      if (gnt_valid === 1'b1 && drive_gnt_ready && next_edge >= 4) begin
+      if (gnt_valid === 1'b1 && drive_gnt_ready && next_edge >= POWER_UP_EDGES) begin
         score_response(gnt_data, next_edge);
         gnt_hold = 1'b0;
       end else begin
