@@ -8,3 +8,6 @@ SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 
 # place and route: flow/*.tcl, one session a stage
 PNR = $(PNR_TOOL) -no_init -no_splash -exit
+
+# routed repair rounds of the ECO stage (flow/eco.tcl sources it)
+export ECO_REPAIR_SCRIPT := $(CURDIR)/tools/eco_repair.tcl
