@@ -15,6 +15,11 @@ include tools/tools.mk
 -include model/model.mk
 -include tools/bench.mk
 
+# A test case from tests/cases overrides settings or inputs: make check-slvt CASE=tests/cases/slvt_heavy.mk
+ifneq ($(CASE),)
+include $(CASE)
+endif
+
 export FLOW_DIR := $(CURDIR)/flow
 export OUT_DIR := $(abspath $(OUT))
 export NETLIST := $(OUT_DIR)/synth/tufa_crt.v
@@ -22,8 +27,13 @@ export SDC_FUNC := $(CURDIR)/constraints/func.sdc
 export SDC_SHIFT := $(CURDIR)/constraints/shift.sdc
 export SYNCHRONIZERS := $(OUT_DIR)/synth/synchronizers.txt
 
+include tools/equiv.mk
+include tools/lint.mk
+-include tools/scan.mk
+
 # Settings of one stage: the lines under its heading in flow/settings.mk, and those for all stages.
 heading_floorplan := floorplan
+heading_pdn := floorplan
 heading_scan := scan
 heading_place := placement|scan|routing
 heading_cts := clock tree|routing
@@ -51,6 +61,7 @@ define run_stage
 endef
 
 .PHONY: synth floorplan pdn scan place cts grt drt eco final flow gds views early check-floorplan picture clean FORCE
+.PHONY: gate check-clock-tree check-slvt check-utilization check-farthest-bank checks ci signoff
 
 synth: $(NETLIST)
 floorplan: $(OUT_DIR)/floorplan.odb
@@ -73,11 +84,11 @@ pdn_inputs = $(OUT_DIR)/floorplan.odb flow/pdn.tcl flow/libraries.tcl
 scan_inputs = $(OUT_DIR)/pdn.odb flow/scan_swap.tcl flow/libraries.tcl
 place_inputs = $(OUT_DIR)/scan.odb $(SYNCHRONIZERS) flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl \
     constraints/func.sdc
-cts_inputs = $(OUT_DIR)/place.odb flow/cts.tcl flow/corners.tcl constraints/func.sdc
-grt_inputs = $(OUT_DIR)/cts.odb flow/grt.tcl flow/corners.tcl constraints/func.sdc
-drt_inputs = $(OUT_DIR)/grt.odb flow/drt.tcl flow/corners.tcl constraints/func.sdc
-eco_inputs = $(OUT_DIR)/drt.odb flow/eco.tcl flow/corners.tcl constraints/func.sdc
-final_inputs = $(OUT_DIR)/eco.odb flow/final.tcl flow/corners.tcl constraints/func.sdc
+cts_inputs = $(OUT_DIR)/place.odb flow/cts.tcl flow/corners.tcl flow/reports.tcl constraints/func.sdc
+grt_inputs = $(OUT_DIR)/cts.odb flow/grt.tcl flow/corners.tcl flow/reports.tcl constraints/func.sdc
+drt_inputs = $(OUT_DIR)/grt.odb flow/drt.tcl flow/corners.tcl flow/reports.tcl constraints/func.sdc
+eco_inputs = $(OUT_DIR)/drt.odb flow/eco.tcl flow/corners.tcl $(ECO_REPAIR_SCRIPT) constraints/func.sdc
+final_inputs = $(OUT_DIR)/eco.odb flow/final.tcl flow/corners.tcl flow/reports.tcl constraints/func.sdc
 
 $(NETLIST): $(RTL_FILES) FORCE
 	$(call run_stage,synth,$(synth_inputs),$(synth_command),$@)
@@ -106,8 +117,40 @@ $(OUT_DIR)/drt.odb: $(OUT_DIR)/grt.odb FORCE
 $(OUT_DIR)/eco.odb: $(OUT_DIR)/drt.odb FORCE
 	$(call run_stage,eco,$(eco_inputs),$(PNR) flow/eco.tcl,$@)
 
+$(OUT_DIR)/final.def $(OUT_DIR)/final.v $(OUT_DIR)/final.spef $(OUT_DIR)/final.sdc: $(OUT_DIR)/final.odb
+
 $(OUT_DIR)/final.odb: $(OUT_DIR)/eco.odb FORCE
 	$(call run_stage,final,$(final_inputs),$(PNR) flow/final.tcl,$@)
+
+# GDS: the final DEF with the cells' layouts; the register file has none and stays a black box.
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(OUT_DIR)/final.gds: $(OUT_DIR)/final.odb flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd in_def=$(OUT_DIR)/final.def -rd out=$@ \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
+	    -rd allow_empty='fakeregfile_.*' > $(OUT_DIR)/gds.log 2>&1 || { tail -20 $(OUT_DIR)/gds.log; exit 1; }
+	@tail -1 $(OUT_DIR)/gds.log
+
+$(OUT_DIR)/drt.v: $(OUT_DIR)/drt.odb
+	NETLIST_STAGE=drt $(PNR) flow/write_netlist.tcl > $(OUT_DIR)/write_netlist.log 2>&1 \
+	    || { tail -20 $(OUT_DIR)/write_netlist.log; exit 1; }
+
+# hand-off views, one session a corner
+VIEWS_DIR = $(OUT_DIR)/views
+views: $(OUT_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEWS_DIR)/func_views.sdc
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS_DIR)/func_views.sdc $(PNR) flow/views.tcl \
+	        > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(OUT_DIR)/final.gds $(VIEWS_DIR)/tufa_crt.gds
+	cp $(OUT_DIR)/final.v $(VIEWS_DIR)/tufa_crt.v
+	cp $(OUT_DIR)/final.spef $(VIEWS_DIR)/tufa_crt.spef
+	cp $(OUT_DIR)/final.sdc $(VIEWS_DIR)/tufa_crt.sdc
+	@ls $(VIEWS_DIR)
 
 $(OUT_DIR)/place.def: $(OUT_DIR)/place.odb
 	$(PNR) flow/write_def.tcl > $(OUT_DIR)/write_def.log 2>&1
@@ -118,6 +161,74 @@ early: $(OUT_DIR)/place.def
 CHECK_SETTINGS ?= flow/settings.mk
 check-floorplan: $(OUT_DIR)/place.def
 	CHECK_DEF=$< CHECK_SETTINGS="$(CHECK_SETTINGS)" $(PNR) checks/floorplan.tcl
+
+# CI gate on the flow's last database, once for each mode
+GATE_STAGE ?= drt
+GATE_PENDING ?= signoff/pending
+GATE_SDC_FUNC ?= $(SDC_FUNC)
+GATE_SDC_SHIFT ?= $(SDC_SHIFT)
+gate: $(OUT_DIR)/$(GATE_STAGE).odb
+	GATE_DB=$< GATE_MODE=func GATE_SDC=$(GATE_SDC_FUNC) GATE_PENDING=$(GATE_PENDING) \
+	    $(PNR) checks/flow_gate.tcl > $(OUT_DIR)/gate_func.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|PENDING|note|flow gate)' $(OUT_DIR)/gate_func.log; \
+	    [ $$status -eq 0 ] && grep -q '^flow gate (func): PASS' $(OUT_DIR)/gate_func.log
+	GATE_DB=$< GATE_MODE=shift GATE_SDC=$(GATE_SDC_SHIFT) GATE_PENDING=$(GATE_PENDING) \
+	    $(PNR) checks/flow_gate.tcl > $(OUT_DIR)/gate_shift.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|PENDING|note|flow gate)' $(OUT_DIR)/gate_shift.log; \
+	    [ $$status -eq 0 ] && grep -q '^flow gate (shift): PASS' $(OUT_DIR)/gate_shift.log
+
+# Own checks of the targets that signoff does not measure, on the final database
+CHECK_DB ?= $(OUT_DIR)/final.odb
+CHECK_SDC ?= $(SDC_FUNC)
+CHECK_RECORD ?= $(OUT_DIR)/floorplan.txt
+# $(1) script, $(2) log name, $(3) environment
+define own_check
+	$(3) $(PNR) $(1) > $(OUT_DIR)/$(2).log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|note|report)' $(OUT_DIR)/$(2).log; tail -1 $(OUT_DIR)/$(2).log; \
+	    [ $$status -eq 0 ] && tail -1 $(OUT_DIR)/$(2).log | grep -q 'PASS$$'
+endef
+
+check-clock-tree:
+	$(call own_check,checks/clock_tree.tcl,check_clock_tree,CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC) \
+	    CHECK_REPORT=$(OUT_DIR)/clock_tree.txt SKEW_LIMIT_PS=30 INSERTION_LIMIT_PS=300)
+
+check-slvt:
+	$(call own_check,checks/slvt_share.tcl,check_slvt,CHECK_DB=$(CHECK_DB) SLVT_LIMIT_PCT=35)
+
+check-utilization:
+	$(call own_check,checks/utilization.tcl,check_utilization,CHECK_DB=$(CHECK_DB) \
+	    CHECK_RECORD=$(CHECK_RECORD) UTILIZATION_TARGET_PCT=62 UTILIZATION_MAX_PCT=80)
+
+check-farthest-bank:
+	$(call own_check,checks/farthest_bank.tcl,check_farthest_bank,CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC) \
+	    CHECK_REPORT=$(OUT_DIR)/farthest_bank.txt)
+
+checks: check-clock-tree check-slvt check-utilization check-farthest-bank
+
+# Request-to-grant latency of every bank in the bench's latency run (make bench first)
+LATENCY_LOG ?= $(BENCH_DIR)/verilator/test=latency.log
+.PHONY: check-latency
+check-latency:
+	@LATENCY_LOG='$(LATENCY_LOG)' NUM_BANKS=$(NUM_BANKS) LATENCY_LIMIT_CYCLES=10 tclsh checks/latency_table.tcl
+
+# CI: the steps in .ci/steps.sh, each with its log in build/ci/
+ci:
+	.ci/steps.sh
+
+# The whole sign-off run on the final layout, then our own checks. Every part runs, and the
+# target fails if any of them failed.
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
+OWN_CHECKS ?= sim4 check-latency check-scan check-floorplan checks
+signoff: views
+	@status=0; \
+	signoff run signoff/tufa_crt.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    > $(OUT_DIR)/signoff.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(OUT_DIR)/signoff.log || tail -20 $(OUT_DIR)/signoff.log; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	echo "make signoff: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
 
 picture: $(OUT_DIR)/place.png
 

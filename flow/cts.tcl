@@ -2,6 +2,7 @@
 
 read_db $::env(OUT_DIR)/place.odb
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/reports.tcl
 read_sdc $::env(SDC_FUNC)
 set_thread_count $::env(NUM_CORES)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -19,7 +20,7 @@ proc plain_name {object} { string map {\\ {}} [$object getName] }
 # register-file clocks off the tree
 # The tree builder would put the macros on a tree of their own, clocked well ahead of their
 # neighbour flops, which costs hold buffers at every macro input. They are taken off here and
-# hung on the nearest register leaf after the tree is built.
+# hung on the register tree once it is built.
 set clock_net [[$block findBTerm clk] getNet]
 set macro_pins {}
 foreach iterm [$clock_net getITerms] {
@@ -45,7 +46,7 @@ detailed_placement
 
 # trees
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-    -max_skew $::env(CTS_MAX_SKEW) -useful_skew 0
+    -max_skew $::env(CTS_MAX_SKEW)
 
 # register-file clocks back on the register tree
 # A leaf qualifies when buffers alone lie between it and the clk port, so no clock gate
@@ -82,36 +83,37 @@ foreach net [$block getNets] {
 if {![llength $leaves]} {
     error "clock tree: no ungated register leaf of clk to hang the register files on"
 }
-# Each macro gets a strong buffer of its own beside its clock pins (the two pins load 50 fF). Its
-# input goes on a nearby net of the free tree that is reached about one level ahead of the leaf
-# inputs, because the macro buffer and its load take about one level more than a leaf does.
+
+# Each macro gets a buffer of its own beside its clock pins (the two pins load 50 fF), on a nearby
+# net of the free tree. Of the nearest few nets and two buffer sizes, the pair whose macro clock
+# lands closest to the centre of the flop latencies is kept, since the tree's depth varies.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-proc late_arrival {pin} {
+proc latency {pin} {
     with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
     set at [string first "(clk ^) r " $text]
     if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} { return "" }
-    return $late
+    return [expr {($early + $late) / 2}]
 }
-set leaf_inputs {}
-foreach leaf $leaves {
-    lassign $leaf net driver
-    set arrival [late_arrival [get_pins [$driver getName]/A]]
-    if {$arrival ne ""} { lappend leaf_inputs $arrival }
+set flop_latencies {}
+set count 0
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {[incr count] % 16} continue
+    set arrival [latency $pin]
+    if {$arrival ne ""} { lappend flop_latencies $arrival }
 }
-set leaf_inputs [lsort -real $leaf_inputs]
-set target [expr {[lindex $leaf_inputs [expr {[llength $leaf_inputs] / 2}]] - $::env(CTS_MACRO_LEAD)}]
+set target [expr {([tcl::mathfunc::min {*}$flop_latencies] + [tcl::mathfunc::max {*}$flop_latencies]) / 2}]
+puts [format "clock tree: flop latencies centre on %.1f ps" $target]
+
 set taps {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![ungated_leaf $net clk]} continue
     foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        set arrival [late_arrival [get_pins [$driver getName]/Y]]
-        if {$arrival ne ""} { lappend taps [list $driver $arrival] }
+        if {[$iterm isOutputSignal]} { lappend taps [$iterm getInst] }
     }
 }
-set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+set macro_buffers [lmap name $::env(CTS_MACRO_BUFFERS) { [ord::get_db] findMaster $name }]
+set macro_buffer [lindex $macro_buffers 0]
 set macro_clocks {}
 foreach iterm $macro_pins {
     dict lappend macro_clocks [$iterm getInst] $iterm
@@ -121,25 +123,10 @@ dict for {inst iterms} $macro_clocks {
     set pin_box [[lindex $iterms 0] getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best ""
-    foreach tap $taps {
-        lassign $tap driver arrival
-        lassign [$driver getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        # A micron of wire weighs as much as a picosecond off the target.
-        set cost [expr {$distance / double($dbu) + abs($arrival - $target)}]
-        if {$best eq "" || $cost < $best_cost} {
-            set best $driver
-            set best_cost $cost
-            set best_distance $distance
-        }
-    }
-    set parent [[$best findITerm Y] getNet]
     set name [string map {. _ [ _ ] _} [plain_name $inst]]
     set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
     set net [odb::dbNet_create $block clknet_macro_$name]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
     foreach iterm $iterms {
         $iterm connect $net
@@ -147,8 +134,32 @@ dict for {inst iterms} $macro_clocks {
     set side [expr {[$inst getOrient] eq "MY" ? [$box xMax] + 2 * $dbu : [$box xMin] - 2 * $dbu - [$macro_buffer getWidth]}]
     $buffer setLocation $side [expr {$y - $y % round(0.27 * $dbu)}]
     $buffer setPlacementStatus PLACED
-    puts [format "clock tree: %s on %s, whose driver stands %.1f um away" [plain_name $inst] \
-        [plain_name $parent] [expr {$best_distance / double($dbu)}]]
+
+    set nearest [lsort -integer -index 0 [lmap tap $taps {
+        lassign [$tap getLocation] tap_x tap_y
+        list [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $tap
+    }]]
+    set best ""
+    set pin [get_pins [$inst getName]/[[[lindex $iterms 0] getMTerm] getName]]
+    foreach item [lrange $nearest 0 [expr {$::env(CTS_MACRO_TAPS) - 1}]] {
+        lassign $item distance tap
+        [$buffer findITerm A] connect [[$tap findITerm Y] getNet]
+        foreach master $macro_buffers {
+            $buffer swapMaster $master
+            estimate_parasitics -placement
+            set miss [expr {abs([latency $pin] - $target)}]
+            if {$best eq "" || $miss < $best_miss} {
+                set best $tap
+                set best_master $master
+                set best_miss $miss
+            }
+        }
+        if {$best_miss < 2.0} break
+    }
+    [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+    $buffer swapMaster $best_master
+    puts [format "clock tree: %s on %s, %.1f ps off the centre" [plain_name $inst] \
+        [plain_name [[$best findITerm Y] getNet]] $best_miss]
 }
 detailed_placement
 
@@ -183,16 +194,7 @@ read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/skew.txt
 report_clock_skew -hold -digits 1 >> $reports/skew.txt
-foreach corner {slow fast} {
-    report_checks -path_delay max -corner $corner -group_path_count 10 -endpoint_path_count 1 \
-        -sort_by_slack -fields {fanout cap slew} -digits 3 > $reports/setup_$corner.txt
-    report_checks -path_delay min -corner $corner -group_path_count 10 -digits 3 > $reports/hold_$corner.txt
-}
-report_worst_slack -max -digits 3 > $reports/summary.txt
-report_worst_slack -min -digits 3 >> $reports/summary.txt
-report_tns -digits 3 >> $reports/summary.txt
-report_design_area >> $reports/summary.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+stage_reports $reports
 
 # supplies of the new cells
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power

@@ -75,6 +75,19 @@ if {$middle_high - $middle_low < $macro_height + 10} {
 }
 
 # banks
+# Every macro is placed exactly, with its pin edge at a set distance from the M5 tracks (pitch
+# 0.048 from 0.012). An M5 via onto a 24 nm edge pin that falls on the wrong side of a track
+# lands too near the macro's own M4 supply bars, which start 0.048 inside the edge, and the
+# router could not close on such walls. Flipped macros start on the track pitch and the others
+# 0.012 past it, rounded away from their neighbours.
+proc macro_x {x orientation} {
+    set pitch $::env(MACRO_X_PITCH)
+    if {$orientation eq "MY"} {
+        return [snap $x $pitch]
+    }
+    expr {[snap_down [expr {$x - $::env(MACRO_X_OFFSET)}] $pitch] + $::env(MACRO_X_OFFSET)}
+}
+
 # Banks fill the four corners between the payload strips, west to east within each quadrant,
 # in the order north-west, south-west, north-east, south-east. Left macros are flipped (MY, pins
 # east) and right ones are not (R0, pins west), so every pin faces the bank's own channel.
@@ -110,8 +123,8 @@ dict for {bank ways} $bank_macros {
     dict for {way inst} $ways {
         set x [expr {$way < 2 ? $left : $right - $macro_width}]
         set y [expr {$way % 2 == 0 ? $bottom + $macro_height : $bottom}]
-        place_macro -macro_name [$inst getName] -location [list $x $y] \
-            -orientation [expr {$way < 2 ? "MY" : "R0"}]
+        place_macro -macro_name [$inst getName] -location [list [macro_x $x [expr {$way < 2 ? "MY" : "R0"}]] $y] \
+            -orientation [expr {$way < 2 ? "MY" : "R0"}] -exact
     }
 
     # The region is sized for the bank's logic at the bank density across the channel. It starts
@@ -154,8 +167,8 @@ foreach start [list [expr {$width / 2.0 - 2 * $pair_width}] [expr {$width / 2.0}
     }
 }
 dict for {index inst} $waitq_macros {
-    place_macro -macro_name [$inst getName] -location [list [lindex $columns $index] $row_y] \
-        -orientation [expr {$index % 2 ? "R0" : "MY"}]
+    place_macro -macro_name [$inst getName] -location [list [macro_x [lindex $columns $index] [expr {$index % 2 ? "R0" : "MY"}]] $row_y] \
+        -orientation [expr {$index % 2 ? "R0" : "MY"}] -exact
 }
 
 # rows and taps
@@ -220,6 +233,8 @@ set_io_pin_constraint -pin_names [port_names {pld_out[*]}] -group -order
 set_io_pin_constraint -pin_names [port_names {scan_en scan_in[*] scan_out[*]}] \
     -region [edge_span bottom [expr {max($region_low - 30, 1)}] [expr {$region_low - 2}]]
 
+# Pins stay off the layers of the power grid's straps (M5 and M6), which reach the die's edges
+# and would short or crowd pins placed among them.
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
 
 # regions

@@ -15,15 +15,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_STRAP_PITCH) \
+    -offset $::env(M5_STRAP_OFFSET)
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
+# The M9 straps follow the assumed bumps: a VSS and a VDD strap 8 um apart, centred under every
+# bump column, so that each 16 um pad covers a strap of its own net. The offset is the first
+# strap's centre.
+add_pdn_stripe -grid core -layer M9 -width $::env(M9_STRAP_WIDTH) \
+    -spacing [expr {$::env(M9_STRAP_GAP) - $::env(M9_STRAP_WIDTH)}] -pitch $::env(BUMP_PITCH) \
+    -offset [expr {$::env(BUMP_OFFSET) - $::env(M9_STRAP_GAP) / 2.0}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The default via arrays above M6 break the cut spacing of V6 to V8, so the cuts are spread out.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+# The stacks from M6 leave M7 pads as wide as the M9 strap, so the M9 straps keep to M7's
+# 0.64 um width limit.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $::env(M6_M9_CUT_PITCH)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # register files

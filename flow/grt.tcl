@@ -1,0 +1,50 @@
+# Global route of tufa_crt, with timing repair on the routed estimates
+
+read_db $::env(OUT_DIR)/cts.odb
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/reports.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_thread_count $::env(NUM_CORES)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* ICG* DHL* DLL*}
+
+set reports $::env(OUT_DIR)/grt
+file mkdir $reports
+
+# route
+# Each layer keeps a share of its tracks back from the global route, for the detailed router's
+# way into the pins along the macro walls.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(ROUTING_LAYER_ADJUSTMENT)
+global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $reports/before_repair.txt
+report_worst_slack -min -digits 3 >> $reports/before_repair.txt
+report_tns -digits 3 >> $reports/before_repair.txt
+
+# repair on the routed estimates
+# Scan enable is left free for hold, as after the tree.
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_after_repair.rpt
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+# antennas
+check_antennas -report_file $reports/antenna.txt
+
+# reports
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -global_routing
+stage_reports $reports
+
+write_guides $reports/route.guide
+write_db $::env(OUT_DIR)/grt.odb

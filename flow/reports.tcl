@@ -1,0 +1,14 @@
+# Timing and electrical reports of a stage, at both corners
+
+proc stage_reports {reports} {
+    foreach corner {slow fast} {
+        report_checks -path_delay max -corner $corner -group_path_count 10 -endpoint_path_count 1 \
+            -sort_by_slack -fields {fanout cap slew} -digits 3 > $reports/setup_$corner.txt
+        report_checks -path_delay min -corner $corner -group_path_count 10 -digits 3 > $reports/hold_$corner.txt
+    }
+    report_worst_slack -max -digits 3 > $reports/summary.txt
+    report_worst_slack -min -digits 3 >> $reports/summary.txt
+    report_tns -digits 3 >> $reports/summary.txt
+    report_design_area >> $reports/summary.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+}
