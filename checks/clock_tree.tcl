@@ -1,48 +1,15 @@
 # Skew and insertion delay of the clk tree at the slow corner, over every register and macro clock pin
 
-set failures 0
-proc verdict {ok item text} {
-    global failures
-    puts "[expr {$ok ? "PASS" : "FAIL"}] $item: $text"
-    if {!$ok} { incr failures }
-}
-proc finish {} {
-    global failures
-    puts "clock tree check: [expr {$failures ? "FAIL" : "PASS"}]"
-    exit [expr {$failures ? 1 : 0}]
-}
-
-# inputs
-foreach name {CHECK_DB CHECK_SDC FLOW_DIR PLATFORM_DIR CHECK_REPORT SKEW_LIMIT_PS INSERTION_LIMIT_PS} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        verdict 0 inputs "$name is not set"
-        finish
-    }
-}
-foreach path [list $::env(CHECK_DB) $::env(CHECK_SDC)] {
-    if {![file exists $path]} {
-        verdict 0 inputs "$path does not exist"
-        finish
-    }
-}
+set check_name "clock tree check"
+source [file join [file dirname [info script]] verdict.tcl]
+require_inputs {CHECK_DB CHECK_SDC FLOW_DIR PLATFORM_DIR CHECK_REPORT SKEW_LIMIT_PS INSERTION_LIMIT_PS} {CHECK_DB CHECK_SDC}
 
 read_db $::env(CHECK_DB)
 source $::env(FLOW_DIR)/corners.tcl
+set_thread_count $::env(NUM_CORES)
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# parasitics
-# A routed database is extracted, anything earlier is estimated from the placement.
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} { set routed 1; break }
-}
-if {$routed} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-} else {
-    estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] parasitics.tcl]
 
 # arrivals
 # Each sink's latency is the midpoint of its early and late arrival of the rising edge. Clock
@@ -57,9 +24,12 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     }
 }
 # A macro's second clock pin is not listed among the register pins.
-foreach cell [get_cells -filter "is_macro == true" *] {
-    foreach pin [get_pins -of_objects $cell -filter "is_clock == true"] {
-        dict set sinks [get_full_name $pin] $pin
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {clk rclk wclk CLK}} continue
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[llength $pin]} { dict set sinks [get_full_name $pin] $pin }
     }
 }
 set latencies {}
@@ -80,6 +50,14 @@ verdict [expr {$macro_pins > 0 && [dict size $latencies] > 1000}] sinks \
     "[dict size $latencies] register and macro clock pins, $macro_pins of them on macros"
 if {[dict size $latencies] < 2} finish
 
+# A sink that the clk port drives directly has no tree in front of it, and its latency proves nothing.
+set port_net [[[ord::get_db_block] findBTerm clk] getNet]
+set direct 0
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} { incr direct }
+}
+verdict [expr {$direct <= 1}] tree "the clk port drives $direct cell inputs directly (one root buffer expected)"
+
 # skew and insertion
 set ranked [lsort -real -index 1 [lmap {pin value} $latencies { list $pin [lindex $value 0] [lindex $value 1] }]]
 lassign [lindex $ranked 0] early_pin early_latency
@@ -92,6 +70,9 @@ puts $report [format "insertion_ps %.1f" $insertion]
 puts $report "earliest $early_pin [format %.1f $early_latency]"
 puts $report "latest $late_pin [format %.1f $late_latency]"
 puts $report "sinks [dict size $latencies]"
+foreach item $ranked {
+    puts $report [format "sink %s %.1f %.1f" {*}$item]
+}
 close $report
 verdict [expr {$skew <= $::env(SKEW_LIMIT_PS)}] skew [format "%.1f ps (limit %s), %s at %.1f to %s at %.1f" \
     $skew $::env(SKEW_LIMIT_PS) $early_pin $early_latency $late_pin $late_latency]
