@@ -205,10 +205,10 @@ check-farthest-bank:
 
 checks: check-clock-tree check-slvt check-utilization check-farthest-bank
 
-# Request-to-grant latency of every bank in the bench's latency run (make bench first)
+# Request-to-grant latency of every bank in the bench's latency run
 LATENCY_LOG ?= $(BENCH_DIR)/verilator/test=latency.log
 .PHONY: check-latency
-check-latency:
+check-latency: $(if $(filter $(BENCH_DIR)/verilator/test=latency.log,$(LATENCY_LOG)),bench)
 	@LATENCY_LOG='$(LATENCY_LOG)' NUM_BANKS=$(NUM_BANKS) LATENCY_LIMIT_CYCLES=10 tclsh checks/latency_table.tcl
 
 # CI: the steps in .ci/steps.sh, each with its log in build/ci/
