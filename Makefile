@@ -230,10 +230,16 @@ signoff: views
 	echo "make signoff: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
-picture: $(OUT_DIR)/place.png
+# Picture of a layout's cells and macros; doc/layout.png is the final one, committed for the README.
+PICTURE_STAGE ?= final
+picture: $(OUT_DIR)/$(PICTURE_STAGE).png
 
-$(OUT_DIR)/place.png: $(OUT_DIR)/place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(OUT_DIR)/picture.log 2>&1
+$(OUT_DIR)/%.png: $(OUT_DIR)/%.def flow/picture.tcl
+	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
+	    > $(OUT_DIR)/picture_$*.log 2>&1 || { tail -5 $(OUT_DIR)/picture_$*.log; exit 1; }
+
+doc/layout.png: $(OUT_DIR)/final.png
+	cp $< $@
 
 clean:
 	rm -rf $(OUT_DIR)

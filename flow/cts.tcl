@@ -186,6 +186,7 @@ detailed_placement
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_design
 detailed_placement
 check_placement -verbose
 

@@ -31,6 +31,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_after_repair.rpt
 

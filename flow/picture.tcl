@@ -1,4 +1,4 @@
-# Picture of the placed layout, drawn by openroad from the DEF
+# Picture of a layout's cells and macros, drawn from its DEF
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -14,4 +14,4 @@ set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 1200 {*}$options $::env(OUT_DIR)/$stage.png
+save_image -width 640 {*}$options $::env(OUT_DIR)/$stage.png

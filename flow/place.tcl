@@ -32,12 +32,15 @@ foreach {pattern name} {pld_in* payload_in pld_out* payload_out} {
     }
 }
 
-# Case analysis holds scan_en in the functional mode, and repair leaves the net of such a port
-# alone. A root buffer is put in by hand, and the repair builds the tree behind it.
+# Case analysis holds scan_en in the functional mode, and the timer then neither sees the slew
+# of its tree nor lets repair build one. A root buffer is put in by hand, and the repair builds
+# the tree behind it with the case lifted.
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_root -net_name scan_en_tree
 
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # legal placement
 detailed_placement
