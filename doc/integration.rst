@@ -26,7 +26,7 @@ Pins and edges
      - Pins
    * - north
      - ``pld_in[559:0]``, centred on the vertical centre line, spread over
-       about 64 um
+       about 80 um
    * - south
      - ``pld_out[559:0]`` in the same band; ``scan_en``, ``scan_in[15:0]`` and
        ``scan_out[15:0]`` west of it
@@ -107,9 +107,39 @@ round trip, requests are rejected with ``WAITQ_FULL`` and must be retried.
 Power
 -----
 
-The block has one supply pair, VDD and VSS, fed from the chip's bumps through
-its M9 mesh. The static drop inside the block is held to 3% of 0.63 V
+The block has one supply pair, VDD and VSS, fed from above through its M9
+straps. The static drop inside the block must stay within 3% of 0.63 V
 (18.9 mV) on each rail at the slow corner, with 1.5 mW assumed for each macro.
 In a hierarchy the drops of the levels add, so the chip's own grid must keep its
 share of the total below what is left of the chip's budget after this block's
 3%.
+
+The drop depends on where the supply enters, so we assume a bump pattern and
+give it to the sign-off run as its sources. The chip's integrator must confirm
+it or give us the real one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Assumed
+   * - pads
+     - 16 um square, on a 25 um grid, VDD and VSS alternating in a
+       checkerboard
+   * - columns
+     - centred at x = 11.7 um and every 25 um after it
+   * - rows
+     - centred at y = 12.5 um and every 25 um after it, VDD in the first row of
+       the first column
+   * - M9 straps
+     - a VSS strap 4 um west and a VDD strap 4 um east of every column's centre
+       line, 0.6 um wide
+   * - feed points
+     - five on the strap of the pad's own net, 4 um apart, inside the pad
+
+The sources in the sign-off configuration list each feed point. We chose a fine
+pattern because the block is small (about 137 um by 207 um), so a coarse bump
+pitch would leave whole banks fed from one side over M9, which is thin in ASAP7.
+A pad covers both straps of its column but joins only the one of its own net.
+Several points a pad stand in for the pad's width, because a single point on a
+thin strap reads a drop that the pad itself would not cause.
