@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# CI steps, run by `make ci`. Each step logs to build/ci/; the last line counts them.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - start)) s)"
+        tail -40 "build/ci/$name.log"
+    fi
+}
+fails() {
+    ! "$@"
+}
+
+# function: lock, design, bench, mutants and coverage
+step function signoff run signoff/tufa_crt.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j 8
+
+# own simulation checks
+step four-state make sim4
+step bank-counts make lint-banks
+
+# flow at full size, its gate and the equivalence of its last netlist
+step flow make flow
+step flow-gate make gate
+step equivalence make equiv
+
+# constraints and taps on the placed design
+step early make early
+
+# floorplan and scan targets, and the check's own bad case
+step floorplan make check-floorplan
+step floorplan-bad-case fails make check-floorplan CHECK_SETTINGS="flow/settings.mk tests/cases/floorplan_signal_on_m8.mk"
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
