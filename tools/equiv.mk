@@ -1,6 +1,6 @@
 # Equivalence of the flow's last netlist with the RTL (gatesyn reference, eqcheck proof)
 
-EQUIV_STAGE ?= drt
+EQUIV_STAGE ?= eco
 EQUIV_WALL_S ?= 1800
 
 .PHONY: equiv
