@@ -73,7 +73,7 @@ grt: $(OUT_DIR)/grt.odb
 drt: $(OUT_DIR)/drt.odb
 eco: $(OUT_DIR)/eco.odb
 final: $(OUT_DIR)/final.odb
-flow: drt
+flow: eco
 gds: $(OUT_DIR)/final.gds
 
 synth_inputs = $(RTL_FILES) tools/synth.tcl constraints/func.sdc
@@ -133,9 +133,9 @@ $(OUT_DIR)/final.gds: $(OUT_DIR)/final.odb flow/merge_gds.py
 	    -rd allow_empty='fakeregfile_.*' > $(OUT_DIR)/gds.log 2>&1 || { tail -20 $(OUT_DIR)/gds.log; exit 1; }
 	@tail -1 $(OUT_DIR)/gds.log
 
-$(OUT_DIR)/drt.v: $(OUT_DIR)/drt.odb
-	NETLIST_STAGE=drt $(PNR) flow/write_netlist.tcl > $(OUT_DIR)/write_netlist.log 2>&1 \
-	    || { tail -20 $(OUT_DIR)/write_netlist.log; exit 1; }
+$(OUT_DIR)/drt.v $(OUT_DIR)/eco.v: $(OUT_DIR)/%.v: $(OUT_DIR)/%.odb
+	NETLIST_STAGE=$* $(PNR) flow/write_netlist.tcl > $(OUT_DIR)/write_netlist_$*.log 2>&1 \
+	    || { tail -20 $(OUT_DIR)/write_netlist_$*.log; exit 1; }
 
 # hand-off views, one session a corner
 VIEWS_DIR = $(OUT_DIR)/views
@@ -163,7 +163,7 @@ check-floorplan: $(OUT_DIR)/place.def
 	CHECK_DEF=$< CHECK_SETTINGS="$(CHECK_SETTINGS)" $(PNR) checks/floorplan.tcl
 
 # CI gate on the flow's last database, once for each mode
-GATE_STAGE ?= drt
+GATE_STAGE ?= eco
 GATE_PENDING ?= signoff/pending
 GATE_SDC_FUNC ?= $(SDC_FUNC)
 GATE_SDC_SHIFT ?= $(SDC_SHIFT)

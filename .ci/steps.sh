@@ -20,8 +20,15 @@ step() {
         tail -40 "build/ci/$name.log"
     fi
 }
-fails() {
-    ! "$@"
+# A bad case passes when its command fails and prints the expected FAIL line.
+fails_with() {
+    local expected=$1
+    shift
+    local output
+    output=$("$@" 2>&1)
+    local status=$?
+    echo "$output"
+    [ $status -ne 0 ] && grep -q "^FAIL $expected" <<< "$output"
 }
 
 # function: lock, design, bench, mutants and coverage
@@ -31,9 +38,10 @@ step function signoff run signoff/tufa_crt.toml --only lock,design,bench,mutants
 step four-state make sim4
 step bank-counts make lint-banks
 
-# flow at full size, its gate and the equivalence of its last netlist
+# flow at full size through detailed routing and its ECO, the gate and the equivalence of the last netlist
 step flow make flow
 step flow-gate make gate
+step flow-gate-bad-case fails_with flow_unmatched_constraint make gate CASE=tests/cases/flow_gate_unmatched.mk
 step equivalence make equiv
 
 # constraints and taps on the placed design
@@ -41,7 +49,8 @@ step early make early
 
 # floorplan and scan targets, and the check's own bad case
 step floorplan make check-floorplan
-step floorplan-bad-case fails make check-floorplan CHECK_SETTINGS="flow/settings.mk tests/cases/floorplan_signal_on_m8.mk"
+step floorplan-bad-case fails_with signal_layers make check-floorplan \
+    CHECK_SETTINGS="flow/settings.mk tests/cases/floorplan_signal_on_m8.mk"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -465,6 +465,13 @@ groups, the grant FIFO, the counters outside a run, and the core registers of
 the CSR block between writes. The payload stages are
 never gated.
 
+The registers of one scheduler group lie wherever their slots' logic is, over
+half the die, and a single gate then has a deep tree of its own behind it. The
+layout copies every gate whose registers spread wider than 50 um, one copy for
+each 50 um tile that holds some of them, and each copy clocks its own tile. The
+copies share the gate's clock and enables, so the function is unchanged, and
+the equivalence proof of the routed netlist covers them.
+
 Port delays count from the mean clock arrival at the registers, so the tree's
 insertion delay cancels. What remains is a port register's skew to the mean,
 its clock-to-output and the wire to its pin, so port registers stand next to
@@ -495,7 +502,7 @@ The macros block only M1 to M4, so the payload bus runs straight down the middle
 on M5 and M7, over the two central macro columns, in a band of about 25 um. Its
 first stage is a strip along the north edge and its second a strip along the
 south edge, and between them the bus is plain wire with repeaters. The pins
-spread over about 64 um and funnel in.
+spread over about 80 um and funnel in.
 
 Each quadrant holds one bank: bank 0 at the north-west, 1 at the south-west, 2
 at the north-east and 3 at the south-east. A bank is a 2 x 2 group of macros
@@ -529,4 +536,4 @@ The grid has rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9
 fed at the bump pattern stated in the integration notes. Each macro's M4 supply
 stripes join the grid through straps on M5 across the macro. The static drop
 limit is 3% of 0.63 V at the slow corner, 18.9 mV on each rail. A macro is
-taken at 1.5 mW, which is 2.38 mA at 0.63 V and 95 mA for all 40.
+taken at 1.5 mW, which is 2.38 mA at 0.63 V and 57 mA for all 24.

@@ -44,6 +44,67 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# wide clock gates
+# The registers of one scheduler group spread over half the die, and the tree behind its single
+# gate reached the far ones some 40 ps after the near ones. A gate whose registers spread wider
+# than CTS_GATE_SPAN um is copied once for each tile of that size that holds some of them, and
+# each copy clocks the registers of its own tile. The copies share the gate's clock and enables.
+proc centre_of {insts} {
+    set x 0
+    set y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+    }
+    list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+}
+set span_limit [expr {$::env(CTS_GATE_SPAN) * $dbu}]
+set gate_copies 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks [lsearch -all -inline -not [$gated_net getITerms] [$gate findITerm GCLK]]
+    set xs [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 0 }]
+    set ys [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 1 }]
+    set x_low [tcl::mathfunc::min {*}$xs]
+    set y_low [tcl::mathfunc::min {*}$ys]
+    set columns [expr {int(ceil(double([tcl::mathfunc::max {*}$xs] - $x_low + 1) / $span_limit))}]
+    set rows [expr {int(ceil(double([tcl::mathfunc::max {*}$ys] - $y_low + 1) / $span_limit))}]
+    if {$columns * $rows == 1} continue
+    set width [expr {([tcl::mathfunc::max {*}$xs] - $x_low + 1.0) / $columns}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - $y_low + 1.0) / $rows}]
+    set members [dict create]
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend members "[expr {int(($x - $x_low) / $width)}]_[expr {int(($y - $y_low) / $height)}]" $iterm
+    }
+    set first 1
+    dict for {tile iterms} $members {
+        if {$first} {
+            set copy $gate
+            set first 0
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[plain_name $gate]_tile$tile"]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[plain_name $gated_net]_tile$tile"]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr gate_copies
+        }
+        $copy setLocation {*}[centre_of [lmap iterm $iterms { $iterm getInst }]]
+        $copy setPlacementStatus PLACED
+    }
+}
+puts "clock tree: $gate_copies copies of wide clock gates"
+detailed_placement
+
 # trees
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
     -max_skew $::env(CTS_MAX_SKEW)
@@ -85,8 +146,9 @@ if {![llength $leaves]} {
 }
 
 # Each macro gets a buffer of its own beside its clock pins (the two pins load 50 fF), on a nearby
-# net of the free tree. Of the nearest few nets and two buffer sizes, the pair whose macro clock
-# lands closest to the centre of the flop latencies is kept, since the tree's depth varies.
+# net of the free tree. Of the nearest few nets and four buffer sizes, the pair whose macro clock
+# lands closest to the centre of the flop latencies is kept, since the tree's depth varies. The
+# weak sizes add delay where the nearest nets come early.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 proc latency {pin} {
