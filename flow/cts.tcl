@@ -49,6 +49,8 @@ detailed_placement
 # gate reached the far ones some 40 ps after the near ones. A gate whose registers spread wider
 # than CTS_GATE_SPAN um is copied once for each tile of that size that holds some of them, and
 # each copy clocks the registers of its own tile. The copies share the gate's clock and enables.
+# A copy's name keeps the gate's escaped brackets, because a bare bracket reads as a bus bit in
+# DEF and SPEF, and sign-off then finds the clock nets of the copies without parasitics.
 proc centre_of {insts} {
     set x 0
     set y 0
@@ -85,11 +87,11 @@ foreach gate [$block getInsts] {
             set copy $gate
             set first 0
         } else {
-            set copy [odb::dbInst_create $block [$gate getMaster] "[plain_name $gate]_tile$tile"]
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_tile$tile"]
             foreach pin {CLK ENA SE} {
                 [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
-            set net [odb::dbNet_create $block "[plain_name $gated_net]_tile$tile"]
+            set net [odb::dbNet_create $block "[$gated_net getName]_tile$tile"]
             $net setSigType CLOCK
             [$copy findITerm GCLK] connect $net
             foreach iterm $iterms {
