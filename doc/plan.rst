@@ -465,13 +465,6 @@ groups, the grant FIFO, the counters outside a run, and the core registers of
 the CSR block between writes. The payload stages are
 never gated.
 
-The registers of one scheduler group lie wherever their slots' logic is, over
-half the die, and a single gate then has a deep tree of its own behind it. The
-layout copies every gate whose registers spread wider than 50 um, one copy for
-each 50 um tile that holds some of them, and each copy clocks its own tile. The
-copies share the gate's clock and enables, so the function is unchanged, and
-the equivalence proof of the routed netlist covers them.
-
 Port delays count from the mean clock arrival at the registers, so the tree's
 insertion delay cancels. What remains is a port register's skew to the mean,
 its clock-to-output and the wire to its pin, so port registers stand next to

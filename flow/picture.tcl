@@ -14,4 +14,4 @@ set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 640 {*}$options $::env(OUT_DIR)/$stage.png
+save_image -width 480 {*}$options $::env(OUT_DIR)/$stage.png
