@@ -1,0 +1,141 @@
+Runs
+====
+
+One row a run of the flow. Slack and area are the flow's own figures at the
+slow corner (hold at the worse of both corners) on the last stage named; the
+sign-off column gives the verdict of ``signoff run`` where it ran on that
+layout. Overflow is counted against the routing tracks, not against the
+adjusted capacity that global routing keeps back for pin access. DRC is the
+router's count after the last stage, and in brackets the count that sign-off's
+deck judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 12 10 8 8 9 10 11 14
+
+   * - Run
+     - Commit, settings
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um\ :sup:`2`)
+     - Sign-off
+   * - 001
+     - before the first integration commit, 8 banks
+     - placement
+     - +19
+     - 0
+     - not run
+     - not run
+     - not run
+     - 13,996 (synthesis)
+     - not run
+   * - 001
+     - the same, 4 banks
+     - placement
+     - +36
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,513 (synthesis)
+     - not run
+   * - 002
+     - ``cc58565``
+     - GDS
+     - +36
+     - 0
+     - +10
+     - 0
+     - 0 (0)
+     - 12,440
+     - FAIL: electrical, ir, goals
+   * - 003
+     - ``ef4672b``
+     - GDS
+     - +12
+     - 0
+     - +10
+     - 0
+     - 0 (0)
+     - 12,525
+     - FAIL: ir, goals
+   * - E
+     - ``651e2d8`` settings, 4 threads
+     - ECO and fill
+     - +12
+     - 0
+     - +8
+     - 0
+     - 4, 0 after the ECO
+     - 12,596
+     - not run
+   * - F
+     - E with 35 um tiles
+     - detailed route
+     - not run
+     - not run
+     - not run
+     - 0
+     - 6, stopped in the ECO
+     - not run
+     - not run
+   * - 004
+     - ``651e2d8``
+     - GDS
+     - +12
+     - 0
+     - +8
+     - 0
+     - 0 (0)
+     - 12,459
+     - FAIL: parasitics, power, ir, goals
+   * - 005
+     - ``efc145c``
+     - GDS
+     - +12
+     - 0
+     - +8
+     - 0
+     - 0 (0)
+     - 12,459
+     - OPEN: ir, goals
+   * - G
+     - ``efc145c``, no gate copies, 4 threads
+     - ECO
+     - +11
+     - 0
+     - +7
+     - 0
+     - 0
+     - 12,627
+     - not run
+   * - 006
+     - ``1b18ee1``
+     - GDS
+     - +11
+     - 0
+     - +7
+     - 0
+     - 0 (0)
+     - 12,627
+     - not run (the session's time ran out)
+
+Records
+-------
+
+* ``001-trial-synthesis.rst``: the trial synthesis at 8 and 4 banks and the
+  bank count.
+* ``002-first-routed-signoff.rst``: the first routed layout and whole
+  sign-off, the scan enable's slew, the IR drop and the skew.
+* ``003-clock-gate-copies.rst``: the slew fix checked, the clock gates copied
+  by location for skew, and why the copies came out again.
+
+Trials (letters) ran in folders of their own on the thread count given, and
+sign-off did not run on them.
+
+``signoff.csv`` is the record that ``signoff run --record`` writes, of the last
+whole run.
