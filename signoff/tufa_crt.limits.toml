@@ -118,3 +118,19 @@ min = 1000
 [[goal]]
 figure = "bench_latency_max_cycles"
 max = 10
+
+# outline at RTL freeze: 62% starting utilization, 3:2, long side north to south
+[[goal]]
+figure = "die_width_um"
+min = 137.80
+max = 137.82
+
+[[goal]]
+figure = "die_height_um"
+min = 207.35
+max = 207.37
+
+[[goal]]
+figure = "die_area_um2"
+min = 28575
+max = 28577
