@@ -197,25 +197,71 @@ context has waiting requests, arms the head slot in the scheduler's ready
 bitmap. The scheduler picks an armed slot, the waiting table reads its record,
 and the record goes to the crossbar as a wake.
 
-At the bank a wake addresses its context by index, not by key. It is granted
-when it fits, which frees its slot, moves ``head`` to the record's next slot,
-lowers ``pending`` and arms the new head. A wake that does not fit leaves the
-list alone and is not re-armed, so the next return arms it. The wake's limit
-comes from the VC bits of the stored tag. An amount above it is rejected, and
-the wake leaves the list as a granted one does.
+At the bank a wake addresses its context by index, not by key, and it acts
+only when its slot is the context's ``head``. It is granted when it fits,
+which frees its slot, moves ``head`` to the record's next slot and lowers
+``pending``. A wake that does not fit leaves the list alone and is not
+re-armed, so the next return arms it. The wake's limit comes from the VC bits
+of the stored tag. An amount above it is rejected, and the wake leaves the
+list as a granted one does. A wake whose slot is not the head, or whose
+context has nothing waiting, changes nothing and makes no response. Such a
+wake comes from the list walk below, behind a wake that did not fit.
 
 A wake can carry a next field that was read before its successor was linked
 (next-valid low while ``pending`` is 2 or more). The bank then leaves the entry
 alone and re-arms the same slot, and the second read sees the link.
 
-Each slot has a busy bit in the scheduler. A pick sets it, and the wake's own
-result clears it. An arm of a busy slot is dropped, but a wake result that
-clears a slot and an arm of it in the same cycle leave it armed. Dropping is
-safe because lane A and lane B results reach the scheduler with one fixed
-latency, in bank order. A return that took effect before the wake is already in
-the wake's credit, and one that takes effect after it arms the slot only after
-the wake's result has cleared the busy bit. So a slot never has two wakes in
-flight, and only its own wake frees it.
+Each slot has a busy bit in the scheduler. A pick or a walk claim sets it,
+and the wake's own result clears it. An arm of a busy slot is dropped, but a
+wake result that clears a slot and an arm of it in the same cycle leave it
+armed. Dropping is safe because lane A and lane B results reach the scheduler
+with one fixed latency, in bank order. A return that took effect before the
+wake is already in the wake's credit, and one that takes effect after it arms
+the slot only after the wake's result has cleared the busy bit. So a slot
+never has two wakes in flight, and only its own wake frees it.
+
+Walking a list
+~~~~~~~~~~~~~~
+
+A context that once waited must get back to one operation a cycle, so its
+wakes cannot wait for each other's results. When the waiting table has read a
+record, it already holds the next slot of the list, and it reads that record
+two cycles later without waiting for the bank. We call this the walk. Each
+record read by the walk goes out as a wake right behind its predecessor, so a
+long list leaves the table at one wake every two cycles, which is the share of
+lane A that requests leave free when they arrive every other cycle.
+
+The walk claims each slot in the scheduler before its wake may leave. A claim
+succeeds only when the slot is neither armed nor busy, no pick of it is on its
+way into the bitmaps, the wake buffer has room and the tracker has not
+halted. A successful claim sets the slot busy, exactly as a pick does, and an
+arm of the slot in the same cycle is dropped. A failed claim discards the
+record that was read, and the walk ends there. The walk also ends at a null or
+colliding next field, at a next field with a check-bit error, and when a pick
+needs the read port in the cycle that the walk wants. Ending a walk early is
+always safe, because the bank arms the new head when it grants a wake.
+
+The next field is checked and decoded straight from the read data register,
+and its slot drives the read address of its macro in the following cycle, so
+a walk step takes two cycles. A pick and a walk can share the read port in
+alternate cycles.
+
+Order within a context is kept by the head check at the bank. The walk sends a
+context's wakes in list order, lane A keeps that order, and a wake acts only
+when it finds its slot at the head. When a wake does not fit, the head stays
+on its slot and every walked wake behind it finds another head and is
+discarded. Their busy bits clear as they pass the merge, so the next return
+arms the head and a new walk starts from it. The credit that returns bring in
+the meantime stays in the entry, so the first wakes of the new walk fit.
+
+A walk reads a slot only while its predecessor's wake is still on its way to
+the bank. The predecessor is still in the list then, so the slot that its next
+field names is still waiting and cannot be freed or reused under the walk. A
+discarded record also leaves its busy bit set only until its own result
+passes the merge, which comes before any later wake of the same bank. An arm
+that meets a walked slot while it is busy is dropped for the same reason as an
+arm of a picked slot. The walked wake is behind the operation that armed it,
+so it sees that operation's effect.
 
 Pipeline
 --------
@@ -325,7 +371,7 @@ Crossbar, credits and admission
 Lane A issues an operation only with a credit for the grant FIFO. The crossbar
 counts 16 credits, takes one for every request and wake, and gets it back when
 the FIFO sends a response or when the merge finds that the operation made none
-(a queued request, a wake that did not fit or was re-armed). The round trip is
+(a queued request, a wake that did not fit, was re-armed or was discarded). The round trip is
 about ten cycles, so 16 credits keep one grant a cycle going.
 
 An enqueue writes the new record and, when the list was not empty, the old
@@ -339,7 +385,14 @@ one macro, and requests then run at about half rate.
 
 A wake waits in a small buffer at the crossbar. It takes lane A in a cycle with
 no request ready to go, or ahead of the request after waiting 16 cycles, so
-requests keep at least 15 cycles in 16. The scheduler picks only while the wake
+requests to other banks keep at least 15 cycles in 16. A wake also goes ahead
+of a request to its own bank, unless that request has been passed over for 64
+cycles. One bank takes one operation a cycle, and on a busy context a queued
+request costs the bank two operations (its enqueue and its wake) where a
+direct grant costs one. Serving the older wakes first lets the list drain, and
+the context gets back to direct grants at one operation a cycle. The 64-cycle
+bound keeps requests to a bank moving while other contexts of that bank wake
+without pause. The scheduler and the walk take wakes only while the wake
 buffer has room for the reads in flight.
 
 The grant port keeps ``gnt_ready`` off any FIFO logic. It only enables the

@@ -48,6 +48,7 @@ module tufa_bank
     logic        pending_zero;
     logic        pending_full;
     logic        pending_two;
+    logic        head_equal;
     logic        fits;
     logic        excess;
     logic [11:0] credit_add;
@@ -89,7 +90,7 @@ module tufa_bank
   } update_t;
 
   function automatic way_view_t make_view(entry_t entry, logic [11:0] amount, logic [11:0] headroom,
-                                          logic [13:0] tag);
+                                          logic [13:0] tag, logic [9:0] slot);
     way_view_t view;
     view.entry = entry;
     view.live = (entry.credit != 12'd0) || (entry.pending != 10'd0);
@@ -97,6 +98,7 @@ module tufa_bank
     view.pending_zero = entry.pending == 10'd0;
     view.pending_full = &entry.pending;
     view.pending_two = |entry.pending[9:1];
+    view.head_equal = entry.head == slot;
     view.fits = entry.credit <= headroom;
     view.excess = amount > entry.credit;
     view.credit_add = entry.credit + amount;
@@ -388,9 +390,9 @@ module tufa_bank
   logic [13:0] key_tag_next;
 
   always_comb begin
-    young_view = make_view(history[0].entry, op5_q.amount, headroom5_q, op5_q.tag);
+    young_view = make_view(history[0].entry, op5_q.amount, headroom5_q, op5_q.tag, op5_q.slot);
     for (int w = 0; w < WAYS; w++) begin
-      stored_view[w] = make_view(entry5_q[w], op5_q.amount, headroom5_q, op5_q.tag);
+      stored_view[w] = make_view(entry5_q[w], op5_q.amount, headroom5_q, op5_q.tag, op5_q.slot);
       view_next[w] = stored_view[w];
       forwarded[w] = forwarded5_q[w];
       if (history[0].wrote && set_match5_q && update_q.way_hot[w]) begin
@@ -472,7 +474,7 @@ module tufa_bank
   assign prev_mask = (merge_q.same_set_prev && update_q.write.wrote) ? update_q.way_hot : 4'b0000;
 
   always_comb begin
-    prev_view = make_view(prev_entry, merge_q.amount, merge_q.headroom, merge_q.tag);
+    prev_view = make_view(prev_entry, merge_q.amount, merge_q.headroom, merge_q.tag, merge_q.slot);
     if (update_q.allocated) begin
       prev_view.tag_equal = merge_q.key_equal_prev;
     end else begin
@@ -622,6 +624,9 @@ module tufa_bank
         if (merge_q.early_status == STATUS_ECC || error_hit) begin
           result_next.respond = 1'b1;
           result_next.status = STATUS_ECC;
+        end else if (!chosen.head_equal) begin
+          // a walked wake behind one that did not fit
+          modify = 1'b0;
         end else if ((!merge_q.next_valid && chosen.pending_two) || merge_q.vc_changed) begin
           // the link to the next record was not readable yet, or the limit
           // was taken from a VC that correction changed

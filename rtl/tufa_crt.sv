@@ -330,6 +330,9 @@ module tufa_crt
 
   logic       pick_valid;
   logic [9:0] pick_slot;
+  logic       claim_valid;
+  logic [9:0] claim_slot;
+  logic       claim_ok;
 
   tufa_sched u_sched (
     .clk         (clk),
@@ -343,8 +346,11 @@ module tufa_crt
     .clear_valid (clear_valid),
     .clear_slot  (clear_slot),
     .wake_taken  (wake_taken),
+    .claim_valid (claim_valid),
+    .claim_slot  (claim_slot),
     .pick_valid  (pick_valid),
-    .pick_slot   (pick_slot)
+    .pick_slot   (pick_slot),
+    .claim_ok    (claim_ok)
   );
 
   tufa_waitq u_waitq (
@@ -369,6 +375,9 @@ module tufa_crt
     .inject_bit_b   (inject_bit_b),
     .inject_flip_a  (inject_flip_a),
     .inject_flip_b  (inject_flip_b),
+    .claim_ok       (claim_ok),
+    .claim_valid    (claim_valid),
+    .claim_slot     (claim_slot),
     .inject_applied (waitq_inject_applied),
     .wake           (wake),
     .link_credit    (link_credit)

@@ -3,6 +3,8 @@
 // in flight, a pick moves it from ready to busy, and the wake's result
 // clears busy. The picker chooses a group of 32 slots in one cycle and a
 // slot of that group in the next, so it sends slot numbers, one a cycle.
+// The waiting table's list walk claims slots here too: a claim of a slot
+// that is neither ready nor busy sets it busy, as a pick would.
 module tufa_sched (
   input  logic       clk,
   input  logic       scan_en,
@@ -15,8 +17,11 @@ module tufa_sched (
   input  logic       clear_valid,
   input  logic [9:0] clear_slot,
   input  logic       wake_taken,
+  input  logic       claim_valid,
+  input  logic [9:0] claim_slot,
   output logic       pick_valid,
-  output logic [9:0] pick_slot
+  output logic [9:0] pick_slot,
+  output logic       claim_ok
 );
 
   localparam int GROUPS = 32;
@@ -31,6 +36,7 @@ module tufa_sched (
   slot_event_t arm_a_q;
   slot_event_t arm_b_q;
   slot_event_t clear_q;
+  slot_event_t claim_q;
   logic        halted_q;
   logic        wake_taken_q;
 
@@ -38,6 +44,7 @@ module tufa_sched (
     arm_a_q <= '{valid: rst_n & arm_a_valid, slot: arm_a_slot};
     arm_b_q <= '{valid: rst_n & arm_b_valid, slot: arm_b_slot};
     clear_q <= '{valid: rst_n & clear_valid, slot: clear_slot};
+    claim_q <= '{valid: rst_n & claim_valid, slot: claim_slot};
     halted_q <= rst_n & halted;
     wake_taken_q <= rst_n & wake_taken;
   end
@@ -72,6 +79,7 @@ module tufa_sched (
   endfunction
 
   logic [31:0] ready_q [GROUPS];
+  logic [31:0] busy_q [GROUPS];
   logic [4:0]  last_bit_q [GROUPS];
   logic [GROUPS-1:0] group_any;
   logic [GROUPS-1:0] group_enable;
@@ -127,26 +135,52 @@ module tufa_sched (
     end
   end
 
-  // The bitmaps take a pick one cycle after it is made, so the search
-  // leaves out the slot picked last.
+  // The bitmaps take a pick or a claim one cycle after it is made, so the
+  // search leaves out the slot picked or claimed last.
   always_comb begin
     logic [31:0] search;
     search = candidates;
     if (pick_valid && pick_slot[9:5] == group_q) begin
-      search = candidates & ~pick_bit_hot_q;
+      search = search & ~pick_bit_hot_q;
+    end
+    if (|(claim_group_hot_q & group_hot_q)) begin
+      search = search & ~claim_bit_hot_q;
     end
     bit_choice = round_robin(search, candidate_last);
-    pick = group_valid_q && (|search) && credits_q != 4'd0 && !halted_q;
+    pick = group_valid_q && (|search) && credits_q > 4'(claim_ok) && !halted_q;
   end
 
-  // Picks stop when every wake buffer entry is held by a read in flight or a wake.
+  // walk claims
+  // A claim is decided on the bitmaps of its cycle and applied in the next,
+  // as a pick is. A ready slot may have a pick on its way into the bitmaps,
+  // so only a slot that is neither ready nor busy can be claimed.
+  logic              claim_ready;
+  logic              claim_busy;
+  logic              claim;
+  logic [GROUPS-1:0] claim_group_hot_q;
+  logic [31:0]       claim_bit_hot_q;
+
+  always_comb begin
+    claim_ready = ready_q[claim_q.slot[9:5]][claim_q.slot[4:0]];
+    claim_busy = busy_q[claim_q.slot[9:5]][claim_q.slot[4:0]];
+    claim = claim_q.valid && !claim_ready && !claim_busy && !halted_q && credits_q > 4'(pick) + 4'(claim_ok);
+  end
+
+  always_ff @(posedge clk) begin
+    claim_ok <= rst_n & claim;
+    claim_group_hot_q <= {GROUPS{rst_n & claim}} & (GROUPS'(1) << claim_q.slot[9:5]);
+    claim_bit_hot_q <= 32'd1 << claim_q.slot[4:0];
+  end
+
+  // Picks and claims stop when every wake buffer entry is held by a read in
+  // flight or a wake.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits_q <= 4'(WAKE_CREDITS);
       pick_valid <= 1'b0;
       pick_group_hot_q <= '0;
     end else begin
-      credits_q <= credits_q - 4'(pick) + 4'(wake_taken_q);
+      credits_q <= credits_q - 4'(pick) - 4'(claim_ok) + 4'(wake_taken_q);
       pick_valid <= pick;
       pick_group_hot_q <= {GROUPS{pick}} & group_hot_q;
     end
@@ -162,11 +196,13 @@ module tufa_sched (
     logic [31:0] arm;
     logic [31:0] clear;
     logic [31:0] picked;
+    logic [31:0] claimed;
     logic [31:0] busy_left;
 
     assign group_enable[g] = !rst_n || (arm_a_q.valid && arm_a_q.slot[9:5] == 5'(g))
                              || (arm_b_q.valid && arm_b_q.slot[9:5] == 5'(g))
                              || (clear_q.valid && clear_q.slot[9:5] == 5'(g))
+                             || claim_group_hot_q[g]
                              || pick_group_hot_q[g];
 
     tufa_clock_gate u_gate (
@@ -182,21 +218,22 @@ module tufa_sched (
                  || (arm_b_q.valid && arm_b_q.slot == 10'(32 * g + i));
         clear[i] = clear_q.valid && clear_q.slot == 10'(32 * g + i);
         picked[i] = pick_group_hot_q[g] && pick_bit_hot_q[i];
+        claimed[i] = claim_group_hot_q[g] && claim_bit_hot_q[i];
       end
       busy_left = busy_bits_q & ~clear;
     end
 
     // A wake's own result clears busy before an arm of the same cycle is
-    // looked at. Any other arm of a busy slot is dropped, since the wake in
-    // flight will see the return that caused it.
+    // looked at. Any other arm of a busy or just claimed slot is dropped,
+    // since the wake in flight will see the return that caused it.
     always_ff @(posedge group_clk[g]) begin
       if (!rst_n) begin
         ready_bits_q <= '0;
         busy_bits_q <= '0;
         last_q <= '0;
       end else begin
-        ready_bits_q <= (ready_bits_q | (arm & ~busy_left)) & ~picked;
-        busy_bits_q <= busy_left | picked;
+        ready_bits_q <= (ready_bits_q | (arm & ~busy_left)) & ~picked & ~claimed;
+        busy_bits_q <= busy_left | picked | claimed;
         if (pick_group_hot_q[g]) begin
           last_q <= pick_slot[4:0];
         end
@@ -204,6 +241,7 @@ module tufa_sched (
     end
 
     assign ready_q[g] = ready_bits_q;
+    assign busy_q[g] = busy_bits_q;
     assign last_bit_q[g] = last_q;
   end
 

@@ -3,7 +3,9 @@
 // tail's next field through the write mask. When both fall in one macro the
 // next-field write waits in a 16-entry buffer and drains through free write
 // cycles of its macro. A pick from the scheduler reads one record, which is
-// corrected and sent to the crossbar as a wake.
+// corrected and sent to the crossbar as a wake. The record's next field then
+// starts a read of its successor, claimed in the scheduler, so a list is
+// walked at one record every two cycles.
 module tufa_waitq
   import tufa_pkg::*;
 (
@@ -28,6 +30,9 @@ module tufa_waitq
   input  logic [5:0]  inject_bit_b,
   input  logic        inject_flip_a,
   input  logic        inject_flip_b,
+  input  logic        claim_ok,
+  output logic        claim_valid,
+  output logic [9:0]  claim_slot,
   output logic        inject_applied,
   output wake_t       wake,
   output logic [1:0]  link_credit
@@ -57,6 +62,7 @@ module tufa_waitq
     logic        valid;
     logic [9:0]  slot;
     logic        collide;
+    logic        walked;
   } fetch_t;
 
   // next-write buffer
@@ -181,6 +187,9 @@ module tufa_waitq
   fetch_t       fetch_q;
   macro_write_t write_same;
   logic [63:0]  read_data [WAIT_MACROS];
+  logic         walk;
+  logic [9:0]   walk_slot;
+  logic         walk_collide;
 
   // A read of the word whose next field is written at the same edge gets
   // undefined next bits, which the wake then treats as null.
@@ -192,16 +201,24 @@ module tufa_waitq
     read_q.collide <= write_same.enable && write_same.addr == pick_slot[9:3];
   end
 
+  // The walk's read goes straight to the macro, a cycle after its
+  // predecessor's data, and meets the write that is already registered.
+  assign walk_collide = write_q[walk_slot[2:0]].enable && write_q[walk_slot[2:0]].addr == walk_slot[9:3];
+  assign claim_valid = walk;
+  assign claim_slot = walk_slot;
+
   for (genvar m = 0; m < WAIT_MACROS; m++) begin : g_ram
     logic read_enable;
+    logic [6:0] read_addr;
 
-    assign read_enable = read_q.valid && read_q.slot[2:0] == 3'(m);
+    assign read_enable = (read_q.valid && read_q.slot[2:0] == 3'(m)) || (walk && walk_slot[2:0] == 3'(m));
+    assign read_addr = walk ? walk_slot[9:3] : read_q.slot[9:3];
 
     tufa_sram_1r1w_128x64 u_ram (
       .clk     (clk),
       .scan_en (scan_en),
       .rd_en   (read_enable),
-      .rd_addr (read_q.slot[9:3]),
+      .rd_addr (read_addr),
       .rd_data (read_data[m]),
       .wr_en   (write_q[m].enable),
       .wr_addr (write_q[m].addr),
@@ -211,9 +228,10 @@ module tufa_waitq
   end
 
   always_ff @(posedge clk) begin
-    fetch_q.valid <= rst_n & read_q.valid;
-    fetch_q.slot <= read_q.slot;
-    fetch_q.collide <= read_q.collide;
+    fetch_q.valid <= rst_n & (read_q.valid | walk);
+    fetch_q.slot <= walk ? walk_slot : read_q.slot;
+    fetch_q.collide <= walk ? walk_collide : read_q.collide;
+    fetch_q.walked <= walk;
   end
 
   // read data, one register for each half of the table
@@ -229,11 +247,14 @@ module tufa_waitq
   end
 
   // correction into a wake
+  // A walked record leaves only when its claim succeeded. Its next field
+  // continues the walk only when it is clean and the read port is free.
   fetch_t       fetched;
   logic [63:0]  word;
   code_result_t record_result;
   code_result_t link_result;
   wake_t        wake_next;
+  logic         fetched_live;
 
   always_comb begin
     if (half_q[1].valid) begin
@@ -245,7 +266,11 @@ module tufa_waitq
     end
     record_result = record_decode(word[46:0]);
     link_result = link_decode(word[62:47]);
-    wake_next.valid = half_q[0].valid | half_q[1].valid;
+    fetched_live = (half_q[0].valid | half_q[1].valid) && (!fetched.walked || claim_ok);
+    walk = fetched_live && link_result.data[10] && !fetched.collide && !link_result.corrected
+           && !link_result.uncorrectable && !read_q.valid;
+    walk_slot = link_result.data[9:0];
+    wake_next.valid = fetched_live;
     wake_next.slot = fetched.slot;
     wake_next.context_index = record_result.data[11:0];
     wake_next.amount = record_result.data[23:12];
@@ -270,6 +295,8 @@ module tufa_waitq
         else $error("next-write buffer overflow");
       assert (!(read_q.valid && read_q.collide && !write_q[read_q.slot[2:0]].link_only))
         else $error("record read while it is written, slot %0d", read_q.slot);
+      assert (!(walk && walk_collide && !write_q[walk_slot[2:0]].link_only))
+        else $error("walk read while its record is written, slot %0d", walk_slot);
     end
   end
 

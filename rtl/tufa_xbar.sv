@@ -40,6 +40,7 @@ module tufa_xbar
   localparam int LINK_CREDITS = 16;
   localparam int WAKE_DEPTH = 8;
   localparam logic [3:0] WAKE_PATIENCE = 4'd15;
+  localparam logic [5:0] REQUEST_PATIENCE = 6'd63;
 
   logic        halted_q;
   logic        ready_q;
@@ -120,11 +121,31 @@ module tufa_xbar
     end
   end
 
+  // request patience
+  // A request passed over by wakes to its own bank goes first after 64 cycles.
+  logic       request_passed;
+  logic [5:0] request_age_q;
+  logic       request_patient_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || request_pop) begin
+      request_age_q <= '0;
+      request_patient_q <= 1'b0;
+    end else if (request_passed && !request_patient_q) begin
+      request_age_q <= request_age_q + 6'd1;
+      request_patient_q <= request_age_q >= REQUEST_PATIENCE - 6'd1;
+    end
+  end
+
   // lane arbitration
+  // A wake goes ahead of a request to its own bank, since that bank could
+  // not take both in one cycle with a return, and an old waiting request
+  // should not fall behind new ones.
   logic                 active;
   logic                 request_go;
   logic                 wake_go;
   logic                 wake_first;
+  logic                 same_bank;
   logic                 pick_wake;
   logic                 pick_request;
   logic                 a_valid;
@@ -142,8 +163,9 @@ module tufa_xbar
     request_go = active && request_head.valid && grant_ok_q && link_ok_q;
     wake_go = active && wake_ready_q && grant_ok_q;
     wake_first = wake_go && wake_patient_q;
-    pick_wake = wake_go && (wake_first || !request_go);
-    pick_request = request_go && !wake_first;
+    same_bank = wake_head.context_index[9 +: BANK_BITS] == request_head.index[BANK_BITS-1:0];
+    pick_wake = wake_go && (wake_first || !request_go || (same_bank && !request_patient_q));
+    pick_request = request_go && !pick_wake;
     a_valid = pick_wake | pick_request;
     b_valid = active & return_head.valid;
     if (pick_wake) begin
@@ -167,6 +189,7 @@ module tufa_xbar
   end
 
   assign request_pop = issue_a & pick_request;
+  assign request_passed = request_go & pick_wake;
   assign return_pop = issue_b;
   assign wake_pop = issue_a & pick_wake;
   assign offer_take = request_pop && request_status == STATUS_GRANT && offer_valid;
