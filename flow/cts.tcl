@@ -17,21 +17,39 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc plain_name {object} { string map {\\ {}} [$object getName] }
 
-# register-file clocks off the tree
-# The tree builder would put the macros on a tree of their own, clocked well ahead of their
-# neighbour flops, which costs hold buffers at every macro input. They are taken off here and
-# hung on the register tree once it is built.
+# register-file clock gates off the tree
+# Each register-file port has a clock gate of its own. The tree builder would put the gates on a
+# tree of their own, and with the gate's delay the macros would be clocked well away from their
+# neighbour flops, which costs hold buffers at every macro input. The gates are taken off here
+# and hung on the register tree once it is built, one buffer for the two gates of a macro.
 set clock_net [[$block findBTerm clk] getNet]
-set macro_pins {}
-foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend macro_pins $iterm
+set macro_gates {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {rclk wclk} {
+        set gate ""
+        foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq ""} {
+            error "clock tree: no clock gate drives $pin of [plain_name $inst]"
+        }
+        dict lappend macro_gates $inst [$gate findITerm CLK]
     }
 }
-foreach iterm $macro_pins {
-    $iterm disconnect
+set gate_count 0
+dict for {inst gate_pins} $macro_gates {
+    foreach iterm $gate_pins {
+        if {[$iterm getNet] ne $clock_net} {
+            error "clock tree: the clock gate of [plain_name $inst] is not on clk"
+        }
+        $iterm disconnect
+        incr gate_count
+    }
 }
-puts "clock tree: [llength $macro_pins] register-file clock pins taken off clk"
+puts "clock tree: $gate_count register-file clock gates taken off clk"
 
 # clock gates
 # The RTL's ICGx1 takes some 60 ps with an 85 ps edge at the slow corner, which left the gated
@@ -48,9 +66,9 @@ detailed_placement
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
     -max_skew $::env(CTS_MAX_SKEW)
 
-# register-file clocks back on the register tree
-# A leaf qualifies when buffers alone lie between it and the clk port, so no clock gate
-# stands in front of a macro.
+# register-file clock gates back on the register tree
+# A leaf qualifies when buffers alone lie between it and the clk port, so no other clock gate
+# stands in front of a macro's gate.
 proc ungated_leaf {net port} {
     for {set depth 0} {$depth < 32} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -84,10 +102,10 @@ if {![llength $leaves]} {
     error "clock tree: no ungated register leaf of clk to hang the register files on"
 }
 
-# Each macro gets a buffer of its own beside its clock pins (the two pins load 50 fF), on a nearby
-# net of the free tree. Of the nearest few nets and four buffer sizes, the pair whose macro clock
-# lands closest to the centre of the flop latencies is kept, since the tree's depth varies. The
-# weak sizes add delay where the nearest nets come early.
+# Each macro gets a buffer of its own beside its clock gates, on a nearby net of the free tree.
+# Of the nearest few nets and four buffer sizes, the pair whose macro clock lands closest to the
+# centre of the flop latencies is kept, since the tree's depth varies. The weak sizes add delay
+# where the nearest nets come early.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 proc latency {pin} {
@@ -115,13 +133,10 @@ foreach net [$block getNets] {
 }
 set macro_buffers [lmap name $::env(CTS_MACRO_BUFFERS) { [ord::get_db] findMaster $name }]
 set macro_buffer [lindex $macro_buffers 0]
-set macro_clocks {}
-foreach iterm $macro_pins {
-    dict lappend macro_clocks [$iterm getInst] $iterm
-}
-dict for {inst iterms} $macro_clocks {
+dict for {inst gate_pins} $macro_gates {
     set box [$inst getBBox]
-    set pin_box [[lindex $iterms 0] getBBox]
+    set clock_pin [$inst findITerm rclk]
+    set pin_box [$clock_pin getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set name [string map {. _ [ _ ] _} [plain_name $inst]]
@@ -129,7 +144,7 @@ dict for {inst iterms} $macro_clocks {
     set net [odb::dbNet_create $block clknet_macro_$name]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
+    foreach iterm $gate_pins {
         $iterm connect $net
     }
     set side [expr {[$inst getOrient] eq "MY" ? [$box xMax] + 2 * $dbu : [$box xMin] - 2 * $dbu - [$macro_buffer getWidth]}]
@@ -141,7 +156,7 @@ dict for {inst iterms} $macro_clocks {
         list [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $tap
     }]]
     set best ""
-    set pin [get_pins [$inst getName]/[[[lindex $iterms 0] getMTerm] getName]]
+    set pin [get_pins [$inst getName]/[[$clock_pin getMTerm] getName]]
     foreach item [lrange $nearest 0 [expr {$::env(CTS_MACRO_TAPS) - 1}]] {
         lassign $item distance tap
         [$buffer findITerm A] connect [[$tap findITerm Y] getNet]

@@ -13,17 +13,36 @@ module tufa_sram_1r1w_128x64 (
 
   logic read_enable;
   logic write_enable;
+  logic read_clk;
+  logic write_clk;
 
   // The memories are not scan tested, so shifting must not disturb them
   assign read_enable = rd_en & ~scan_en;
   assign write_enable = wr_en & ~scan_en;
 
+  // Each port's clock runs only in the cycles that use it, because the
+  // macro draws its clock power at every edge whether it is enabled or not.
+  // Read data holds while the read clock is stopped.
+  tufa_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_enable),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  tufa_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (write_enable),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (rd_addr),
     .rdata_out (rd_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (wr_addr),
     .wdata_in  (wr_data),
