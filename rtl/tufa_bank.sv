@@ -642,6 +642,8 @@ module tufa_bank
           result_next.arm = chosen.pending_two;
           result_next.arm_slot = merge_q.next;
           result_next.woken = 1'b1;
+        end else begin
+          result_next.stalled = 1'b1;
         end
       end
     endcase

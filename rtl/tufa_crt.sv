@@ -270,6 +270,8 @@ module tufa_crt
   logic [9:0]  link_slot;
   logic [9:0]  link_next;
   logic        request_done;
+  logic        walk_stop_valid;
+  logic [11:0] walk_stop_context;
   logic        waitq_inject_applied;
   logic        ev_queued;
   logic        ev_wake;
@@ -306,6 +308,8 @@ module tufa_crt
     .link_slot            (link_slot),
     .link_next            (link_next),
     .request_done         (request_done),
+    .walk_stop_valid      (walk_stop_valid),
+    .walk_stop_context    (walk_stop_context),
     .ev_queued            (ev_queued),
     .ev_wake              (ev_wake),
     .ev_ecc_corrected     (ev_ecc_corrected),
@@ -376,6 +380,8 @@ module tufa_crt
     .inject_flip_a  (inject_flip_a),
     .inject_flip_b  (inject_flip_b),
     .claim_ok       (claim_ok),
+    .walk_stop_valid   (walk_stop_valid),
+    .walk_stop_context (walk_stop_context),
     .claim_valid    (claim_valid),
     .claim_slot     (claim_slot),
     .inject_applied (waitq_inject_applied),

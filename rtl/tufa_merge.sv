@@ -37,6 +37,8 @@ module tufa_merge
   output logic [9:0]           link_slot,
   output logic [9:0]           link_next,
   output logic                 request_done,
+  output logic                 walk_stop_valid,
+  output logic [11:0]          walk_stop_context,
 
   output logic                 ev_queued,
   output logic                 ev_wake,
@@ -95,6 +97,8 @@ module tufa_merge
   assign clear_slot = lane_a_q.slot;
 
   // waiting table
+  assign walk_stop_valid = lane_a_q.valid & lane_a_q.stalled;
+  assign walk_stop_context = lane_a_q.context_index;
   assign record_valid = lane_a_q.valid & lane_a_q.write_record;
   assign record_slot = lane_a_q.slot;
   assign record_context = lane_a_q.context_index;

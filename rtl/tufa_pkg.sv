@@ -91,6 +91,7 @@ package tufa_pkg;
     logic        request;
     logic        queued;
     logic        woken;
+    logic        stalled;
     logic        return_error;
     logic        corrected;
     logic        uncorrectable;

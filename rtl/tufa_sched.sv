@@ -143,7 +143,7 @@ module tufa_sched (
     if (pick_valid && pick_slot[9:5] == group_q) begin
       search = search & ~pick_bit_hot_q;
     end
-    if (|(claim_group_hot_q & group_hot_q)) begin
+    if (claim_ok && |(claim_group_hot_q & group_hot_q)) begin
       search = search & ~claim_bit_hot_q;
     end
     bit_choice = round_robin(search, candidate_last);
@@ -168,7 +168,7 @@ module tufa_sched (
 
   always_ff @(posedge clk) begin
     claim_ok <= rst_n & claim;
-    claim_group_hot_q <= {GROUPS{rst_n & claim}} & (GROUPS'(1) << claim_q.slot[9:5]);
+    claim_group_hot_q <= GROUPS'(1) << claim_q.slot[9:5];
     claim_bit_hot_q <= 32'd1 << claim_q.slot[4:0];
   end
 
@@ -202,7 +202,7 @@ module tufa_sched (
     assign group_enable[g] = !rst_n || (arm_a_q.valid && arm_a_q.slot[9:5] == 5'(g))
                              || (arm_b_q.valid && arm_b_q.slot[9:5] == 5'(g))
                              || (clear_q.valid && clear_q.slot[9:5] == 5'(g))
-                             || claim_group_hot_q[g]
+                             || (claim_ok && claim_group_hot_q[g])
                              || pick_group_hot_q[g];
 
     tufa_clock_gate u_gate (
@@ -218,7 +218,7 @@ module tufa_sched (
                  || (arm_b_q.valid && arm_b_q.slot == 10'(32 * g + i));
         clear[i] = clear_q.valid && clear_q.slot == 10'(32 * g + i);
         picked[i] = pick_group_hot_q[g] && pick_bit_hot_q[i];
-        claimed[i] = claim_group_hot_q[g] && claim_bit_hot_q[i];
+        claimed[i] = claim_ok && claim_group_hot_q[g] && claim_bit_hot_q[i];
       end
       busy_left = busy_bits_q & ~clear;
     end

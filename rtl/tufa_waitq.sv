@@ -31,6 +31,8 @@ module tufa_waitq
   input  logic        inject_flip_a,
   input  logic        inject_flip_b,
   input  logic        claim_ok,
+  input  logic        walk_stop_valid,
+  input  logic [11:0] walk_stop_context,
   output logic        claim_valid,
   output logic [9:0]  claim_slot,
   output logic        inject_applied,
@@ -246,15 +248,33 @@ module tufa_waitq
     end
   end
 
+  // walk stops
+  // A wake that did not fit leaves the walked wakes behind it with nothing
+  // to do, so its context's walk ends. A walk passes this stage every other
+  // cycle, so the stop is held for two.
+  typedef struct packed {
+    logic        valid;
+    logic [11:0] context_index;
+  } stop_t;
+
+  stop_t stop_q [2];
+
+  always_ff @(posedge clk) begin
+    stop_q[0] <= '{valid: rst_n & walk_stop_valid, context_index: walk_stop_context};
+    stop_q[1] <= stop_q[0];
+  end
+
   // correction into a wake
   // A walked record leaves only when its claim succeeded. Its next field
-  // continues the walk only when it is clean and the read port is free.
+  // continues the walk only when it is clean, its context's walk has not
+  // been stopped and the read port is free.
   fetch_t       fetched;
   logic [63:0]  word;
   code_result_t record_result;
   code_result_t link_result;
   wake_t        wake_next;
   logic         fetched_live;
+  logic         stopped;
 
   always_comb begin
     if (half_q[1].valid) begin
@@ -267,8 +287,10 @@ module tufa_waitq
     record_result = record_decode(word[46:0]);
     link_result = link_decode(word[62:47]);
     fetched_live = (half_q[0].valid | half_q[1].valid) && (!fetched.walked || claim_ok);
+    stopped = (stop_q[0].valid && stop_q[0].context_index == word[11:0])
+              || (stop_q[1].valid && stop_q[1].context_index == word[11:0]);
     walk = fetched_live && link_result.data[10] && !fetched.collide && !link_result.corrected
-           && !link_result.uncorrectable && !read_q.valid;
+           && !link_result.uncorrectable && !stopped && !read_q.valid;
     walk_slot = link_result.data[9:0];
     wake_next.valid = fetched_live;
     wake_next.slot = fetched.slot;
