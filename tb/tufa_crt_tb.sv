@@ -1315,6 +1315,45 @@ module tufa_crt_tb;
       drain_and_probe(keys, "wake share");
       traffic_keys.delete();
 
+      // Requests to the bank of the waking contexts, where a wake goes ahead
+      // of a request. The wakes here come no faster than their returns, so
+      // requests keep a share well above the 64-cycle bound, and the figure
+      // is printed without a check.
+      keys.delete();
+      for (int n = 0; n < 8; n++) keys.push_back(key_at(NUM_BANKS - 1, 30 + n, 4, 720 + n));
+      foreach (keys[n]) void'(push_request(keys[n], 1));
+      settle();
+      for (int round = 0; round < 100; round++) begin
+        foreach (keys[n]) void'(push_request(keys[n], 1));
+      end
+      settle();
+      for (int n = 0; n < 16; n++) begin
+        traffic_keys.push_back(key_at(NUM_BANKS - 1, 50 + n, 0, 730 + n));
+      end
+      collect_grants = 1'b1;
+      granted_fifo.delete();
+      foreach (keys[n]) push_return(keys[n], 1);
+      for (int n = 0; n < 3300; n++) begin
+        @(posedge clk);
+        if (n == 300) begin
+          requests_before = request_transfers;
+          queued_before = model.wakes;
+        end
+        if (request_queue.size() < 2) void'(push_request(traffic_keys[n % 16], 1));
+        while (granted_fifo.size() != 0 && key_vc(granted_fifo[0].key) == 0) void'(granted_fifo.pop_front());
+        if (return_queue.size() < 2 && granted_fifo.size() != 0) begin
+          credit = granted_fifo.pop_front();
+          push_return(credit.key, credit.amount);
+        end
+      end
+      $display("FIGURE wake_bank_req_per_kcycle %0d", per_kcycle(request_transfers - requests_before, 3000));
+      $display("FIGURE wake_bank_wakes_per_kcycle %0d", per_kcycle(model.wakes - queued_before, 3000));
+      settle();
+      foreach (traffic_keys[n]) keys.push_back(traffic_keys[n]);
+      drain_traffic(20000);
+      drain_and_probe(keys, "wake bank share");
+      traffic_keys.delete();
+
       // a list of 40 on one context, woken by returns as its grants come back
       key = key_at(5 % NUM_BANKS, 3, 2, 500);
       collect_grants = 1'b1;
@@ -2530,6 +2569,26 @@ module tufa_crt_tb;
         settle();
       end
       csr_expect(REG_STATUS, 32'h1, 32'h3, "STATUS after same-word collisions");
+
+      // A list walked behind a head that does not fit: credit comes back one
+      // unit at a time to a list of 2, 1, 2, 1 units, so a walked wake of one
+      // unit often fits where the head of two does not, and must still wait.
+      set_vc_limit(7, 16);
+      key = key_at(1 % NUM_BANKS, 95, 7, 1100);
+      void'(push_request(key, 16));
+      settle();
+      for (int n = 0; n < 60; n++) void'(push_request(key, 2 - n % 2));
+      settle();
+      for (int n = 0; n < 90; n++) begin
+        push_return(key, 1);
+        settle();
+      end
+      if (model.pending_of(key) != 0) begin
+        fail($sformatf("walk behind a stalled head: %0d requests still wait after 90 returns", model.pending_of(key)));
+      end
+      push_return(key, 16);
+      settle();
+      set_vc_limit(7, 50);
 
       // the counterexamples of the protocol models
       case_pick_and_arm();
