@@ -182,3 +182,85 @@ Second review
      - The address phase is captured in registers without reset, and the access
        is held with ``ahb_hreadyout`` low until the slave is out of reset.
      - ``test=resets``
+
+Review of the wake path
+-----------------------
+
+The list walk, which replaced one wake at a time to close finding 19, was
+reviewed from the requirements and the changed plan alone. The reviewer
+worked the recovery case, overlapping walks, limit changes and same-edge
+reads through the plan cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 22
+     - On one busy context every queued request costs the bank two passes,
+       its enqueue and its wake, and every return a third. With a request and
+       a return offered every other cycle the bank needs three passes in two
+       cycles, so the walk alone cannot reach one operation a cycle.
+     - high
+     - A wake goes ahead of a request to its own bank, unless the request has
+       been passed over for 64 cycles. The list drains and the context gets
+       back to direct grants. Finding 19 is closed by the two changes together.
+     - ``test=waiting`` (``recovery_ops_per_kcycle`` 1000,
+       ``wake_bank_req_per_kcycle``)
+   * - 23
+     - A wake five behind an operation of its context reads the word on the
+       edge that it is written, so the VC bits that select its limit are
+       undefined.
+     - high
+     - No change. The RTL already takes the entry of the operation five ahead
+       from the history registers in that case. The plan now says so.
+     - ``test=one_context``, ``test=hazards``
+   * - 24
+     - A picked read that meets the link write of the same word has no rule
+       outside the walk, and undefined next bits could move the head to a
+       wrong slot.
+     - high
+     - No change. Every read is compared with the write of its edge, and a
+       match takes the next field as null and ignores its check bits. The plan
+       now states it for picks and walks alike.
+     - ``test=hazards`` (same-word reads in the waiting table)
+   * - 25
+     - ``pending`` wraps to zero when one context holds all 1,024 slots.
+     - high
+     - No change. A context at 1,023 rejects a request that must wait with
+       ``PENDING_FULL``. The plan now states it.
+     - ``test=limits``
+   * - 26
+     - The walk runs on behind a head that did not fit, so one returned unit
+       sends the rest of a long list through the bank.
+     - medium
+     - A wake that does not fit ends its context's walk. The waiting table
+       holds the stop for two cycles, which a walk always passes.
+     - ``test=hazards`` (a list of 2- and 1-unit requests with one unit
+       returned at a time). The stop itself is seen only in the bank's load,
+       not at the ports.
+   * - 27
+     - Walked wakes arriving two cycles apart, each waiting 16 cycles, would
+       take one lane A cycle in two from requests.
+     - medium
+     - No change. The 16 cycles count from the last wake that took the lane,
+       not from each wake's arrival. The plan now says so.
+     - ``test=waiting`` (``wake_share_req_per_kcycle`` 937 against 15 in 16)
+   * - 28
+     - Arming the new head was stated only for a grant, so a wake rejected by
+       a lowered limit could leave its list stranded.
+     - low
+     - No change in the RTL, which arms the new head after a reject too. The
+       plan now states it.
+     - ``test=limits``
+   * - 29
+     - Picks and walk claims checked the wake buffer's room separately, so
+       together they could overfill it.
+     - low
+     - No change. One count serves both. The plan now states it, with the
+       buffer's depth and order.
+     - ``test=waiting`` (the wake buffer's overflow assertion)

@@ -118,6 +118,14 @@ new slot writes only the next part. The record does not hold the VC, because
 40 + 3 data bits need 7 check bits and the word would need 65. The wake takes
 its VC from the context's tag instead.
 
+A read of a record on the edge that its next part is written sees undefined
+next bits, while the request part, which the mask leaves alone, reads as
+stored. The waiting table compares every read, picked or walked, with the
+write of the same edge. On a match it takes the next field as null and
+ignores its check bits, so the wake carries a null next and the bank's re-arm
+rule below takes over. A context whose ``pending`` has reached 1,023 rejects a
+request that would have to wait with ``PENDING_FULL``, so the count never wraps.
+
 The number of waiting slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -199,12 +207,12 @@ and the record goes to the crossbar as a wake.
 
 At the bank a wake addresses its context by index, not by key, and it acts
 only when its slot is the context's ``head``. It is granted when it fits,
-which frees its slot, moves ``head`` to the record's next slot and lowers
-``pending``. A wake that does not fit leaves the list alone and is not
+which frees its slot, moves ``head`` to the record's next slot, lowers
+``pending`` and, when requests still wait, arms the new head. A wake that does not fit leaves the list alone and is not
 re-armed, so the next return arms it. The wake's limit comes from the VC bits
 of the stored tag. An amount above it is rejected, and the wake leaves the
-list as a granted one does. A wake whose slot is not the head, or whose
-context has nothing waiting, changes nothing and makes no response. Such a
+list as a granted one does, arming the new head too. A wake whose slot is not
+the head changes nothing and makes no response. Such a
 wake comes from the list walk below, behind a wake that did not fit.
 
 A wake can carry a next field that was read before its successor was linked
@@ -231,6 +239,13 @@ record read by the walk goes out as a wake right behind its predecessor, so a
 long list leaves the table at one wake every two cycles, which is the share of
 lane A that requests leave free when they arrive every other cycle.
 
+The walk reads the record on the edge that its claim is made, and the
+scheduler decides the claim in the next cycle on the bitmaps of that cycle.
+It applies a successful claim one cycle later, as it does a pick, and leaves
+the claimed slot out of that cycle's pick. Picks and claims share one count
+of wake buffer room, taken at the pick or the claim and given back when the
+wake leaves the buffer. The buffer is a first-in first-out queue of eight.
+
 The walk claims each slot in the scheduler before its wake may leave. A claim
 succeeds only when the slot is neither armed nor busy, no pick of it is on its
 way into the bitmaps, the wake buffer has room and the tracker has not
@@ -245,6 +260,11 @@ The next field is checked and decoded straight from the read data register,
 and its slot drives the read address of its macro in the following cycle, so
 a walk step takes two cycles. A pick and a walk can share the read port in
 alternate cycles.
+
+A wake that does not fit also ends its context's walk. Its result reaches the
+waiting table with the other results, and the walk stops at the next record of
+that context that it reads. Without the stop, one returned unit would send the
+rest of a long list through the bank for nothing.
 
 Order within a context is kept by the head check at the bank. The walk sends a
 context's wakes in list order, lane A keeps that order, and a wake acts only
@@ -321,7 +341,10 @@ loop.
 The wake's limit is selected from the VC bits of the stored tag as read, beside
 the decoder, to keep it off the correction path. If correction changes one of
 those bits, the wake is treated as not yet readable and re-armed, and the retry
-reads the corrected word that the first pass wrote back.
+reads the corrected word that the first pass wrote back. When the operation
+five ahead wrote the same word on the edge of the read, the bits read are
+undefined, and the limit is taken from that operation's entry in the history
+registers instead.
 
 Forwarding
 ~~~~~~~~~~
@@ -384,8 +407,9 @@ requests are held, and the buffer drains. In the worst case every slot is in
 one macro, and requests then run at about half rate.
 
 A wake waits in a small buffer at the crossbar. It takes lane A in a cycle with
-no request ready to go, or ahead of the request after waiting 16 cycles, so
-requests to other banks keep at least 15 cycles in 16. A wake also goes ahead
+no request ready to go, or ahead of the request once 16 cycles have passed
+since a wake last took the lane, so requests to other banks keep at least 15
+cycles in 16. A wake also goes ahead
 of a request to its own bank, unless that request has been passed over for 64
 cycles. One bank takes one operation a cycle, and on a busy context a queued
 request costs the bank two operations (its enqueue and its wake) where a
