@@ -36,7 +36,6 @@ module tufa_sched (
   slot_event_t arm_a_q;
   slot_event_t arm_b_q;
   slot_event_t clear_q;
-  slot_event_t claim_q;
   logic        halted_q;
   logic        wake_taken_q;
 
@@ -44,7 +43,6 @@ module tufa_sched (
     arm_a_q <= '{valid: rst_n & arm_a_valid, slot: arm_a_slot};
     arm_b_q <= '{valid: rst_n & arm_b_valid, slot: arm_b_slot};
     clear_q <= '{valid: rst_n & clear_valid, slot: clear_slot};
-    claim_q <= '{valid: rst_n & claim_valid, slot: claim_slot};
     halted_q <= rst_n & halted;
     wake_taken_q <= rst_n & wake_taken;
   end
@@ -125,26 +123,24 @@ module tufa_sched (
   logic [31:0]       pick_bit_hot_q;
 
   // The group is selected by its one-hot copy, which spreads the select over
-  // 32 registers instead of five.
+  // 32 registers instead of five. The bitmaps take a claim one cycle after
+  // it is made, so its group leaves the claimed slot out here.
   always_comb begin
     candidates = '0;
     candidate_last = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      candidates |= {32{group_hot_q[g]}} & ready_q[g];
+      candidates |= {32{group_hot_q[g]}} & ready_q[g] & ~({32{claim_ok && claim_group_hot_q[g]}} & claim_bit_hot_q);
       candidate_last |= {5{group_hot_q[g]}} & last_bit_q[g];
     end
   end
 
-  // The bitmaps take a pick or a claim one cycle after it is made, so the
-  // search leaves out the slot picked or claimed last.
+  // The bitmaps take a pick one cycle after it is made, so the search
+  // leaves out the slot picked last.
   always_comb begin
     logic [31:0] search;
     search = candidates;
     if (pick_valid && pick_slot[9:5] == group_q) begin
       search = search & ~pick_bit_hot_q;
-    end
-    if (claim_ok && |(claim_group_hot_q & group_hot_q)) begin
-      search = search & ~claim_bit_hot_q;
     end
     bit_choice = round_robin(search, candidate_last);
     pick = group_valid_q && (|search) && credits_q > 4'(claim_ok) && !halted_q;
@@ -153,23 +149,28 @@ module tufa_sched (
   // walk claims
   // A claim is decided on the bitmaps of its cycle and applied in the next,
   // as a pick is. A ready slot may have a pick on its way into the bitmaps,
-  // so only a slot that is neither ready nor busy can be claimed.
-  logic              claim_ready;
-  logic              claim_busy;
+  // so only a slot that is neither ready nor busy can be claimed. Each group
+  // looks up its own bit, so the bitmaps need not reach one place.
+  logic [GROUPS-1:0] claim_group_hot;
+  logic [31:0]       claim_bit_hot;
+  logic [GROUPS-1:0] claim_taken;
   logic              claim;
   logic [GROUPS-1:0] claim_group_hot_q;
   logic [31:0]       claim_bit_hot_q;
 
   always_comb begin
-    claim_ready = ready_q[claim_q.slot[9:5]][claim_q.slot[4:0]];
-    claim_busy = busy_q[claim_q.slot[9:5]][claim_q.slot[4:0]];
-    claim = claim_q.valid && !claim_ready && !claim_busy && !halted_q && credits_q > 4'(pick) + 4'(claim_ok);
+    claim_group_hot = GROUPS'(1) << claim_slot[9:5];
+    claim_bit_hot = 32'd1 << claim_slot[4:0];
+    for (int g = 0; g < GROUPS; g++) begin
+      claim_taken[g] = claim_group_hot[g] && |((ready_q[g] | busy_q[g]) & claim_bit_hot);
+    end
+    claim = claim_valid && !(|claim_taken) && !halted_q && credits_q > 4'(pick) + 4'(claim_ok);
   end
 
   always_ff @(posedge clk) begin
     claim_ok <= rst_n & claim;
-    claim_group_hot_q <= GROUPS'(1) << claim_q.slot[9:5];
-    claim_bit_hot_q <= 32'd1 << claim_q.slot[4:0];
+    claim_group_hot_q <= claim_group_hot;
+    claim_bit_hot_q <= claim_bit_hot;
   end
 
   // Picks and claims stop when every wake buffer entry is held by a read in

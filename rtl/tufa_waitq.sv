@@ -206,8 +206,6 @@ module tufa_waitq
   // The walk's read goes straight to the macro, a cycle after its
   // predecessor's data, and meets the write that is already registered.
   assign walk_collide = write_q[walk_slot[2:0]].enable && write_q[walk_slot[2:0]].addr == walk_slot[9:3];
-  assign claim_valid = walk;
-  assign claim_slot = walk_slot;
 
   for (genvar m = 0; m < WAIT_MACROS; m++) begin : g_ram
     logic read_enable;
@@ -236,15 +234,33 @@ module tufa_waitq
     fetch_q.walked <= walk;
   end
 
+  // The scheduler decides the claim of a walked read while it is in the
+  // macro.
+  assign claim_valid = fetch_q.valid & fetch_q.walked;
+  assign claim_slot = fetch_q.slot;
+
   // read data, one register for each half of the table
-  fetch_t      half_q [2];
-  logic [63:0] half_data_q [2];
+  // Whether the next field can continue a walk is worked out from the read
+  // data before the register, to keep the check off the walk's next read.
+  fetch_t       half_q [2];
+  logic [63:0]  half_data_q [2];
+  logic         half_next_q [2];
+  logic [63:0]  read_word [2];
+  code_result_t read_link [2];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      read_word[h] = read_data[4 * h + 32'(fetch_q.slot[1:0])];
+      read_link[h] = link_decode(read_word[h][62:47]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
       half_q[h] <= fetch_q;
       half_q[h].valid <= rst_n & fetch_q.valid & (fetch_q.slot[2] == 1'(h));
-      half_data_q[h] <= read_data[4 * h + 32'(fetch_q.slot[1:0])];
+      half_data_q[h] <= read_word[h];
+      half_next_q[h] <= read_word[h][57] && !read_link[h].corrected && !read_link[h].uncorrectable;
     end
   end
 
@@ -274,24 +290,26 @@ module tufa_waitq
   code_result_t link_result;
   wake_t        wake_next;
   logic         fetched_live;
+  logic         fetched_next;
   logic         stopped;
 
   always_comb begin
     if (half_q[1].valid) begin
       fetched = half_q[1];
       word = half_data_q[1];
+      fetched_next = half_next_q[1];
     end else begin
       fetched = half_q[0];
       word = half_data_q[0];
+      fetched_next = half_next_q[0];
     end
     record_result = record_decode(word[46:0]);
     link_result = link_decode(word[62:47]);
     fetched_live = (half_q[0].valid | half_q[1].valid) && (!fetched.walked || claim_ok);
     stopped = (stop_q[0].valid && stop_q[0].context_index == word[11:0])
               || (stop_q[1].valid && stop_q[1].context_index == word[11:0]);
-    walk = fetched_live && link_result.data[10] && !fetched.collide && !link_result.corrected
-           && !link_result.uncorrectable && !stopped && !read_q.valid;
-    walk_slot = link_result.data[9:0];
+    walk = fetched_live && fetched_next && !fetched.collide && !stopped && !read_q.valid;
+    walk_slot = word[56:47];
     wake_next.valid = fetched_live;
     wake_next.slot = fetched.slot;
     wake_next.context_index = record_result.data[11:0];
