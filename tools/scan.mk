@@ -34,6 +34,9 @@ scan-netlist:
 	    > $(SCAN_DIR)/netlist_$(SCAN_STAGE).log 2>&1 \
 	    || { tail -5 $(SCAN_DIR)/netlist_$(SCAN_STAGE).log; echo "scan check: FAIL"; exit 1; }
 
+# The chains traced in the database must match the stitching record (SCAN_CHAIN_FILE) flop by
+# flop, and the shift expects the lengths and inversions of that record. Capture is not simulated,
+# only the shift.
 # The platform models the RVT cells only. The LVT and SLVT cells have the same functions, so the
 # netlist and delays that are simulated name their RVT twins.
 check-scan: $(if $(filter $(SCAN_DIR)/$(SCAN_STAGE).v,$(SCAN_NETLIST)),scan-netlist)
