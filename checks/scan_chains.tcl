@@ -1,28 +1,63 @@
-# Scan chains of a layout traced from each scan output back to its scan input
+# Scan chains of a layout traced and held to the chains that the stitching recorded
 
 set check_name "scan chain trace"
 source [file join [file dirname [info script]] verdict.tcl]
 require_inputs {SCAN_DB SCAN_CHAIN_FILE SCAN_EXPECT SCAN_CHAINS_CLK SCAN_CHAINS_HCLK} {SCAN_DB SCAN_CHAIN_FILE}
 set chain_count [expr {$::env(SCAN_CHAINS_CLK) + $::env(SCAN_CHAINS_HCLK)}]
 
-# chain file of the stitching
+# stitching record
+# Each chain has a header line and then its flops from scan_in to scan_out, each with the
+# inversion from its scan input to the next one.
 set recorded {}
+set recorded_flops {}
+set disordered {}
+set unparsed 0
 set listing [open $::env(SCAN_CHAIN_FILE)]
 foreach line [split [read $listing] \n] {
     if {[string trim $line] eq ""} continue
-    if {![regexp {^chain (\d+) length (\d+) tail (\S+) at \S+ \S+$} $line -> chain length tail]} {
+    if {[regexp {^chain (\d+) clock (clk|hclk) length (\d+) tail (\S+) at \S+ \S+$} $line -> chain clock length tail]} {
+        if {$chain >= $chain_count} {
+            verdict 0 "chain file" "chain $chain is beyond the $chain_count chains of the settings"
+        }
+        if {[dict exists $recorded $chain]} {
+            verdict 0 "chain file" "chain $chain is listed twice"
+        }
+        dict set recorded $chain [list $clock $length $tail]
+        dict set recorded_flops $chain {}
+    } elseif {[regexp {^chain (\d+) flop (\d+) inverted ([01]) (\S+)$} $line -> chain position inverted name]} {
+        if {![dict exists $recorded $chain]} {
+            if {$chain ni $disordered} {
+                verdict 0 "chain file" "flop $position of chain $chain comes before the chain's first line"
+                lappend disordered $chain
+            }
+            continue
+        }
+        if {$position != [llength [dict get $recorded_flops $chain]] + 1 && $chain ni $disordered} {
+            verdict 0 "chain file" "flop $position of chain $chain is out of order"
+            lappend disordered $chain
+        }
+        dict lappend recorded_flops $chain [list $name $inverted]
+    } elseif {[incr unparsed] <= 5} {
         verdict 0 "chain file" "unparsed line '$line'"
-        continue
     }
-    if {[dict exists $recorded $chain]} {
-        verdict 0 "chain file" "chain $chain is listed twice"
-    }
-    dict set recorded $chain [list $length $tail]
 }
 close $listing
+if {$unparsed > 5} {
+    verdict 0 "chain file" "$unparsed unparsed lines in all"
+}
+
 if {[dict size $recorded] != $chain_count} {
     verdict 0 "chain file" "[dict size $recorded] chains listed, $chain_count expected"
 }
+dict for {chain entry} $recorded {
+    lassign $entry clock length tail
+    set flops [dict get $recorded_flops $chain]
+    if {[llength $flops] != $length || [lindex $flops end 0] ne $tail} {
+        verdict 0 "chain file" "chain $chain lists [llength $flops] flops ending on '[lindex $flops end 0]',\
+            its first line $length ending on $tail"
+    }
+}
+if {$failures} finish
 
 read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
@@ -74,21 +109,28 @@ proc clock_port {net} {
     return $port
 }
 
+proc describe {flop} {
+    if {$flop eq ""} { return "nothing" }
+    lassign $flop name inverted
+    return "$name ([expr {$inverted ? "inverting" : "not inverting"}])"
+}
+
 # trace
-# A buffer keeps the value, an inverter and the QN of every scan flop invert it.
+# A buffer keeps the value, an inverter and the QN of every scan flop invert it. The chain is
+# walked from scan_out back to scan_in, and the inverters met behind a flop's QN count towards
+# that flop.
 set on_chain {}
-set expect [open $::env(SCAN_EXPECT) w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set clock [expr {$chain < $::env(SCAN_CHAINS_CLK) ? "clk" : "hclk"}]
+    if {![dict exists $recorded $chain]} continue
+    lassign [dict get $recorded $chain] clock length
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         verdict 0 "trace of chain $chain" "scan_out\[$chain\] is missing or unconnected"
         continue
     }
     set net [$bterm getNet]
-    set flops 0
+    set traced {}
     set inversions 0
-    set tail ""
     set broken ""
     while {1} {
         set port [input_port $net]
@@ -112,14 +154,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
                 break
             }
             dict set on_chain $name $chain
-            if {$tail eq ""} { set tail $name }
             set flop_clock [clock_port [[$inst findITerm CLK] getNet]]
             if {$flop_clock ne $clock} {
                 set broken "$name is clocked from '$flop_clock', not $clock"
                 break
             }
-            incr flops
-            incr inversions
+            lappend traced [list $name [expr {($inversions + 1) % 2}]]
+            set inversions 0
             set net [[$inst findITerm SI] getNet]
         } elseif {[regexp {^(BUF|HB)} $master]} {
             set net [[$inst findITerm A] getNet]
@@ -136,22 +177,35 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
     if {$broken ne ""} {
-        verdict 0 "trace of chain $chain" "broken after $flops flops: $broken"
+        verdict 0 "trace of chain $chain" "broken after [llength $traced] flops: $broken"
+        continue
+    }
+    if {$inversions % 2} {
+        verdict 0 "trace of chain $chain" "the path from scan_in\[$chain\] to the first flop inverts"
         continue
     }
 
-    # against the chain file
-    if {![dict exists $recorded $chain]} {
-        verdict 0 "trace of chain $chain" "$flops flops, not in the chain file"
-        continue
+    # against the record, flop by flop
+    set traced [lreverse $traced]
+    set expected [dict get $recorded_flops $chain]
+    set differences 0
+    set first ""
+    set positions [expr {max([llength $traced], [llength $expected])}]
+    for {set index 0} {$index < $positions} {incr index} {
+        if {[lindex $traced $index] eq [lindex $expected $index]} continue
+        if {$first eq ""} {
+            set first "flop [expr {$index + 1}]: traced [describe [lindex $traced $index]],\
+                recorded [describe [lindex $expected $index]]"
+        }
+        incr differences
     }
-    lassign [dict get $recorded $chain] length recorded_tail
-    set ok [expr {$flops == $length && $tail eq $recorded_tail}]
-    verdict $ok "trace of chain $chain" "$flops flops on $clock, $inversions inversions, tail $tail\
-        (chain file: $length flops, tail $recorded_tail)"
-    puts $expect "chain $chain clock $clock length $flops inverted [expr {$inversions % 2}]"
+    if {$differences} {
+        verdict 0 "trace of chain $chain" "[llength $traced] flops traced, $length recorded, differs at\
+            $differences of $positions positions, first at $first"
+    } else {
+        verdict 1 "trace of chain $chain" "$length flops on $clock as recorded, tail [lindex $traced end 0]"
+    }
 }
-close $expect
 
 # Every scan flop must sit on a chain, or it can be neither loaded nor observed.
 set loose {}
@@ -162,4 +216,18 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {[llength $loose] == 0}] coverage "[dict size $on_chain] scan flops on chains,\
     [llength $loose] on none[expr {[llength $loose] ? ", such as [lindex $loose 0]" : ""}]"
+
+# The shift expects the lengths and inversions of the record, not of the trace.
+if {$failures == 0} {
+    set expect [open $::env(SCAN_EXPECT) w]
+    foreach chain [lsort -integer [dict keys $recorded]] {
+        lassign [dict get $recorded $chain] clock length
+        set inverted 0
+        foreach flop [dict get $recorded_flops $chain] {
+            set inverted [expr {$inverted ^ [lindex $flop 1]}]
+        }
+        puts $expect "chain $chain clock $clock length $length inverted $inverted"
+    }
+    close $expect
+}
 finish

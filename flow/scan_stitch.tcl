@@ -133,6 +133,7 @@ foreach entry $plan {
     for {set chain $first} {$chain <= $last} {incr chain} {
         set slice [lrange $flops [expr {($chain - $first) * $size}] [expr {($chain - $first + 1) * $size - 1}]]
         dict set chains $chain [concat [climb_order $slice $band] [list [dict get $tails $chain]]]
+        dict set chain_clocks $chain $clock
     }
 }
 
@@ -192,8 +193,13 @@ dict for {chain flops} $chains {
         $tail setLocation $pin_x $y_inside
     }
 
+    # record, scan input first
     lassign [centre $tail] x y
-    puts $report [format "chain %d length %d tail %s at %.2f %.2f" $chain [llength $flops] \
-        [plain_name $tail] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    puts $report [format "chain %d clock %s length %d tail %s at %.2f %.2f" $chain [dict get $chain_clocks $chain] \
+        [llength $flops] [plain_name $tail] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set position 0
+    foreach inst $flops {
+        puts $report "chain $chain flop [incr position] inverted 1 [plain_name $inst]"
+    }
 }
 close $report
