@@ -31,7 +31,8 @@ include tools/equiv.mk
 include tools/lint.mk
 -include tools/scan.mk
 
-# Settings of one stage: the lines under its heading in flow/settings.mk, and those for all stages.
+# Settings of one stage: the names under its headings in flow/settings.mk and under "all stages",
+# each with the value that make gives it, so that one set on the command line counts as well.
 heading_floorplan := floorplan
 heading_pdn := floorplan
 heading_scan := scan
@@ -41,22 +42,29 @@ heading_grt := clock tree|routing
 heading_drt := routing
 heading_eco := clock tree|routing
 heading_final := routing|final
-stage_settings = awk '/^\# /{section=substr($$0, 3)} section ~ /^(all stages|$(heading_$(1)))$$/' flow/settings.mk
+stage_setting_names = $(shell awk '/^\# /{section=substr($$0, 3)} \
+    $$1 == "export" && section ~ /^(all stages|$(heading_$(1)))$$/ {print $$2}' flow/settings.mk)
+stage_settings = $(foreach name,$(call stage_setting_names,$(1)),'$(name)=$($(name))')
 
 # Runs a stage unless the content of its inputs, its command and its settings are as last time.
+# The settings of the last result stand in NAME.settings beside its NAME.sha256.
 # $(1) name, $(2) input files, $(3) command, $(4) result file
 define run_stage
 	@mkdir -p $(OUT_DIR)
-	@sum=$$( { sha256sum $(2); echo '$(3)'; $(call stage_settings,$(1)); } | sha256sum | cut -d' ' -f1); \
+	@settings=$$(printf '%s\n' $(call stage_settings,$(1))); \
+	sum=$$( { sha256sum $(2); echo '$(3)'; echo "$$settings"; } | sha256sum | cut -d' ' -f1); \
 	if [ -f $(4) ] && [ "$$sum" = "$$(cat $(OUT_DIR)/$(1).sha256 2>/dev/null)" ]; then \
 	    echo "$(1): up to date"; \
 	else \
 	    rm -f $(OUT_DIR)/$(1).sha256; \
+	    changed=$$(grep -vxF -f $(OUT_DIR)/$(1).settings <<< "$$settings" 2>/dev/null | paste -sd ' '); \
+	    [ -z "$$changed" ] || echo "$(1): settings changed since the last result: $$changed"; \
 	    echo "$(1): running, log in $(OUT_DIR)/$(1).log"; \
 	    start=$$(date +%s); \
 	    if ! ( $(3) ) > $(OUT_DIR)/$(1).log 2>&1; then tail -25 $(OUT_DIR)/$(1).log; exit 1; fi; \
 	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
 	    echo $$sum > $(OUT_DIR)/$(1).sha256; \
+	    echo "$$settings" > $(OUT_DIR)/$(1).settings; \
 	fi
 endef
 
