@@ -521,7 +521,7 @@ Clocks and resets
    * - ``clk``
      - 0.833 ns (5.0 ns in shift)
      - from the middle of the die, skew at most 30 ps, insertion at most 300 ps
-       at the slow corner. The SRAM clock pins hang on the register tree.
+       at the slow corner. The SRAM clock gates hang on the register tree.
    * - ``hclk``
      - 2.5 ns (5.0 ns in shift)
      - small tree over the east middle band
@@ -539,8 +539,19 @@ reset is asserted, so the reset reaches gated registers.
 Clock gates (``tufa_clock_gate``, an ICGx1 with its test enable on
 ``scan_en``) gate each bank's pipeline, the scheduler's bitmaps in 32-bit
 groups, the grant FIFO, the counters outside a run, and the core registers of
-the CSR block between writes. The payload stages are
-never gated.
+the CSR block between writes. The payload stages are never gated.
+
+Each register file has a gate on its read clock and one on its write clock,
+inside the SRAM wrapper, enabled by that port's enable. The macro's Liberty
+view charges 1.345 pJ at every edge of each clock pin whether the port is
+enabled or not, so free-running clocks would cost about 6.6 mW a macro at
+1.2 GHz, most of the block's power. Read data holds while the read clock is
+stopped, which the RTL relies on only in the cycle after a read. In shift the
+enables are low and the test enable passes the clock, so the macros see
+clock edges without access, as before. The enables come from registers in
+every case but the walk of the waiting table, whose read enable is decoded
+from the read data register in the cycle before, so that enable path is the
+one to watch at the gate.
 
 Port delays count from the mean clock arrival at the registers, so the tree's
 insertion delay cancels. What remains is a port register's skew to the mean,
