@@ -123,6 +123,16 @@ deck judged.
      - 0 (0)
      - 12,627
      - not run (the session's time ran out)
+   * - 007
+     - ``3c2a865`` (the layout of run 006, lock with the outline goals)
+     - GDS
+     - +12
+     - 0
+     - +8
+     - 0
+     - 0 (0)
+     - 12,490
+     - OPEN: ir, goals
 
 Records
 -------

@@ -13,16 +13,16 @@ tufa_crt,bench_wait_req_per_kcycle,875
 tufa_crt,bench_wait_ret_per_kcycle,873
 tufa_crt,bench_wake_share_req_per_kcycle,937
 tufa_crt,bench_wake_share_wakes_per_kcycle,62
-tufa_crt,cell_area_um2,12459.3
+tufa_crt,cell_area_um2,12490.1
 tufa_crt,core_area_um2,28575.9
 tufa_crt,die_area_um2,28575.9
 tufa_crt,excepted_endpoints,272
 tufa_crt,exceptions,14
-tufa_crt,hold_slack_ns,0.009988
+tufa_crt,hold_slack_ns,0.008327
 tufa_crt,max_delays_ns,5.833
 tufa_crt,period_ns,0.833
-tufa_crt,power_mw,229.939
-tufa_crt,setup_slack_ns,0.011203
+tufa_crt,power_mw,228.738
+tufa_crt,setup_slack_ns,0.01209
 tufa_crt,synth_cells,67359
-tufa_crt,timed_endpoints,70300
-tufa_crt,wire_length_um,841165
+tufa_crt,timed_endpoints,69990
+tufa_crt,wire_length_um,843300
