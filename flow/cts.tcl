@@ -131,6 +131,10 @@ foreach net [$block getNets] {
         if {[$iterm isOutputSignal]} { lappend taps [$iterm getInst] }
     }
 }
+set tap_latency {}
+foreach tap $taps {
+    dict set tap_latency $tap [latency [get_pins [$tap getName]/Y]]
+}
 set macro_buffers [lmap name $::env(CTS_MACRO_BUFFERS) { [ord::get_db] findMaster $name }]
 set macro_buffer [lindex $macro_buffers 0]
 dict for {inst gate_pins} $macro_gates {
@@ -148,22 +152,47 @@ dict for {inst gate_pins} $macro_gates {
         $iterm connect $net
     }
     set side [expr {[$inst getOrient] eq "MY" ? [$box xMax] + 2 * $dbu : [$box xMin] - 2 * $dbu - [$macro_buffer getWidth]}]
-    $buffer setLocation $side [expr {$y - $y % round(0.27 * $dbu)}]
+    set row_y [expr {$y - $y % round(0.27 * $dbu)}]
+    $buffer setLocation $side $row_y
     $buffer setPlacementStatus PLACED
+
+    # The two gates stand beside the buffer, a row above and below it, so that the gated clocks
+    # reach the macro over a few microns and both pins come out alike.
+    set offset 1
+    foreach iterm $gate_pins {
+        set gate [$iterm getInst]
+        $gate setLocation $side [expr {$row_y + $offset * round(0.27 * $dbu)}]
+        $gate setPlacementStatus PLACED
+        set offset [expr {-$offset}]
+    }
 
     set nearest [lsort -integer -index 0 [lmap tap $taps {
         lassign [$tap getLocation] tap_x tap_y
         list [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $tap
     }]]
     set best ""
-    set pin [get_pins [$inst getName]/[[$clock_pin getMTerm] getName]]
+    set pins [list [get_pins [$inst getName]/rclk] [get_pins [$inst getName]/wclk]]
+
+    # The buffer and gate add about the same delay on any tap, so the nets tried are the nearest
+    # of those whose own latency leaves the macro near the centre.
+    set tap [lindex $nearest 0 1]
+    [$buffer findITerm A] connect [[$tap findITerm Y] getNet]
+    estimate_parasitics -placement
+    set added [expr {[latency [lindex $pins 0]] - [dict get $tap_latency $tap]}]
+    set fitting [lmap item $nearest {
+        set tap_arrival [dict get $tap_latency [lindex $item 1]]
+        expr {$tap_arrival ne "" && abs($tap_arrival + $added - $target) < 15 ? $item : [continue]}
+    }]
+    if {[llength $fitting]} {
+        set nearest $fitting
+    }
     foreach item [lrange $nearest 0 [expr {$::env(CTS_MACRO_TAPS) - 1}]] {
         lassign $item distance tap
         [$buffer findITerm A] connect [[$tap findITerm Y] getNet]
         foreach master $macro_buffers {
             $buffer swapMaster $master
             estimate_parasitics -placement
-            set miss [expr {abs([latency $pin] - $target)}]
+            set miss [tcl::mathfunc::max {*}[lmap pin $pins { expr {abs([latency $pin] - $target)} }]]
             if {$best eq "" || $miss < $best_miss} {
                 set best $tap
                 set best_master $master
