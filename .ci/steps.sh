@@ -51,6 +51,8 @@ step early make early
 step floorplan make check-floorplan
 step floorplan-bad-case fails_with signal_layers make check-floorplan \
     CHECK_SETTINGS="flow/settings.mk tests/cases/floorplan_signal_on_m8.mk"
+step outline-bad-case fails_with frozen_outline make check-floorplan \
+    CHECK_SETTINGS="flow/settings.mk tests/cases/floorplan_other_outline.mk"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -102,7 +102,9 @@ foreach key {utilization_pct middle_band_um} {
     }
 }
 set sized [dict get $record utilization_pct]
-verdict [expr {abs($sized - 62) <= 1.0}] utilization "die sized at $sized% of the netlist"
+verdict [expr {$sized <= 65}] utilization "the netlist fills $sized% of the outline fixed at 62% (at most 65%)"
+verdict [expr {abs($width - [setting DIE_WIDTH]) < 0.001 && abs($height - [setting DIE_HEIGHT]) < 0.001}] frozen_outline \
+    [format "die %.3f x %.3f um, outline of RTL freeze %.3f x %.3f um" $width $height [setting DIE_WIDTH] [setting DIE_HEIGHT]]
 set ratio [expr {$height / $width}]
 verdict [expr {abs($ratio - 1.5) <= 0.02}] outline \
     [format "die %.2f x %.2f um, height over width %.3f (target 1.5)" $width $height $ratio]

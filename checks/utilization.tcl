@@ -40,11 +40,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The die is sized once, from the synthesized netlist, and later stages must leave it as it is.
+# The outline was fixed at RTL freeze, where the netlist filled the target share of it. Later RTL
+# changes may fill up to 3 points more, which still leaves the regions their 65% budget.
 set target $::env(UTILIZATION_TARGET_PCT)
 set sized [lindex [dict get $record utilization_pct] 0]
-verdict [expr {abs($sized - $target) <= 1.0}] starting_utilization \
-    "die sized at $sized% of the synthesized cells and macros (target $target%)"
+verdict [expr {$sized <= $target + 3}] starting_utilization \
+    "the synthesized cells and macros fill $sized% of the outline fixed at $target% (at most [expr {$target + 3}]%)"
 lassign [dict get $record die_um] record_width record_height
 verdict [expr {abs($width - $record_width) < 0.01 && abs($height - $record_height) < 0.01}] outline \
     [format "die %.3f x %.3f um, %.0f um2, as the floorplan sized it (%.3f x %.3f)" $width $height \

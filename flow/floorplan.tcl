@@ -42,13 +42,14 @@ foreach inst [$block getInsts] {
 }
 
 # die
-# The width is a multiple of two sites and the height of eight rows (2.16 um), which is also a
-# multiple of the M4 pitch, so that macros set against the edges stay on track.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set ratio $::env(CORE_ASPECT_RATIO)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set width [snap [expr {sqrt($core_area / $ratio)}] 0.108]
-set height [snap [expr {$width * $ratio}] 2.16]
+# The outline was fixed at RTL freeze, where 62% of the netlist's cells and macros at 3:2 gave
+# it. The width is a multiple of two sites and the height of eight rows (2.16 um), which is also
+# a multiple of the M4 pitch, so that macros set against the edges stay on track.
+set width $::env(DIE_WIDTH)
+set height $::env(DIE_HEIGHT)
+if {abs($width / 0.108 - round($width / 0.108)) > 1e-6 || abs($height / 2.16 - round($height / 2.16)) > 1e-6} {
+    error "floorplan: the outline $width x $height um is off the site and row grid"
+}
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
     -site $::env(PLACE_SITE)
 source $platform/openRoad/make_tracks.tcl

@@ -8,6 +8,9 @@ export NUM_CORES = 8
 # floorplan
 export CORE_UTILIZATION = 62
 export CORE_ASPECT_RATIO = 1.5
+# outline fixed at RTL freeze (commit 9ee39ce), where 62% of the netlist gave it
+export DIE_WIDTH = 137.808
+export DIE_HEIGHT = 207.360
 export PAYLOAD_BAND = 25
 export PAYLOAD_PIN_SPREAD = 80
 export PAYLOAD_REGION = 100
