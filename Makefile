@@ -145,20 +145,31 @@ $(OUT_DIR)/drt.v $(OUT_DIR)/eco.v: $(OUT_DIR)/%.v: $(OUT_DIR)/%.odb
 	NETLIST_STAGE=$* $(PNR) flow/write_netlist.tcl > $(OUT_DIR)/write_netlist_$*.log 2>&1 \
 	    || { tail -20 $(OUT_DIR)/write_netlist_$*.log; exit 1; }
 
-# hand-off views, one session a corner
-VIEWS_DIR = $(OUT_DIR)/views
+# Hand-off views: a session for each corner's parasitics and timing model (the slow one also writes
+# the abstract), then one for each mode's constraints, read on both corners. Each corner loads its
+# own libraries alone, since with several loaded the fast model takes slow delays.
+VIEWS_DIR ?= $(OUT_DIR)/views
+VIEWS_LEF ?= $(VIEWS_DIR)/tufa_crt.lef
+.PHONY: check-views
 views: $(OUT_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEWS_DIR)/func_views.sdc
 	for corner in slow fast; do \
-	    VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS_DIR)/func_views.sdc $(PNR) flow/views.tcl \
+	    VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS_DIR)/func_views.sdc $(PNR) flow/views.tcl \
 	        > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in func:$(SDC_FUNC) shift:$(SDC_SHIFT); do \
+	    VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$${mode%%:*} VIEW_SDC=$${mode#*:} $(PNR) flow/views.tcl \
+	        > $(VIEWS_DIR)/views_$${mode%%:*}.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$${mode%%:*}.log; exit 1; }; \
 	done
 	cp $(OUT_DIR)/final.gds $(VIEWS_DIR)/tufa_crt.gds
 	cp $(OUT_DIR)/final.v $(VIEWS_DIR)/tufa_crt.v
-	cp $(OUT_DIR)/final.spef $(VIEWS_DIR)/tufa_crt.spef
-	cp $(OUT_DIR)/final.sdc $(VIEWS_DIR)/tufa_crt.sdc
-	@ls $(VIEWS_DIR)
+
+# The views as the chip's integrator reads them, against the plan's pin edges, the port budgets and
+# the constraints that sign-off used
+check-views:
+	$(call own_check,checks/views.tcl,check_views,VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEF=$(VIEWS_LEF) \
+	    SIGNOFF_CONFIG=signoff/tufa_crt.toml CHECK_REPORT=$(OUT_DIR)/views.txt)
 
 $(OUT_DIR)/place.def: $(OUT_DIR)/place.odb
 	$(PNR) flow/write_def.tcl > $(OUT_DIR)/write_def.log 2>&1
@@ -207,17 +218,30 @@ check-utilization:
 	$(call own_check,checks/utilization.tcl,check_utilization,CHECK_DB=$(CHECK_DB) \
 	    CHECK_RECORD=$(CHECK_RECORD) UTILIZATION_TARGET_PCT=62 UTILIZATION_MAX_PCT=80)
 
+# The excerpt names the tree that built the layout, which is this one unless LAYOUT_TREE says otherwise.
+FARTHEST_BANK_EXCERPT ?=
+LAYOUT_TREE ?= $(CURDIR)
 check-farthest-bank:
 	$(call own_check,checks/farthest_bank.tcl,check_farthest_bank,CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC) \
-	    CHECK_REPORT=$(OUT_DIR)/farthest_bank.txt)
+	    CHECK_REPORT=$(OUT_DIR)/farthest_bank.txt FARTHEST_BANK_EXCERPT=$(FARTHEST_BANK_EXCERPT) LAYOUT_TREE=$(LAYOUT_TREE))
+
+.PHONY: runs/farthest_bank.rst
+runs/farthest_bank.rst:
+	@$(MAKE) --no-print-directory check-farthest-bank FARTHEST_BANK_EXCERPT=$(CURDIR)/$@
 
 checks: check-clock-tree check-slvt check-utilization check-farthest-bank
 
-# Request-to-grant latency of every bank in the bench's latency run
+# Request-to-grant latency of every bank in the bench's latency run, and with LATENCY_TABLE the
+# table as a run record
 LATENCY_LOG ?= $(BENCH_DIR)/verilator/test=latency.log
-.PHONY: check-latency
+LATENCY_TABLE ?=
+.PHONY: check-latency runs/latency_table.rst
 check-latency: $(if $(filter $(BENCH_DIR)/verilator/test=latency.log,$(LATENCY_LOG)),bench)
-	@LATENCY_LOG='$(LATENCY_LOG)' NUM_BANKS=$(NUM_BANKS) LATENCY_LIMIT_CYCLES=10 tclsh checks/latency_table.tcl
+	@LATENCY_LOG='$(LATENCY_LOG)' LATENCY_TABLE='$(LATENCY_TABLE)' NUM_BANKS=$(NUM_BANKS) LATENCY_LIMIT_CYCLES=10 \
+	    tclsh checks/latency_table.tcl
+
+runs/latency_table.rst:
+	@$(MAKE) --no-print-directory check-latency LATENCY_TABLE=$@
 
 # CI: the steps in .ci/steps.sh, each with its log in build/ci/
 ci:
@@ -228,7 +252,7 @@ ci:
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-OWN_CHECKS ?= sim4 check-latency check-scan check-floorplan checks
+OWN_CHECKS ?= sim4 check-latency check-scan check-floorplan check-views checks
 signoff: views
 	@status=0; \
 	signoff run signoff/tufa_crt.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \

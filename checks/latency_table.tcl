@@ -77,4 +77,57 @@ foreach bank [dict keys $rows] {
 if {$figure ne ""} {
     verdict [expr {$figure eq $worst}] figure "latency_max_cycles $figure, worst row $worst"
 }
+
+# table for the run records
+# It is written from a whole table only, and says which run and which commit it came from. The
+# tree counts as clean when nothing but the table itself differs from the commit.
+set table [setting LATENCY_TABLE ""]
+if {$table eq ""} finish
+if {[dict size $rows] != $banks || $figure eq ""} {
+    verdict 0 "table file" "not written, because the table in $path is not whole"
+    finish
+}
+set table [file normalize $table]
+set tree [exec git rev-parse --show-toplevel]
+set commit [exec git rev-parse --short HEAD]
+set changes {}
+foreach line [split [exec git --no-optional-locks status --porcelain] \n] {
+    set changed [string range $line 3 end]
+    if {$line ne "" && [file normalize $tree/$changed] ne $table} { lappend changes $changed }
+}
+set bench_inputs [lsearch -all -inline -regexp $changes {^(rtl|tb)/|^design\.json$|^tools/bench\.mk$}]
+set run [string trim [lindex $lines 0]]
+set written [clock format [file mtime $path] -format "%Y-%m-%d %H:%M UTC" -gmt 1]
+
+set out [open $table w]
+puts $out ".. Written by the latency table check (make runs/latency_table.rst). Do not edit."
+puts $out ""
+puts $out "Request-to-grant latency"
+puts $out "========================"
+puts $out ""
+if {![llength $changes]} {
+    set state "was clean"
+} elseif {[llength $changes] <= 5} {
+    set state "had uncommitted changes in [join $changes {, }]"
+} else {
+    set state "had [llength $changes] uncommitted changes, [llength $bench_inputs] of them in the RTL, the testbench or its make file"
+}
+puts $out "The table comes from the bench's latency run (``$run``), whose log ``$path``"
+puts $out "was written $written. The tree stood at commit ``$commit`` and $state."
+puts $out "Each bank gets one request with ``gnt_ready`` held high, first to a new context and then to the"
+puts $out "same context once it is live. The latency counts clk cycles from the request transfer to the"
+puts $out "grant transfer, against a limit of $limit."
+puts $out ""
+puts $out ".. list-table::"
+puts $out "   :header-rows: 1"
+puts $out ""
+puts $out "   * - Bank\n     - Key\n     - New context\n     - Live context\n     - Limit"
+dict for {bank row} [lsort -integer -stride 2 $rows] {
+    lassign $row key new live
+    puts $out "   * - $bank\n     - ``$key``\n     - $new\n     - $live\n     - $limit"
+}
+puts $out ""
+puts $out "Check result: [expr {!$failures ? "PASS" : $failures == 1 ? "FAIL, one item failed" : "FAIL, $failures items failed"}]."
+close $out
+puts "table: $table"
 finish

@@ -1,16 +1,39 @@
-# Hand-off views of tufa_crt for one corner: Liberty, and in the slow session the LEF abstract
+# Hand-off views of tufa_crt: one corner's parasitics and Liberty, or one mode's constraints
 
 read_db $::env(OUT_DIR)/final.odb
 source $::env(FLOW_DIR)/corners.tcl
 set_thread_count $::env(NUM_CORES)
-read_spef $::env(OUT_DIR)/final.spef
-
-# The SDC here has no set_driving_cell, which would count the driver into every arc of the model.
+set views $::env(VIEWS_DIR)
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
 
-set views $::env(OUT_DIR)/views
-write_timing_model -library_name tufa_crt_$::env(VIEW_CORNER) $views/tufa_crt_$::env(VIEW_CORNER).lib
-if {$::env(VIEW_CORNER) eq "slow"} {
+# constraints of one mode
+# Both corners are loaded here, so that the port delays count from the register nearest the mean
+# clock arrival at either corner, which is the reference that the constraints pick.
+if {[info exists ::env(VIEW_MODE)]} {
+    foreach corner [dict keys $corners] {
+        read_spef -corner $corner $views/tufa_crt_$corner.spef
+    }
+    read_sdc $::env(VIEW_SDC)
+    write_sdc -map_hpins $views/tufa_crt_$::env(VIEW_MODE).sdc
+    exit
+}
+
+# abstract
+# The abstract is written before the extraction, which drops the router's patches.
+set corner $::env(VIEW_CORNER)
+if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/tufa_crt.lef
 }
+
+# parasitics
+# ASAP7 has one set of extraction rules, so the two corners' files hold the same values.
+source $::env(PLATFORM_DIR)/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $views/tufa_crt_$corner.spef
+read_spef $views/tufa_crt_$corner.spef
+
+# timing model
+# The SDC here has no set_driving_cell, which would count the driver into every arc of the model.
+read_sdc $::env(VIEW_SDC)
+write_timing_model -library_name tufa_crt_$corner $views/tufa_crt_$corner.lib
