@@ -6,58 +6,34 @@ NIC's two network ports. These notes give what the chip around it must provide
 and may assume. The port behaviour is in ``doc/interface.rst`` and the inside
 in ``doc/plan.rst``.
 
-Views
------
-
-``make views`` writes the hand-off views under ``build/flow/views/``: the GDS
-(with the register-file macros as black boxes, to be merged with their own
-layout), the LEF abstract, a Liberty timing model for the slow, typical and fast
-corners, the final netlist, SPEF for each corner, and the SDC of both modes.
-The Liberty models are written from a constraint file without driving cells, so
-that the chip's own drivers are not counted twice.
-
-Pins and edges
---------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-   * - north
-     - ``pld_in[559:0]``, centred on the vertical centre line, spread over
-       about 80 um
-   * - south
-     - ``pld_out[559:0]`` in the same band; ``scan_en``, ``scan_in[15:0]`` and
-       ``scan_out[15:0]`` west of it
-   * - west
-     - requests and returns; ``clk`` and ``rst_n`` in the middle
-   * - east
-     - grants and AHB-Lite; ``hclk`` and ``hresetn`` in the middle
+   * - Clock
+     - Function mode
+     - Scan shift
+     - Ports in its domain
+   * - ``clk``
+     - 1.2 GHz (0.833 ns)
+     - 200 MHz
+     - requests, returns, grants, the payload bus, ``rst_n``, scan chains 0 to 14
+   * - ``hclk``
+     - 400 MHz (2.5 ns)
+     - 200 MHz
+     - AHB-Lite, ``hresetn``, scan chain 15
 
-Signal pins are on M4 to M7. The block routes signals on M1 to M7 and uses M8
-and M9 for its power mesh only, so the chip may route over it on M8 and above
-only where it keeps clear of that mesh.
+The two clocks are asynchronous to each other, and the block crosses between
+them internally (one request and acknowledge handshake for register accesses,
+and the reset synchronizers). The chip needs no timing between them.
 
-The payload bus
----------------
-
-The 560-bit receive payload bus from the port MAC to the packet buffer crosses
-the block from north to south. Its two pipeline stages belong to the
-neighbouring design, but they are placed in this block, in strips along the
-north and south edges, and run on ``clk``. The crossing takes exactly two
-cycles. The stages are never gated or reset and carry no other function.
-Between the strips the bus is plain wire with repeaters on M5 and M7, over the
-block's central macro columns. Its port budgets are 417 ps in and out.
-
-Clocks, resets and timing
--------------------------
-
-``clk`` (1.2 GHz) and ``hclk`` (400 MHz) are asynchronous to each other. In scan
-shift both run at 200 MHz. Every port is registered at the boundary, and its
-budget counts from the mean clock arrival at the block's registers, so the
-chip's clock tree must deliver ``clk`` at the block pin with the insertion delay
-that the Liberty model states.
+Every port is registered at the block boundary, and no path runs from an input
+to an output. A port's budget counts from the mean clock arrival at the block's
+registers, so the chip should clock its own registers on an interface at that
+arrival. The timing models state it as the clock tree path of ``clk`` and
+``hclk``, and the view check takes the late path for it (figures below).
 
 .. list-table::
    :header-rows: 1
@@ -81,11 +57,206 @@ that the Liberty model states.
      - both
      - 2.0 ns
 
-Both resets are asynchronous at the pin and are synchronized inside the block,
-so they need no timing at the chip level. ``rst_n`` must be held low for at
-least four ``clk`` cycles and ``hresetn`` for at least four ``hclk`` cycles.
-The fabric must release ``hresetn`` on an ``hclk`` edge, as AHB-Lite
-expects.
+The budget is the time outside the block, both for the maximum input and output
+delay. The minimum delays are 0 ps, and the constraints add 25 ps of setup and
+8 ps of hold uncertainty.
+
+Resets
+------
+
+Each clock domain has its own reset, and either one can be asserted without the
+other. Both are asynchronous at the pin and pass a two-flop synchronizer in
+their own domain (``hresetn`` also a second one on ``clk``, for the ``clk`` end
+of the register handshake), so the chip needs no timing for them. The
+constraints only bound the wire from each pin to its first flop by one core
+period.
+
+* ``rst_n`` must be held low for at least four ``clk`` cycles. The port
+  handshakes close at the third ``clk`` edge that samples it low, one edge
+  ahead of the rest of the core. After the release the block clears its
+  context table for 128 cycles before it raises ``req_ready`` and
+  ``ret_ready``.
+* ``hresetn`` must be held low for at least four ``hclk`` cycles and released on
+  an ``hclk`` edge, as AHB-Lite expects. An access whose address phase ends in
+  the first cycle after the release is held and then performed.
+
+What each reset clears and what goes on through it is listed under Resets in
+``doc/interface.rst``.
+
+The payload bus
+---------------
+
+The 560-bit receive payload bus from the port MAC to the packet buffer crosses
+the block from north to south. Its two pipeline stages belong to the
+neighbouring design, but they are placed in this block, in strips along the
+north and south edges, and run on ``clk``. A word that the first stage samples
+from ``pld_in`` at one rising edge of ``clk`` is driven on ``pld_out`` after
+the next rising edge, and the packet buffer samples it at the edge after that.
+The crossing therefore takes exactly two cycles. On the way there are only
+buffers and the inverters that ASAP7's inverted scan flops need, and no reset
+or clock gate. Between the strips the bus is plain wire with repeaters on M5 and
+M7, over the block's central macro columns. Its budgets are 417 ps in and out.
+
+The stage flops are scan flops on the block's chains, so with ``scan_en`` high
+``pld_out`` carries scan data instead of the bus.
+
+Pins and edges
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - north
+     - ``pld_in[559:0]``, centred on the vertical centre line, spread over
+       about 80 um
+     - M7
+   * - south
+     - ``pld_out[559:0]`` in the same band, and ``scan_en``, ``scan_in[15:0]``
+       and ``scan_out[15:0]`` west of it
+     - M7
+   * - west
+     - requests and returns, with ``clk`` and ``rst_n`` in the middle
+     - M4
+   * - east
+     - grants and AHB-Lite, with ``hclk`` and ``hresetn`` in the middle
+     - M4
+
+The block routes signals on M1 to M7 and uses M8 and M9 for its supply mesh.
+The supply pins are the VDD and VSS straps on M9 over the whole height of the
+block, and the abstract adds the ends of the grid's M1, M2, M6 and M8 shapes at
+the block edges. The abstract closes every layer from M1 to M9 over the whole
+block, so the chip routes nothing across it. Routing over the block on M8 or M9
+would need an abstract that blocks only the mesh, which has not been made.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final layout under
+``build/flow/views/`` and then reads them back with ``make check-views``
+(``checks/views.tcl``), which prints a PASS or FAIL line for each item and
+fails the target on any FAIL. Each corner's Liberty is written in a session of
+its own with only that corner's libraries loaded, because with both loaded the
+fast model can take the slow delays and hide hold problems at the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - View
+     - How it is made
+     - What it is checked against
+   * - ``tufa_crt.gds``
+     - The final DEF merged with the cells' layouts (``make gds``). The
+       register-file macros stay black boxes, to be merged with their own
+       layout.
+     - GDSII header and a cell named ``tufa_crt``. DRC and LVS are sign-off's,
+       on the same file.
+   * - ``tufa_crt.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database, in
+       the slow session
+     - Every pin against the netlist's ports and directions, its edge against
+       the plan above and its layer (M4 on the sides, M7 north and south).
+       VDD and VSS must have M9 straps and M8 shapes, and each of sign-off's
+       assumed feed points (see Power) must land on an M9 shape of its net.
+       M1 to M7 must be closed over the whole block.
+   * - ``tufa_crt_slow.lib``, ``tufa_crt_fast.lib``
+     - ``write_timing_model`` at SS or FF, with the parasitics extracted in the
+       same session and ``constraints/func.sdc`` less its ``set_driving_cell``
+       line, which the model would otherwise count into every arc
+     - Pins against the netlist, the operating point against the corner's cell
+       library (0.63 V and 100 C, 0.77 V and 0 C), every output and the clock
+       tree faster at FF than at SS, and each port's setup and hold against
+       its budget in ``constraints/func.sdc`` (20 ps slews, 4 fF loads, the
+       chip's clock at the late tree path). Ports without arcs must be unread,
+       constant, scan or reset ports.
+   * - ``tufa_crt.v``
+     - The final netlist without taps and fillers (``write_verilog``)
+     - Its ports are the reference for the other views. The equivalence proof
+       (``make equiv``) covers the routed netlist before fill.
+   * - ``tufa_crt_slow.spef``, ``tufa_crt_fast.spef``
+     - Extracted in each corner's session from the final database. ASAP7 has
+       one set of extraction rules, so both files hold the same values.
+     - Design name and the same net count in both.
+   * - ``tufa_crt_func.sdc``, ``tufa_crt_shift.sdc``
+     - ``write_sdc -map_hpins`` after ``constraints/func.sdc`` or ``shift.sdc``
+       is read on the final layout with both corners loaded. The port delays
+       then name the register nearest the mean clock arrival as their
+       reference pin.
+     - The SDC files that ``signoff/tufa_crt.toml`` names for the same mode,
+       read the same way: clocks, uncertainty, case analysis, drivers, loads,
+       derates, exceptions and every port delay, and whether it counts from the
+       mean arrival.
+
+The view check was seen to fail on a LEF with ``gnt_valid`` moved to the west
+edge (``make check-views CASE=tests/cases/views_pin_moved.mk``), and on a fast
+model that was a copy of the slow one.
+
+Figures so far
+~~~~~~~~~~~~~~
+
+The views have not yet been made from the layout of the current design. They
+were made from the final layout of the previous design (before the wake path
+change, ``/work/main/build/flow``, from the tree of ``main`` at ``3c2a865``) by
+running ``flow/views.tcl`` once for each corner and each mode, with the
+environment that ``make views`` gives it and the views written to a scratch
+folder, and checked with ``checks/views.tcl`` from the ``dev`` tree at
+``3089c1e`` with uncommitted changes. ``make views`` itself, which builds the
+layout first, was not run. Every item passed. The least margins of the ports
+against their budgets were these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Setup
+     - Hold
+   * - SS
+     - 4.6 ps at ``req_data[26]``
+     - 27.0 ps at ``scan_in[15]``
+   * - FF
+     - 183.8 ps at ``ret_data[21]``
+     - 15.9 ps at ``scan_in[15]``
+
+The request port is the tight one, and the same layout timed flat gives that
+path 6.0 ps of slack. At 20 ps of clock slew the models give these clock tree
+paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS, early and late
+     - FF, early and late
+   * - ``clk``
+     - 184 ps, 230 ps
+     - 118 ps, 157 ps
+   * - ``hclk``
+     - 100 ps, 106 ps
+     - 70 ps, 74 ps
+
+The register file's typical-only view
+-------------------------------------
+
+The ``fakeregfile_128x64`` macro has a typical Liberty view only. The flow and
+sign-off use it at both corners, with its delays derated by 10% each way and
+its setup and hold checks by 10% more. Everything that depends on it is an
+estimate:
+
+* slack on the paths into and out of the 24 macros, inside the block, at both
+  corners, and the hold padding at their inputs;
+* the clock tree's balance at the macros' clock pins, and so the skew figure;
+* the block's power, of which the macros' clock pins are most (1.345 pJ on
+  every clock edge, about 6.6 mW a macro with free-running clocks, which the
+  per-port clock gates now cut), and so the static drop.
+
+The port timing of the models does not rest on it, because every port path
+starts or ends at a flop and none passes through a macro. The Power section
+below gives the figures that the block assumes (1.5 mW a macro, and 3% of static
+drop on each rail at the slow corner) and the bump pattern that sign-off feeds
+it from.
 
 Scan
 ----

@@ -256,18 +256,37 @@ return above the outstanding credit sets the credit to zero and is counted in
 
 When a return leaves a context with waiting requests, the head of its list is
 woken. A wake is granted if the context's credit plus its amount is within the
-VC limit, and then the next waiting request is woken in turn. A wake that does
-not fit stays at the head until the next return. The limit is read when the
-wake takes effect, so a waiting request whose amount is above a lowered limit is
-rejected with ``VC_LIMIT``, and the next one is woken. Credit that was granted
-before a limit was lowered stays outstanding, above the new limit, until it is
-returned.
+VC limit, and then the next waiting request is woken in turn. The limit is read
+when the wake takes effect, so a waiting request whose amount is above a lowered
+limit is rejected with ``VC_LIMIT``, and the next one is woken. Credit that was
+granted before a limit was lowered stays outstanding, above the new limit, until
+it is returned.
+
+A wake that does not fit stays at the head of its list until the next return.
+The requests behind it are not woken, and nothing about them changes. Inside the
+tracker, wakes of the requests behind the head may already be on their way to
+the bank (the plan calls this the walk), but they take no effect and make no
+response. Credit returned in the meantime stays with the context, and the next
+return wakes the head again.
+
+For example, with a VC limit of 10 and an outstanding credit of 10, a context
+holds waiting requests for 4, 1 and 2 units. A return of 2 wakes the head, which
+does not fit (8 + 4 > 10). The request for 1 would fit, but it waits behind the
+head and gets no response. A return of 3 then brings the credit to 5. The head
+is granted (9), then the request for 1 (10), and the request for 2 does not fit
+and waits at the head.
 
 Order and timing
 ----------------
 
+Requests, returns and wakes of one context take effect in the orders below.
+Operations of different contexts in one set or one bank meet only through the
+ways of the set and the slots of the waiting table, and the table gives those
+cases too.
+
 .. list-table::
    :header-rows: 1
+   :widths: 28 72
 
    * - Case
      - Outcome
@@ -280,26 +299,58 @@ Order and timing
      - Both take effect. A return takes effect before every request on its set
        transferred in a later cycle. In the same cycle the order is free. A
        request takes effect before a later return unless the request is held
-       back at the crossbar (grant backpressure, a wake taking the lane, or a
+       back at the crossbar (grant backpressure, wakes taking the lane, or a
        full next-write buffer), so that order is free.
    * - Two requests to one set
      - Take effect in transfer order, so back-to-back misses take different ways.
+   * - A return and a request for a new key in a full set
+     - A return that leaves its context with no credit and nothing waiting frees
+       its way. A request transferred in a later cycle finds the free way, and
+       in the same cycle the order is free, so the request is granted or
+       rejected with ``SET_FULL``.
    * - A wake and a request on one context
      - A request that takes effect while its context has waiting requests is
        queued behind them. A wake takes effect 12 or more cycles after the
        operation that woke it, and the exact cycle is free, so whether a new
        request finds the list already empty is free.
+   * - A wake and a request of another context in the same bank
+     - The order is free. A wake goes ahead of a request to its own bank, so an
+       older waiting request usually takes effect first, but a request that
+       wakes have been chosen over in 63 cycles goes ahead of them. Only ways
+       and slots depend on the order: a wake that leaves its list frees a slot,
+       and one rejected with ``VC_LIMIT`` that leaves its context with no credit
+       and nothing waiting frees a way.
+   * - Two wakes of one context
+     - Take effect in list order. After a wake that does not fit, no later
+       request of the list takes effect until a return wakes the head again.
    * - A wake and a return on one context
      - The wake sees every return that took effect before it. A return that takes
        effect after a wake that did not fit wakes the head again.
    * - Grants of one context
      - Leave in the order of its requests. A reject is sent when its request takes
        effect, so it can pass earlier requests of the context that are waiting.
+   * - A freed slot and a request that must wait
+     - A slot is free again once the wake of its request has left the list, or
+       once a request that did not need its pre-assigned slot has taken effect.
+       Which later request gets it is free, and matters only near a full table
+       (see ``WAITQ_FULL`` above).
    * - A VC limit write during traffic
      - Requests transferred after the write's AHB data phase has ended see the new
        limit, and those transferred before its address phase see the old one
        unless they are held back at the crossbar. In between the order is
-       free.
+       free. A wake uses the limit in force when it takes effect.
+   * - A ``CTRL.ENABLE`` write during traffic
+     - ``req_ready`` and ``ret_ready`` fall two ``clk`` cycles after the write
+       takes effect on the core side, before its AHB data phase ends. A transfer
+       made while ready was still high is performed. Wakes go on.
+   * - ``STATS_CTRL`` writes and counter reads during traffic
+     - As given under Statistics. A counter read returns a copy taken in one
+       cycle.
+   * - An ``ECC_INJECT`` write and the writes of its unit
+     - The flip lands on the next write into the unit after the register write
+       takes effect on the core side. A write while a flip is armed replaces its
+       fields, and the flip uses the new ones. Writing 0 to ``ARMED`` does not
+       cancel it.
 
 Throughput and latency, with ``gnt_ready`` high:
 
@@ -307,13 +358,16 @@ Throughput and latency, with ``gnt_ready`` high:
 * one grant every cycle;
 * one operation every cycle on a single context (requests and returns
   interleaved);
-* a request that is granted at once is answered 10 cycles after its transfer:
-  ``gnt_valid`` is high after the ninth edge and the grant transfers on the tenth,
-  for every bank.
+* a request that is granted at once, and that nothing holds at the crossbar, is
+  answered 10 cycles after its transfer: ``gnt_valid`` is high after the ninth
+  edge and the grant transfers on the tenth, for every bank.
 
-With waiting traffic, wakes use the request lane in cycles with no request, and
-a wake that has waited 16 cycles goes first, so requests keep at least 15
-cycles in 16.
+A request can be held at the crossbar by a return to the same bank that is
+older or came in the same cycle (one cycle), by missing grant credits or a full
+next-write buffer, and by wakes. Wakes use the request lane in cycles with no
+request, and a wake that has waited 16 cycles goes first, so requests to other
+banks keep at least 15 cycles in 16. A wake also goes ahead of a request to its
+own bank, until wakes have been chosen over that request in 63 cycles.
 
 Errors
 ------
@@ -344,29 +398,50 @@ write. Closer operations on the same set take the value forwarded inside the ban
 Resets
 ------
 
-Each reset acts in its own clock domain.
+Each reset acts in its own clock domain, and either one can be asserted alone.
 
 ``rst_n`` low is seen after the second ``clk`` edge that samples it (the
 synchronizer). ``req_ready``, ``ret_ready`` and ``gnt_valid`` are low after the
 third edge, and the rest of the core enters reset at the fourth. A transfer on
 the third edge is therefore taken before the core is in reset, and is then
-discarded with everything else: all contexts, waiting requests and grants not
-yet transferred are lost, the statistics are cleared and stopped, and the core
-registers return to their reset values. ``gnt_valid`` stays low until a new
-grant. After ``rst_n`` rises the tracker clears its context table for 128
-cycles and then raises ``req_ready`` and ``ret_ready`` (``STATUS.READY``). While
-the core is in reset or clearing, an AHB access to a core register ends with an
-ERROR response and has no effect, and the fabric registers still work.
+discarded with everything else. ``gnt_valid`` stays low until a new grant.
+After ``rst_n`` rises the tracker clears its
+context table for 128 cycles and then raises ``req_ready`` and ``ret_ready``
+(``STATUS.READY``). While the core is in reset or clearing, an AHB access to a
+core register ends with an ERROR response and has no effect.
 
-``hresetn`` low resets the AHB-Lite slave and the fabric registers. Core traffic
-goes on, and the core registers and counters keep their values. An access whose
-address phase ends in the first ``hclk`` cycle after ``hresetn`` rises is
-performed: ``ahb_hreadyout`` stays low until the slave is out of reset and the
-access is done.
+``hresetn`` low resets the AHB-Lite slave and the fabric registers. An access
+whose address phase ends in the first ``hclk`` cycle after ``hresetn`` rises is
+performed, and ``ahb_hreadyout`` stays low until the slave is out of reset and
+the access is done.
 
-An AHB access in progress when ``rst_n`` falls ends with either OKAY or ERROR,
-which is free. Either way the core register holds its reset value once the core
-is out of reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - 
+     - ``rst_n`` alone
+     - ``hresetn`` alone
+   * - Contexts, waiting requests, grants not yet transferred
+     - Lost. No response is sent for them.
+     - Kept, and traffic goes on.
+   * - Core registers (``CTRL``, ``STATUS``, ``ECC_INJECT``, ``VC_LIMIT``)
+     - Back to their reset values. An armed injection is cancelled.
+     - Kept.
+   * - Counters and ``STATS_CTRL``, ``STATS_FLAGS``
+     - Cleared and stopped.
+     - Kept, and a run goes on counting.
+   * - ``ID``, ``SCRATCH`` and the AHB-Lite slave
+     - Kept, and fabric accesses go on.
+     - ``SCRATCH`` back to 0.
+   * - An AHB access to a core register in progress
+     - Ends with OKAY or ERROR, which is free. Either way the register holds its
+       reset value once the core is out of reset.
+     - Gets no response, since the master is reset too. A write of it is
+       performed or not, which is free.
+   * - The payload bus
+     - Goes on, two cycles from ``pld_in`` to ``pld_out``.
+     - Goes on.
 
 AHB-Lite registers
 ------------------
