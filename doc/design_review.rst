@@ -207,7 +207,7 @@ reads through the plan cycle by cycle.
        cycles, so the walk alone cannot reach one operation a cycle.
      - high
      - A wake goes ahead of a request to its own bank, unless the request has
-       been passed over for 64 cycles. The list drains and the context gets
+       been passed over 63 times. The list drains and the context gets
        back to direct grants. Finding 19 is closed by the two changes together.
      - ``test=waiting`` (``recovery_ops_per_kcycle`` 1000,
        ``wake_bank_req_per_kcycle``)

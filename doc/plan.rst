@@ -410,8 +410,9 @@ A wake waits in a small buffer at the crossbar. It takes lane A in a cycle with
 no request ready to go, or ahead of the request once 16 cycles have passed
 since a wake last took the lane, so requests to other banks keep at least 15
 cycles in 16. A wake also goes ahead
-of a request to its own bank, unless that request has been passed over for 64
-cycles. One bank takes one operation a cycle, and on a busy context a queued
+of a request to its own bank, unless that request has already been passed over
+63 times, and then the request goes first, so it waits at most 64 cycles for
+wakes. One bank takes one operation a cycle, and on a busy context a queued
 request costs the bank two operations (its enqueue and its wake) where a
 direct grant costs one. Serving the older wakes first lets the list drain, and
 the context gets back to direct grants at one operation a cycle. The 64-cycle

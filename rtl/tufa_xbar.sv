@@ -122,7 +122,7 @@ module tufa_xbar
   end
 
   // request patience
-  // A request passed over by wakes to its own bank goes first after 64 cycles.
+  // A request passed over 63 times by wakes to its own bank goes first.
   logic       request_passed;
   logic [5:0] request_age_q;
   logic       request_patient_q;
