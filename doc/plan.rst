@@ -464,6 +464,12 @@ follows:
 * A record write takes its macro's write port first, then the head of the
   next-write buffer, then a new link write, which joins the buffer whenever the
   buffer is not empty.
+* What keeps a walk safe is that it reads a record while the wake ahead of it
+  is still on its way to the bank. A walk that tried a failed claim again two
+  cycles later could read a slot that had just become the head.
+* A claimed slot always has its predecessor still in the list, so no arm can
+  meet the claim on its edge at the models' sizes. The scheduler drops such an
+  arm all the same.
 
 Each of the models' counterexample traces, found on deliberately broken
 variants (``tests/cases/model/``), is also a testbench case.

@@ -47,6 +47,7 @@ type
   -- lane A operation (request or wake)
   Operation : record
     wake : boolean;
+    walked : boolean;
     key : Key;
     tag : Tag;
     amount : Amount;
@@ -65,6 +66,12 @@ type
   Event : record
     arm : boolean;
     slot : Slot;
+  end;
+
+  -- record the walk reads next, and the slot of the wake it sent last
+  Walk : record
+    slot : Slot;
+    after : Slot;
   end;
 
   Request : record
@@ -86,6 +93,7 @@ var
   laneBCount : 0..LANE_B_DEPTH;
   events : array [0..EVENT_DEPTH-1] of Event;
   eventCount : 0..EVENT_DEPTH;
+  walk : Walk;
 
   -- sources and buffer manager
   requests : array [Key] of array [Tag] of Request;
@@ -143,6 +151,20 @@ end;
 function Listed(s : Slot) : boolean;
 begin
   return !isundefined(records[s].tag);
+end;
+
+function IsHead(s : Slot) : boolean;
+begin
+  return exists w : Way do
+    !Free(w) & !ways[w].foreign & ways[w].pending > 0 & ways[w].head = s
+  endexists;
+end;
+
+function WalkedInLaneA(s : Slot) : boolean;
+begin
+  return exists i : 0..LANE_A_DEPTH-1 do
+    i < laneACount & laneA[i].wake & laneA[i].slot = s & laneA[i].walked
+  endexists;
 end;
 
 procedure Normalize(w : Way);
@@ -396,6 +418,8 @@ begin
 end;
 
 -- bank, lane A wake
+-- A wake acts only on the head of its list. Any other wake is a walked one
+-- behind a wake that did not fit, and it only clears its busy bit.
 
 rule "bank takes a wake"
   laneACount > 0 & laneA[0].wake & eventCount <= EVENT_DEPTH - 2
@@ -411,43 +435,57 @@ begin
   PopLaneA();
   w := op.way;
   s := op.slot;
+
+  -- The pipeline makes a walk step long before the wake it follows reaches
+  -- the bank. A walk that has not read by now ends.
+  if !isundefined(walk.slot) & walk.after = s then
+    undefine walk;
+  endif;
+
+  assert Listed(s) & records[s].way = w "wake for a slot that holds no request";
   assert !Free(w) & !ways[w].foreign "wake for a context that is not live";
-  assert ways[w].pending > 0 & ways[w].head = s "wake for a slot that is not the head";
   k := ways[w].key;
   if !isundefined(op.next) then
     assert op.next = link[s] "wake carries a wrong next slot";
   endif;
-
-  leave := false;
-  if op.amount > limit then
-    status := VC_LIMIT;
-    leave := true;
-  elsif ways[w].credit + op.amount <= limit then
-    status := GRANT;
-    leave := true;
-  endif;
-
-  cover "wake does not fit" !leave;
   PushEvent(false, s);
-  if leave & isundefined(op.next) & ways[w].pending >= 2 then
-    cover "wake re-armed on a null next" true;
-    -- link not yet readable
-    PushEvent(true, s);
-  elsif leave then
-    if status = GRANT then
-      ways[w].credit := ways[w].credit + op.amount;
+
+  if ways[w].pending = 0 | ways[w].head != s then
+    assert op.walked "picked wake finds another head";
+    cover "walked wake discarded" true;
+  else
+    leave := false;
+    if op.amount > limit then
+      status := VC_LIMIT;
+      leave := true;
+    elsif ways[w].credit + op.amount <= limit then
+      status := GRANT;
+      leave := true;
     endif;
-    Respond(k, op.tag, status, op.amount, true);
-    assert !records[s].held "slot freed with its link write outstanding";
-    ways[w].pending := ways[w].pending - 1;
-    if ways[w].pending > 0 then
-      ways[w].head := op.next;
-      PushEvent(true, op.next);
+
+    cover "wake does not fit" !leave;
+    cover "walked wake does not fit" !leave & op.walked;
+    if leave & isundefined(op.next) & ways[w].pending >= 2 then
+      cover "wake re-armed on a null next" true;
+      -- link not yet readable
+      PushEvent(true, s);
+    elsif leave then
+      cover "walked wake granted" op.walked & status = GRANT;
+      if status = GRANT then
+        ways[w].credit := ways[w].credit + op.amount;
+      endif;
+      Respond(k, op.tag, status, op.amount, true);
+      assert !records[s].held "slot freed with its link write outstanding";
+      ways[w].pending := ways[w].pending - 1;
+      if ways[w].pending > 0 then
+        ways[w].head := op.next;
+        PushEvent(true, op.next);
+      endif;
+      undefine records[s];
+      undefine link[s];
+      free[s] := true;
+      Normalize(w);
     endif;
-    undefine records[s];
-    undefine link[s];
-    free[s] := true;
-    Normalize(w);
   endif;
 end;
 
@@ -504,6 +542,7 @@ begin
   if e.arm then
     cover "arm of a busy slot dropped" busy[e.slot];
     cover "arm trails the wake that freed its slot" busy[e.slot] & !Listed(e.slot);
+    cover "arm of a claimed slot dropped" busy[e.slot] & WalkedInLaneA(e.slot);
     if !busy[e.slot] then
       assert Listed(e.slot) "arm of a slot that holds no request";
       ready[e.slot] := true;
@@ -514,28 +553,61 @@ begin
   endif;
 end;
 
--- scheduler pick and record read
+-- record read for a pick or a walk
+-- A link still in the next-write buffer reads as null and ends the walk.
+
+procedure ReadRecord(s : Slot; walked : boolean);
+var op : Operation;
+begin
+  undefine op;
+  op.wake := true;
+  op.walked := walked;
+  op.slot := s;
+  op.way := records[s].way;
+  op.tag := records[s].tag;
+  op.amount := records[s].amount;
+  undefine walk;
+  if !records[s].held & !isundefined(records[s].next) then
+    op.next := records[s].next;
+    walk.slot := op.next;
+    walk.after := s;
+  endif;
+  PushLaneA(op);
+end;
+
+-- scheduler pick
+-- With two slots a walk and a pick never want the read port together, so a
+-- pick simply starts a new walk.
 
 ruleset s : Slot do
   rule "scheduler picks"
     ready[s] & laneACount < LANE_A_DEPTH
   ==>
-  var op : Operation;
   begin
     assert Listed(s) "pick of a slot that holds no request";
     ready[s] := false;
     busy[s] := true;
-    undefine op;
-    op.wake := true;
-    op.slot := s;
-    op.way := records[s].way;
-    op.tag := records[s].tag;
-    op.amount := records[s].amount;
-    if !records[s].held & !isundefined(records[s].next) then
-      op.next := records[s].next;
-    endif;
-    PushLaneA(op);
+    ReadRecord(s, false);
   end;
+end;
+
+-- walk, claim in the scheduler
+
+rule "walk reads the next record"
+  !isundefined(walk.slot)
+==>
+var s : Slot;
+begin
+  s := walk.slot;
+  assert Listed(s) "walk reads a slot that holds no request";
+  if !ready[s] & !busy[s] & laneACount < LANE_A_DEPTH then
+    busy[s] := true;
+    ReadRecord(s, true);
+  else
+    cover "claim fails on a busy slot" busy[s];
+    cover "claim fails on a full lane" laneACount = LANE_A_DEPTH;
+    undefine walk;
+  endif;
 end;
 
 -- next-write buffer drains
@@ -559,6 +631,7 @@ begin
   undefine laneB;
   undefine events;
   undefine link;
+  undefine walk;
   for w : Way do
     ways[w].foreign := false;
   endfor;
@@ -751,8 +824,18 @@ end;
 
 invariant "a slot has at most one wake in flight"
   forall s : Slot do
-    WakesInFlight(s) = (busy[s] ? 1 : 0) & (ready[s] -> !busy[s] & Listed(s))
+    WakesInFlight(s) = (busy[s] ? 1 : 0)
   endforall;
+
+invariant "only the head of a list is armed"
+  forall s : Slot do
+    ready[s] -> !busy[s] & IsHead(s)
+  endforall;
+
+-- walk
+
+invariant "a walk reads only waiting slots behind their head"
+  !isundefined(walk.slot) -> Listed(walk.slot) & !IsHead(walk.slot);
 
 -- progress: from every state the waiting requests can all be answered
 

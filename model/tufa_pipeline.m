@@ -44,6 +44,7 @@ type
 
   Operation : record
     kind : Kind;
+    walked : boolean;
     key : Key;
     token : Token;
     amount : Amount;
@@ -121,6 +122,10 @@ var
   busy : array [Slot] of boolean;
   wakeBuffer : Operation;
 
+  -- walk: the next field of the record read last, then the read address
+  walkNext : Slot;
+  walkSlot : Slot;
+
   -- sources and buffer manager
   sources : array [Token] of Source;
   held : array [Key] of Credit;
@@ -184,6 +189,31 @@ begin
     return stage7.entry;
   endif;
   return bank[w];
+end;
+
+function Listed(s : Slot) : boolean;
+var e : Entry;
+    x : Slot;
+begin
+  for w : Way do
+    e := Current(w);
+    if Live(e) then
+      if e.pending > 0 then
+        x := e.head;
+        for i := 1 to PENDING_LIMIT do
+          if i <= e.pending then
+            if x = s then
+              return true;
+            endif;
+            if i < e.pending then
+              x := link[x];
+            endif;
+          endif;
+        endfor;
+      endif;
+    endif;
+  endfor;
+  return false;
 end;
 
 function Valid(op : Operation) : boolean;
@@ -255,16 +285,21 @@ begin
   if op.kind = WAKE then
     w := op.way;
     e := entry[w];
-    assert Live(e) "wake for a context that is not live";
-    assert e.key = op.key "wake key from the merge is stale";
-    assert e.pending > 0 & e.head = op.slot "wake for a slot that is not the head";
-    assert TokenKey(op.token) = e.key "wake record belongs to another key";
+    u.unbusy := op.slot;
+    assert Listed(op.slot) "wake for a slot that holds no request";
     if !isundefined(op.next) then
       assert op.next = link[op.slot] "wake carries a wrong next slot";
     endif;
-    u.unbusy := op.slot;
+    if !Live(e) | e.pending = 0 | e.head != op.slot then
+      assert op.walked "picked wake finds another head";
+      cover "walked wake discarded" true;
+      return u;
+    endif;
+    assert e.key = op.key "wake key from the merge is stale";
+    assert TokenKey(op.token) = e.key "wake record belongs to another key";
     if e.credit + op.amount > LIMIT then
       cover "wake does not fit" true;
+      cover "walked wake does not fit" op.walked;
     elsif isundefined(op.next) & e.pending >= 2 then
       -- link not yet readable
       cover "wake re-armed on a null next" true;
@@ -278,6 +313,7 @@ begin
       endif;
       u.release := op.slot;
       u.status := GRANT;
+      cover "walked wake granted" op.walked;
       Normalize(e);
       u.write := true;
       u.way := w;
@@ -428,6 +464,22 @@ begin
   return m;
 end;
 
+function WalkedIn(op : Operation; s : Slot) : boolean;
+begin
+  if Valid(op) then
+    if op.kind = WAKE & op.slot = s then
+      return op.walked;
+    endif;
+  endif;
+  return false;
+end;
+
+function WalkedWakeIn(s : Slot) : boolean;
+begin
+  return WalkedIn(wakeBuffer, s) | WalkedIn(stage3.op, s) | WalkedIn(stage4.op, s) |
+    WalkedIn(stage5.op, s) | WalkedIn(stage6.op, s);
+end;
+
 -- one clock edge
 
 procedure Clock(incoming : Operation; pick : SlotOrNone);
@@ -441,6 +493,10 @@ var old7 : UpdateStage;
     linkSlot : Slot;
     linkNext : Slot;
     wake : Operation;
+    room : boolean;
+    claim : Slot;
+    read : Slot;
+    nextRead : Slot;
     s : Slot;
     t : Token;
     k : Key;
@@ -456,6 +512,24 @@ begin
   port[1] := false;
   undefine linkSlot;
   undefine linkNext;
+  undefine nextRead;
+  if !isundefined(walkNext) then
+    nextRead := walkNext;
+  endif;
+
+  -- walk claim, decided on the bitmaps before this edge
+  -- A pick on this edge takes the read port, and the walk ends.
+  room := isundefined(wakeBuffer.kind);
+  undefine claim;
+  if pick = SLOTS & !isundefined(walkSlot) then
+    s := walkSlot;
+    if !ready[s] & !busy[s] & room then
+      claim := s;
+    else
+      cover "claim fails on a busy slot" busy[s];
+      cover "claim fails on a full wake buffer" !room;
+    endif;
+  endif;
 
   -- result of the update register: macro write, response, slots, scheduler
   if Valid(old7.op) then
@@ -487,6 +561,10 @@ begin
     if !isundefined(old7.arm) then
       if busy[old7.arm] then
         cover "arm of a busy slot dropped" true;
+        cover "arm of a claimed slot dropped" WalkedWakeIn(old7.arm);
+      elsif !isundefined(claim) & claim = old7.arm then
+        -- Dropped as beside a pick. Arms go to heads only and a claimed slot
+        -- is never one, so no run of this model gets here.
       else
         ready[old7.arm] := true;
       endif;
@@ -533,14 +611,25 @@ begin
     endif;
   endif;
 
-  -- record read for the slot picked
+  -- record read for the slot picked, else for the slot walked to
   -- A next part written on the same edge reads as null, and its check bits
   -- are ignored.
+  undefine read;
   if pick != SLOTS then
-    s := pick;
-    assert !isundefined(records[s].token) "pick of a slot that holds no request";
-    undefine wake;
+    cover "walk ended by a pick" !isundefined(walkSlot);
+    assert !isundefined(records[pick].token) "pick of a slot that holds no request";
+    read := pick;
+  elsif !isundefined(walkSlot) then
+    assert !isundefined(records[walkSlot].token) "walk reads a slot that holds no request";
+    if !isundefined(claim) then
+      read := claim;
+    endif;
+  endif;
+  undefine wake;
+  if !isundefined(read) then
+    s := read;
     wake.kind := WAKE;
+    wake.walked := pick = SLOTS;
     wake.slot := s;
     wake.token := records[s].token;
     wake.way := records[s].way;
@@ -634,6 +723,21 @@ begin
       sources[t].phase := ANSWERED;
       undefine link[u.op.slot];
     endif;
+
+    -- keep only what the result at edge 8 and the next loop read
+    undefine stage7.op.slot;
+    undefine stage7.op.way;
+    undefine stage7.op.next;
+    undefine stage7.op.walked;
+    if !u.write then
+      undefine stage7.op.key;
+    endif;
+    if isundefined(u.status) & isundefined(u.enqueue) then
+      undefine stage7.op.token;
+    endif;
+    if (isundefined(u.status) | u.status != GRANT) & isundefined(u.enqueue) then
+      undefine stage7.op.amount;
+    endif;
   endif;
 
   -- crossbar takes the wake, the scheduler refills the wake path
@@ -649,12 +753,26 @@ begin
     wakeBuffer := wake;
     busy[pick] := true;
     ready[pick] := false;
+  elsif !isundefined(claim) then
+    wakeBuffer := wake;
+    busy[claim] := true;
+  endif;
+
+  -- the next field read on this edge addresses the walk's read two edges on
+  undefine walkSlot;
+  if !isundefined(nextRead) then
+    walkSlot := nextRead;
+  endif;
+  undefine walkNext;
+  if !isundefined(wake.next) then
+    walkNext := wake.next;
   endif;
 end;
 
 -- environment for one edge
--- The scheduler picks whenever the wake path is empty and a slot is ready. At
--- most IN_FLIGHT operations are between edges 3 and 7, to bound the search.
+-- The scheduler picks whenever the wake path is empty and a slot is ready. A
+-- buffered wake waits only for a request or a return. At most IN_FLIGHT
+-- operations are between edges 3 and 7, to bound the search.
 
 function PickAllowed(p : SlotOrNone) : boolean;
 var room : boolean;
@@ -721,7 +839,7 @@ ruleset p : SlotOrNone do
   end;
 
   rule "idle"
-    PickAllowed(p)
+    PickAllowed(p) & (isundefined(wakeBuffer.kind) | InFlight(false) = IN_FLIGHT)
   ==>
   var op : Operation;
   begin
@@ -745,6 +863,8 @@ begin
   undefine buffer;
   bufferCount := 0;
   undefine wakeBuffer;
+  undefine walkNext;
+  undefine walkSlot;
   undefine link;
   for s : Slot do
     free[s] := true;
@@ -821,31 +941,6 @@ begin
     endif;
   endif;
   return 0;
-end;
-
-function Listed(s : Slot) : boolean;
-var e : Entry;
-    x : Slot;
-begin
-  for w : Way do
-    e := Current(w);
-    if Live(e) then
-      if e.pending > 0 then
-        x := e.head;
-        for i := 1 to PENDING_LIMIT do
-          if i <= e.pending then
-            if x = s then
-              return true;
-            endif;
-            if i < e.pending then
-              x := link[x];
-            endif;
-          endif;
-        endfor;
-      endif;
-    endif;
-  endfor;
-  return false;
 end;
 
 function Releasing(s : Slot) : 0..1;
@@ -1052,3 +1147,9 @@ invariant "no waiting list is stranded"
   forall w : Way do Woken(w) endforall;
 
 cover "admission holds requests back" !Admitted();
+
+-- walk
+
+invariant "a walk reads only waiting slots behind their head"
+  (isundefined(walkNext) | Listed(walkNext) & !Head(walkNext)) &
+  (isundefined(walkSlot) | Listed(walkSlot) & !Head(walkSlot));

@@ -2588,6 +2588,45 @@ module tufa_crt_tb;
       end
       push_return(key, 16);
       settle();
+
+      // The walk models' counterexamples. A second return lands while the
+      // walk claims the slot behind a head that will not fit, so the head is
+      // picked again while the first walked wake is still on its way.
+      set_vc_limit(7, 2);
+      for (int gap = 1; gap <= 16; gap++) begin
+        key = key_at(gap % NUM_BANKS, 100 + gap, 7, 1110 + gap);
+        void'(push_request(key, 1));
+        void'(push_request(key, 1));
+        settle();
+        void'(push_request(key, 2));
+        void'(push_request(key, 1));
+        settle();
+        base = cycle + 2;
+        push_return(key, 1, base);
+        push_return(key, 1, base + gap);
+        settle();
+        push_return(key, 2);
+        settle();
+        push_return(key, 1);
+        settle();
+      end
+
+      // A walk that would still hold its slot when the wake ahead of it is
+      // granted: two requests wait on a limit of one, and each return, sent
+      // once the grant before it has left, wakes one of them.
+      set_vc_limit(7, 1);
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        key = key_at(bank, 100 + bank, 7, 1130 + bank);
+        void'(push_request(key, 1));
+        settle();
+        void'(push_request(key, 1));
+        void'(push_request(key, 1));
+        settle();
+        for (int n = 0; n < 3; n++) begin
+          push_return(key, 1);
+          settle();
+        end
+      end
       set_vc_limit(7, 50);
 
       // the counterexamples of the protocol models
