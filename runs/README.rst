@@ -133,6 +133,26 @@ deck judged.
      - 0 (0)
      - 12,490
      - OPEN: ir, goals
+   * - H
+     - ``b363fb9``, trials of the tree builder's limits on one placement
+     - clock trees
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - 008
+     - ``3089c1e`` (wake walk, register-file gates, fixed outline)
+     - GDS
+     - +39
+     - 0
+     - +6
+     - 0
+     - 0 (0)
+     - 12,895
+     - FAIL: goals (a stale open item), record; OPEN: ir
 
 Records
 -------
@@ -143,6 +163,9 @@ Records
   sign-off, the scan enable's slew, the IR drop and the skew.
 * ``003-clock-gate-copies.rst``: the slew fix checked, the clock gates copied
   by location for skew, and why the copies came out again.
+* ``004-wake-walk-and-gated-register-files.rst``: the whole sign-off of the
+  landed layout, the list walk, the register files' clock gates and the
+  tree builder's limits.
 
 Trials (letters) ran in folders of their own on the thread count given, and
 sign-off did not run on them.
