@@ -122,14 +122,21 @@ module tufa_sched (
   logic [GROUPS-1:0] pick_group_hot_q;
   logic [31:0]       pick_bit_hot_q;
 
+  // claims of the last cycle
+  logic [GROUPS-1:0] claim_group_hot_q;
+  logic [31:0]       claim_bit_hot_q;
+  logic              claim_tried_q;
+
   // The group is selected by its one-hot copy, which spreads the select over
   // 32 registers instead of five. The bitmaps take a claim one cycle after
-  // it is made, so its group leaves the claimed slot out here.
+  // it is made, so its group leaves the claimed slot out here. A slot whose
+  // claim failed is left out too, for one cycle, which keeps the decision of
+  // the claim off this path.
   always_comb begin
     candidates = '0;
     candidate_last = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      candidates |= {32{group_hot_q[g]}} & ready_q[g] & ~({32{claim_ok && claim_group_hot_q[g]}} & claim_bit_hot_q);
+      candidates |= {32{group_hot_q[g]}} & ready_q[g] & ~({32{claim_tried_q && claim_group_hot_q[g]}} & claim_bit_hot_q);
       candidate_last |= {5{group_hot_q[g]}} & last_bit_q[g];
     end
   end
@@ -155,8 +162,6 @@ module tufa_sched (
   logic [31:0]       claim_bit_hot;
   logic [GROUPS-1:0] claim_taken;
   logic              claim;
-  logic [GROUPS-1:0] claim_group_hot_q;
-  logic [31:0]       claim_bit_hot_q;
 
   always_comb begin
     claim_group_hot = GROUPS'(1) << claim_slot[9:5];
@@ -171,6 +176,7 @@ module tufa_sched (
     claim_ok <= rst_n & claim;
     claim_group_hot_q <= claim_group_hot;
     claim_bit_hot_q <= claim_bit_hot;
+    claim_tried_q <= rst_n & claim_valid;
   end
 
   // Picks and claims stop when every wake buffer entry is held by a read in
