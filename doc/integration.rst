@@ -280,10 +280,10 @@ Power
 
 The block has one supply pair, VDD and VSS, fed from above through its M9
 straps. The static drop inside the block must stay within 3% of 0.63 V
-(18.9 mV) on each rail at the slow corner, with 1.5 mW assumed for each macro.
-In a hierarchy the drops of the levels add, so the chip's own grid must keep its
-share of the total below what is left of the chip's budget after this block's
-3%.
+(18.9 mV) on each rail at the slow corner, with 1.5 mW added to the Liberty
+power of each register file. In a hierarchy the drops of the levels add, so
+the chip's own grid must keep its share of the total below what is left of
+the chip's budget after this block's 3%.
 
 The drop depends on where the supply enters, so we assume a bump pattern and
 give it to the sign-off run as its sources. The chip's integrator must confirm
@@ -295,22 +295,39 @@ it or give us the real one.
    * - Item
      - Assumed
    * - pads
-     - 16 um square, on a 25 um grid, VDD and VSS alternating in a
+     - 16 um square, on a 21.6 um grid, VDD and VSS alternating in a
        checkerboard
    * - columns
-     - centred at x = 11.7 um and every 25 um after it
+     - seven, centred at x = 4.104 um and every 21.6 um after it
    * - rows
-     - centred at y = 12.5 um and every 25 um after it, VDD in the first row of
-       the first column
+     - nine, centred at y = 17.28 um and every 21.6 um after it, VDD in the
+       first row of the first column
    * - M9 straps
-     - a VSS strap 4 um west and a VDD strap 4 um east of every column's centre
-       line, 0.6 um wide
+     - four under each column, 1.6 um wide with their centres 4 um apart,
+       VSS, VDD, VSS and VDD from west to east; the two that would lie off
+       the die are left out
    * - feed points
-     - five on the strap of the pad's own net, 4 um apart, inside the pad
+     - five on each strap of the pad's own net, 4 um apart, inside the pad
 
-The sources in the sign-off configuration list each feed point. We chose a fine
-pattern because the block is small (about 137 um by 207 um), so a coarse bump
-pitch would leave whole banks fed from one side over M9, which is thin in ASAP7.
-A pad covers both straps of its column but joins only the one of its own net.
-Several points a pad stand in for the pad's width, because a single point on a
-thin strap reads a drop that the pad itself would not cause.
+The sources in the sign-off configuration list each feed point. The grid is
+symmetric about the block's centre lines: the middle column lies on the
+vertical centre line (x = 68.904 um) and the middle row on the horizontal one
+(y = 103.68 um). The two outer columns straddle the west and east edges, with
+3.9 um of each pad outside the block.
+
+We chose the pitch and offset so that bumps stand over the register files.
+The bank macros stand in four columns of 8.36 um: one at each die edge and a
+pair of abutting columns on the vertical centre line. The edge columns are
+129.4 um apart, 5.2 pitches of the 25 um grid that we assumed before, so that
+grid put a bump column beside the west edge column and none over the east
+one, whose macros drew their current over 14 um of M6. With 21.6 um the
+distance is six pitches, and a column lies over each edge column and over the
+central pair, so every bank macro column has a VDD and a VSS strap with
+bumps right above it. A 21.6 um pitch is at the fine end of micro-bump
+arrays, and over a block of this size it gives 63 pads. The integrator must
+place the block so that its centre lines fall on lines of the bump grid.
+
+A pad covers all four straps of its column but joins only those of its own
+net, two of them, or one at an outer column where the other lies off the
+die. Several points on each strap stand in for the pad's width, because a
+single point on a strap reads a drop that the pad itself would not cause.

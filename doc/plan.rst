@@ -620,8 +620,161 @@ is kept free of logic for hold buffers.
 Power
 -----
 
-The grid has rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9
-fed at the bump pattern stated in the integration notes. Each macro's M4 supply
-stripes join the grid through straps on M5 across the macro. The static drop
-limit is 3% of 0.63 V at the slow corner, 18.9 mV on each rail. A macro is
-taken at 1.5 mW, which is 2.38 mA at 0.63 V and 57 mA for all 24.
+The grid has rails on M1 and M2 in every row, straps on M5 and M6, and a mesh
+on M8 and M9 fed at the bumps that the integration notes assume. The static
+drop limit is 3% of 0.63 V at the slow corner, 18.9 mV on each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Joined to the layer above by
+   * - M1, M2
+     - 0.018 um rails along every row
+     - a V2, V3 and V4 stack where an M5 strap crosses the rail
+   * - M5
+     - 0.12 um VSS and VDD pair every 5.4 um; over each macro a pair every
+       2.16 um, which also takes the macro's M4 supply bars
+     - two long V5 cuts at each crossing with M6
+   * - M6
+     - 0.288 um VSS and VDD pair every 5.4 um
+     - a stack of 18 V6, 18 V7 and 12 V8 cuts where an M9 strap of its net
+       crosses
+   * - M8
+     - 1.8 um strap in the middle of the gap between two M6 pairs, nets
+       alternating, so each net every 10.8 um
+     - V8 arrays at a 0.114 um pitch
+   * - M9
+     - four 1.6 um straps under each bump column (VSS, VDD, VSS, VDD, 4 um
+       apart), 21.6 um between columns
+     - the bumps
+
+The bump columns lie over the edge macro columns and over the central pair,
+so every bank macro column has an M9 strap of each net over it, and its
+current rises through stacks above the macro instead of running along M6.
+The stacks keep to six via columns, because their M7 pads are as wide as the
+via array and M7 may be at most 0.64 um wide. They use square V6 cuts. The
+kit's wide V6 rule sets its long cuts 0.32 um apart, so only two columns of
+them would fit, and the column limit would then hold V7 and V8 to two
+columns as well. On V5 the long cuts stay. The drop analysis counts a long
+cut as one cut, although the kit rates it as eight, so the V5 figures below
+are pessimistic. Each macro grid keeps the core M5 straps out of the 1.4 um
+strip in front of its pin wall, where no rail reaches them and the router
+needs the tracks.
+
+Budget
+~~~~~~
+
+The sign-off run adds 1.5 mW to each register file's Liberty power. On build D
+(below) the grid carries 104.1 mW, 165 mA on each rail: 68.4 mW in the 24
+macros and 35.7 mW in the cells. The hottest macro is a bank's way 0 at
+4.48 mW (7.1 mA). Cells draw up to 9 uA/um\ :sup:`2` over 5.4 um squares, and
+a clock buffer 20 to 50 uA. With the sign-off's resistances (M1
+1.268, M2 0.832, M5 0.463, M6 0.380, M7 to M9 0.401 ohm a square; V1 to V3
+17.2, V4 and V5 11.8, V6 and V7 8.2, V8 6.3 ohm a cut) the worst element of
+each layer takes this share of the 18.9 mV:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 10 10 10 9 9
+
+   * - Layer
+     - Worst case
+     - Budget
+     - A, macro
+     - A, cell
+     - D, macro
+     - D, cell
+   * - M8, M9
+     - 5.3 mA a pad on average, about twice that over a bank column; each
+       net 2.7 ohm a square north to south and 2.4 east to west
+     - 3
+     - 14.9
+     - 11.5
+     - 3.7
+     - 0.6
+   * - V6 to V8
+     - six stacks of 1.44 ohm a net over a bank macro; 7.1 mA over 0.24 ohm
+     - 2
+     - 4.1
+     - 4.1
+     - 1.0
+     - 0.3
+   * - M6, V5
+     - 24 crossings of 5.9 ohm under a macro (0.25 ohm) and up to 4 um of
+       M6 at 1.32 ohm/um to a stack
+     - 3
+     - 20.3
+     - 8.7
+     - 1.7
+     - 0.5
+   * - M5, V2 to V4
+     - 20 ohm a rail crossing and 3.9 ohm/um of strap; clock buffers
+       bunched at the macro pin walls
+     - 4
+     - 1.5
+     - 6.4
+     - 1.3
+     - 4.4
+   * - M1, M2
+     - 28 ohm/um of rail; a row end at a macro is fed from one side over up
+       to 5.3 um, and a 30 uA buffer there takes 4 mV
+     - 5
+     - 0.0
+     - 0.4
+     - 0.0
+     - 6.1
+   * - Total
+     - 1.9 mV of margin, since power moves with placement
+     - 17
+     - 40.8
+     - 31.1
+     - 7.7
+     - 11.9
+
+All figures are in mV. Each measured share is what the worst drop loses when
+that layer and those above it are made ideal, in our rerun of the ir check's
+own solver with its resistances and sources. The four points are build A's
+worst VDD point (a bank macro at the east edge, 14 um from the nearest VDD
+strap on M9) and worst VSS point (a hold buffer in the payload strip at the
+north edge), build D's worst macro (a west-edge bank macro on VSS, whose bump
+pads join only one VSS strap) and its worst point overall (a clock buffer at
+the pin wall of a central bank column, on VDD). In build D the cells at the
+pin walls take about 1.5 mV more than their share, while the layers above
+them stay far below theirs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Grid
+     - VDD
+     - VSS
+   * - A
+     - 0.6 um M9 straps at the 25 um bumps, the grid before this one
+     - 6.48% (40.8 mV), bank macro at the east edge
+     - 4.94% (31.1 mV), payload strip at the north edge
+   * - D
+     - this grid
+     - 1.89% (11.9 mV), clock buffer at (58.8, 30.0)
+     - 1.36% (8.6 mV), clock buffer at (80.2, 202.5)
+
+Both builds are of commit ``5f4fb4a``, which gates the register files'
+clocks, in the grid worktree, with ``make gds NUM_CORES=4`` and then
+``signoff run --only ir``. The gated netlist is larger, so the flow sized
+their die at 139.320 x 209.520 um. At the frozen outline of 137.808 x
+207.360 um (``CORE_UTILIZATION=63.4`` on make's command line) detailed
+routing left violations at the pin walls of the central macro columns with
+either grid, 10 with the old one (build B) and 18 with this one (build C), so
+no sign-off ran there. Our rerun of the solver gave build C 1.44% on VDD and
+1.52% on VSS.
+
+On build D the router left no violations, and global routing kept 1,288 gcell
+edges over their adjusted capacity (925 in build A) but none over their
+tracks. The sign-off's routing, drc (on 59 of the 294 windows), lvs, grid and
+macros checks passed on it.
+
+The cells' share is now the larger one. Halving the M5 pitch would bring
+build D to about 1.1% and 1.2% in our rerun, but it doubles the grid's share
+of the M5 tracks, and the budget does not need it.

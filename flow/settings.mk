@@ -27,11 +27,14 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M7
 export M5_STRAP_PITCH = 5.4
 export M5_STRAP_OFFSET = 0.3
-export BUMP_PITCH = 25
-export BUMP_OFFSET = 11.7
-export M9_STRAP_WIDTH = 0.6
-export M9_STRAP_GAP = 8
-export M6_M9_CUT_PITCH = 0.2 0.2
+export MACRO_PIN_HALO = 1.4
+export BUMP_PITCH = 21.6
+export BUMP_OFFSET = 4.104
+export M8_STRAP_WIDTH = 1.8
+export M9_STRAP_WIDTH = 1.6
+export M9_STRAP_GAP = 4
+export M6_M9_CUT_PITCH = 0.114 0.114
+export M6_M9_CUT_COLUMNS = 6
 
 # scan
 export SCAN_CHAINS_CLK = 15
