@@ -34,11 +34,45 @@ proc extract_for_timing {} {
     read_spef $reports/eco.spef
 }
 
+# Nets named in a violation report, without the supplies
+proc violation_nets {file} {
+    set names {}
+    set stream [open $file]
+    foreach line [split [read $stream] \n] {
+        if {![regexp {^\s*srcs: (.*)$} $line -> sources]} continue
+        foreach source [split $sources] {
+            if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+                lappend names $name
+            }
+        }
+    }
+    close $stream
+    lsort -unique $names
+}
+
 # router violations
-# Shorts that detailed routing left stop the extraction, so the router runs again first.
+# Shorts that detailed routing left stop the extraction, so the router runs again first. Where it
+# cannot close them in place, the nets in the violations lose their wires and are routed afresh
+# from new guides, up to two times.
 set violations_routed [router_violations $reports/violations_routed.rpt]
-if {$violations_routed > 0} {
+set violations $violations_routed
+for {set round 0} {$violations > 0 && $round < 3} {incr round} {
+    if {$round > 0} {
+        global_route -start_incremental
+        foreach name [violation_nets $reports/violations.rpt] {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL"} {
+                set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+            }
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+    }
     detailed_route -output_drc $reports/violations.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+    set violations [router_violations $reports/violations.rpt]
+    puts "eco: routing round [expr {$round + 1}], $violations router violations"
 }
 
 # where the routed design stands
@@ -56,8 +90,11 @@ close $report
 
 # timing rounds
 # The rounds on the routed database come from the tool's own hook: each repairs on extracted
-# wires, routes the changed nets and extracts again.
+# wires, routes the changed nets and extracts again. They run with scan enable held at 0 again,
+# since with it free the shift paths read as setup misses of the functional clock that no repair
+# can reach, and the rounds then stop before the real ones.
 if {$setup_slack < $::env(ECO_SETUP_MARGIN) || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
+    read_sdc $::env(SDC_FUNC)
     source $::env(ECO_REPAIR_SCRIPT)
 }
 set violations [router_violations $reports/violations.rpt]
