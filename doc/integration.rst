@@ -194,18 +194,20 @@ The view check was seen to fail on a LEF with ``gnt_valid`` moved to the west
 edge (``make check-views CASE=tests/cases/views_pin_moved.mk``), and on a fast
 model that was a copy of the slow one.
 
-Figures so far
-~~~~~~~~~~~~~~
+Figures of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
-The views have not yet been made from the layout of the current design. They
-were made from the final layout of the previous design (before the wake path
-change, ``/work/main/build/flow``, from the tree of ``main`` at ``3c2a865``) by
-running ``flow/views.tcl`` once for each corner and each mode, with the
-environment that ``make views`` gives it and the views written to a scratch
-folder, and checked with ``checks/views.tcl`` from the ``dev`` tree at
-``3089c1e`` with uncommitted changes. ``make views`` itself, which builds the
-layout first, was not run. Every item passed. The least margins of the ports
-against their budgets were these.
+The views below come from run 009, ``make signoff`` on a clean checkout of
+commit ``02fd61b``. The view check passed every item but one: the slow model
+asks for 9.1 ps more setup at ``ret_data[9]`` than the 417 ps that the
+constraints leave the block, and 4.4 ps more at ``req_data[12]``. The flat
+timing of the same layout, with the port delays counted from the mean clock
+arrival as the constraints define them, meets these paths (the sign-off slack
+check passed). The model counts from the clock pin instead, and the ingress
+registers are clocked about 40 ps before the mean, so the model shows the
+skew that the plan's 30 ps target would have kept out. Until the tree is
+closer, the integrator should time the request and return ports from the
+model.
 
 .. list-table::
    :header-rows: 1
@@ -214,28 +216,13 @@ against their budgets were these.
      - Setup
      - Hold
    * - SS
-     - 4.6 ps at ``req_data[26]``
-     - 27.0 ps at ``scan_in[15]``
+     - -9.1 ps at ``ret_data[9]``
+     - 41.5 ps at ``pld_out[272]``
    * - FF
-     - 183.8 ps at ``ret_data[21]``
-     - 15.9 ps at ``scan_in[15]``
+     - 167.5 ps at ``ret_valid``
+     - 13.3 ps at ``pld_out[272]``
 
-The request port is the tight one, and the same layout timed flat gives that
-path 6.0 ps of slack. At 20 ps of clock slew the models give these clock tree
-paths.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - SS, early and late
-     - FF, early and late
-   * - ``clk``
-     - 184 ps, 230 ps
-     - 118 ps, 157 ps
-   * - ``hclk``
-     - 100 ps, 106 ps
-     - 70 ps, 74 ps
+The models give the ``clk`` tree 181.8 ps at FF and 273.3 ps at SS.
 
 The register file's typical-only view
 -------------------------------------

@@ -153,6 +153,36 @@ deck judged.
      - 0 (0)
      - 12,895
      - FAIL: goals (a stale open item), record; OPEN: ir
+   * - I
+     - ``5f4fb4a``, grid trials on a 139.32 x 209.52 um die, 4 threads
+     - GDS
+     - +7
+     - 0
+     - +9
+     - 0
+     - 0
+     - not run
+     - ``--only ir``: 6.48 % (old grid), 1.89 % (new grid)
+   * - J
+     - ``9972ab7`` with the new grid
+     - GDS
+     - +7 (ECO trial)
+     - 0
+     - +12
+     - 0
+     - 0
+     - not run
+     - not run
+   * - 009
+     - ``02fd61b``, clean checkout, release 1.0
+     - GDS
+     - +7
+     - 0
+     - +12
+     - 0
+     - 0 (0)
+     - 13,152
+     - PASS (lock checked apart)
 
 Records
 -------
@@ -166,6 +196,11 @@ Records
 * ``004-wake-walk-and-gated-register-files.rst``: the whole sign-off of the
   landed layout, the list walk, the register files' clock gates and the
   tree builder's limits.
+* ``005-release-1.0.rst``: the new grid, the routed ECO's repair rounds, and
+  the release run with its open items.
+* ``latency_table.rst`` and ``farthest_bank.rst``: the per-bank latency table
+  and the farthest-bank timing excerpt of the release run, written by their
+  make targets.
 
 Trials (letters) ran in folders of their own on the thread count given, and
 sign-off did not run on them.

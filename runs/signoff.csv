@@ -3,26 +3,28 @@ tufa_crt,bench_ctx_ops_per_kcycle,1000
 tufa_crt,bench_cycles,3654
 tufa_crt,bench_gnt_per_kcycle,1000
 tufa_crt,bench_latency_max_cycles,10
-tufa_crt,bench_recovery_ops_per_kcycle,112
-tufa_crt,bench_recovery_pending_peak,298
+tufa_crt,bench_recovery_ops_per_kcycle,1000
+tufa_crt,bench_recovery_pending_peak,2
 tufa_crt,bench_req_per_kcycle,1000
 tufa_crt,bench_ret_per_kcycle,1000
-tufa_crt,bench_wait_gnt_per_kcycle,875
-tufa_crt,bench_wait_queued_per_kcycle,4
-tufa_crt,bench_wait_req_per_kcycle,875
-tufa_crt,bench_wait_ret_per_kcycle,873
+tufa_crt,bench_wait_gnt_per_kcycle,870
+tufa_crt,bench_wait_queued_per_kcycle,6
+tufa_crt,bench_wait_req_per_kcycle,870
+tufa_crt,bench_wait_ret_per_kcycle,870
+tufa_crt,bench_wake_bank_req_per_kcycle,247
+tufa_crt,bench_wake_bank_wakes_per_kcycle,236
 tufa_crt,bench_wake_share_req_per_kcycle,937
 tufa_crt,bench_wake_share_wakes_per_kcycle,62
-tufa_crt,cell_area_um2,12490.1
+tufa_crt,cell_area_um2,13152
 tufa_crt,core_area_um2,28575.9
 tufa_crt,die_area_um2,28575.9
 tufa_crt,excepted_endpoints,272
 tufa_crt,exceptions,14
-tufa_crt,hold_slack_ns,0.008327
+tufa_crt,hold_slack_ns,0.010681
 tufa_crt,max_delays_ns,5.833
 tufa_crt,period_ns,0.833
-tufa_crt,power_mw,228.738
-tufa_crt,setup_slack_ns,0.01209
-tufa_crt,synth_cells,67359
-tufa_crt,timed_endpoints,69990
-tufa_crt,wire_length_um,843300
+tufa_crt,power_mw,104.071
+tufa_crt,setup_slack_ns,0.008772
+tufa_crt,synth_cells,72899
+tufa_crt,timed_endpoints,67258
+tufa_crt,wire_length_um,853680

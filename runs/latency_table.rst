@@ -1,0 +1,41 @@
+.. Written by the latency table check (make runs/latency_table.rst). Do not edit.
+
+Request-to-grant latency
+========================
+
+The table comes from the bench's latency run (``test latency seed 1 clk period 0.833 ns``), whose log ``build/bench/verilator/test=latency.log``
+was written 2026-12-22 18:38 UTC. The tree stood at commit ``02fd61b`` and had uncommitted changes in doc/layout.png, runs/signoff.csv.
+Each bank gets one request with ``gnt_ready`` held high, first to a new context and then to the
+same context once it is live. The latency counts clk cycles from the request transfer to the
+grant transfer, against a limit of 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Key
+     - New context
+     - Live context
+     - Limit
+   * - 0
+     - ``0190dc``
+     - 10
+     - 10
+     - 10
+   * - 1
+     - ``019260``
+     - 10
+     - 10
+     - 10
+   * - 2
+     - ``0195f4``
+     - 10
+     - 10
+     - 10
+   * - 3
+     - ``019718``
+     - 10
+     - 10
+     - 10
+
+Check result: PASS.
