@@ -178,8 +178,9 @@ early: $(OUT_DIR)/place.def
 	signoff run signoff/tufa_crt.toml --early $(OUT)/place.def
 
 CHECK_SETTINGS ?= flow/settings.mk
+CHECK_PENDING ?=
 check-floorplan: $(OUT_DIR)/place.def
-	CHECK_DEF=$< CHECK_SETTINGS="$(CHECK_SETTINGS)" $(PNR) checks/floorplan.tcl
+	CHECK_DEF=$< CHECK_SETTINGS="$(CHECK_SETTINGS)" CHECK_PENDING="$(CHECK_PENDING)" $(PNR) checks/floorplan.tcl
 
 # CI gate on the flow's last database, once for each mode
 GATE_STAGE ?= eco

@@ -48,7 +48,9 @@ step equivalence make equiv
 step early make early
 
 # floorplan and scan targets, and the check's own bad case
-step floorplan make check-floorplan
+step floorplan make check-floorplan CHECK_PENDING=signoff/pending
+step pending-bad-case fails_with pending_pin_sides make check-floorplan \
+    CHECK_PENDING=tests/cases/floorplan_pending_passing.txt
 step floorplan-bad-case fails_with signal_layers make check-floorplan \
     CHECK_SETTINGS="flow/settings.mk tests/cases/floorplan_signal_on_m8.mk"
 step outline-bad-case fails_with frozen_outline make check-floorplan \

@@ -2,19 +2,45 @@
 
 set failures 0
 set passes 0
+set open_items 0
+
+# open items
+# CI gives the open-items file as CHECK_PENDING. An item listed there as floorplan_NAME that
+# fails is reported as PENDING and lets the check pass, as the work may land with it, and one
+# that passes fails the check, since its row must go. Without the file every miss fails.
+set pending {}
+if {[info exists ::env(CHECK_PENDING)] && $::env(CHECK_PENDING) ne ""} {
+    if {![file exists $::env(CHECK_PENDING)]} {
+        puts "FAIL inputs: CHECK_PENDING names $::env(CHECK_PENDING), which does not exist"
+        puts "floorplan check: 0 passed, 1 failed"
+        exit 1
+    }
+    set file [open $::env(CHECK_PENDING)]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^floorplan_(\w+)\s} $line -> item]} { lappend pending $item }
+    }
+    close $file
+}
 proc verdict {ok item text} {
-    global failures passes
-    if {$ok} {
+    global failures passes pending open_items
+    set listed [expr {$item in $pending}]
+    if {$ok && $listed} {
+        incr failures
+        puts "FAIL pending_$item: listed open in $::env(CHECK_PENDING) but passes: $text"
+    } elseif {$ok} {
         incr passes
         puts "PASS $item: $text"
+    } elseif {$listed} {
+        incr open_items
+        puts "PENDING $item: $text"
     } else {
         incr failures
         puts "FAIL $item: $text"
     }
 }
 proc finish {} {
-    global failures passes
-    puts "floorplan check: $passes passed, $failures failed"
+    global failures passes open_items
+    puts "floorplan check: $passes passed, $open_items open, $failures failed"
     exit [expr {$failures ? 1 : 0}]
 }
 
@@ -210,7 +236,7 @@ foreach region [$block getRegions] {
         set area [expr {$area + $box_free}]
     }
     set density [expr {$area > 0 ? 100 * $used / $area : 100.0}]
-    lappend densities [format "%s %.0f%%" [$region getName] $density]
+    lappend densities [format "%s %.1f%%" [$region getName] $density]
     if {$density > $limit} { lappend dense [$region getName] }
 }
 # The halves of the middle band hold the units that have no region of their own.
@@ -220,7 +246,7 @@ foreach {name x_low x_high} [list middle_west 0 $half middle_east $half [$die dx
     set box [list $x_low [expr {round($band_low * $dbu)}] $x_high [expr {round($band_high * $dbu)}]]
     lassign [box_usage $box] used area
     set density [expr {$area > 0 ? 100 * $used / $area : 100.0}]
-    lappend densities [format "%s %.0f%%" $name $density]
+    lappend densities [format "%s %.1f%%" $name $density]
     if {$density > $limit} { lappend dense $name }
 }
 verdict [expr {[llength $densities] && ![llength $dense]}] region_density \

@@ -46,7 +46,7 @@ SLVT, utilization and the farthest bank, and failed three items:
 .. code-block:: text
 
    FAIL skew: 52.1 ps (limit 30), g_bank[2].u_bank.op3_q[36]/CLK at 225.0 to g_bank[0].u_bank.op2_q[32]/CLK at 277.1
-   FAIL region_density: limit 65%: ..., middle_west 64%, middle_east 65%
+   FAIL region_density: limit 65%: ..., middle_west 64%, middle_east 65% (65.1% to one decimal)
    FAIL liberty slow setup: least margin -9.1 ps at ret_data[9] (budget 417 ps)
 
 So ``make signoff`` failed and the block is not signed off, and
