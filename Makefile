@@ -32,7 +32,8 @@ include tools/lint.mk
 -include tools/scan.mk
 
 # Settings of one stage: the names under its headings in flow/settings.mk and under "all stages",
-# each with the value that make gives it, so that one set on the command line counts as well.
+# each with the value that make gives it, so that one set on the command line counts as well. A
+# heading is a comment of lower-case words alone; other comments do not end a section.
 heading_floorplan := floorplan
 heading_pdn := floorplan
 heading_scan := scan
@@ -42,7 +43,7 @@ heading_grt := clock tree|routing
 heading_drt := routing
 heading_eco := clock tree|routing
 heading_final := routing|final
-stage_setting_names = $(shell awk '/^\# /{section=substr($$0, 3)} \
+stage_setting_names = $(shell awk '/^\# [a-z ]+$$/{section=substr($$0, 3)} \
     $$1 == "export" && section ~ /^(all stages|$(heading_$(1)))$$/ {print $$2}' flow/settings.mk)
 stage_settings = $(foreach name,$(call stage_setting_names,$(1)),'$(name)=$($(name))')
 
