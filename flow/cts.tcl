@@ -62,6 +62,17 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# regions opened
+# The units' fences close their rows to cells outside their groups, which left the tree's buffers on
+# the fence edges, up to 50 um from the registers that they drive. The cells stand in their
+# regions by now, so the fences are taken off before the tree is built.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # trees
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
     -max_skew $::env(CTS_MAX_SKEW)
@@ -123,6 +134,10 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
 }
 set target [expr {([tcl::mathfunc::min {*}$flop_latencies] + [tcl::mathfunc::max {*}$flop_latencies]) / 2}]
 puts [format "clock tree: flop latencies centre on %.1f ps" $target]
+
+# The repair on the routed tree delays the early registers, which moves the centre later by about
+# CTS_MACRO_LATE, so the macros aim that far past it.
+set target [expr {$target + $::env(CTS_MACRO_LATE)}]
 
 set taps {}
 foreach net [$block getNets] {
@@ -207,6 +222,9 @@ dict for {inst gate_pins} $macro_gates {
         [plain_name [[$best findITerm Y] getNet]] $best_miss]
 }
 detailed_placement
+
+# leaves evened out before routing
+source $::env(CTS_REPAIR_SCRIPT)
 
 # port budgets against the built tree
 set ::clock_tree_built 1

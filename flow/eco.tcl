@@ -75,6 +75,16 @@ for {set round 0} {$violations > 0 && $round < 3} {incr round} {
     puts "eco: routing round [expr {$round + 1}], $violations router violations"
 }
 
+# clock tree evened out on the routed wires
+# Routing leaves the tree's leaves further apart than its estimate, so the tree is evened out again
+# on extracted wires. The setup uncertainty is lifted meanwhile, so that a round may trade a few ps
+# of setup slack for skew. The timing rounds below win them back.
+extract_for_timing
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_clock_uncertainty -setup 0 [get_clocks clk]
+source $::env(ECO_CLOCK_SCRIPT)
+
 # where the routed design stands
 # Hold is judged with scan enable free, as in the repairs before, so that shift paths count.
 extract_for_timing
