@@ -1565,6 +1565,36 @@ module tufa_crt_tb;
       if (!applied) fail("the armed waiting-table flip was never applied");
     endtask
 
+    // Arms a double flip for one waiting macro and queues one request on each
+    // of eight new contexts, so that keys[m] waits in macro m. Right after a
+    // core reset the allocator offers macros 1, 2 and so on, one to each
+    // request that passes the crossbar, eight granted requests included.
+    // The flip leaves the request tag alone, so the ECC response names it.
+    task automatic flip_macro_record(int unit, output logic [22:0] keys[$], output int tags[$], output bit applied);
+      int macro;
+      core_reset();
+      set_vc_limit(1, 10);
+      stats_start();
+      keys.delete();
+      tags.delete();
+      for (int m = 0; m < WAIT_MACROS; m++) begin
+        keys.push_back(key_at(m % NUM_BANKS, 60, 1, 860 + m));
+        tags.push_back(-1);
+      end
+      for (int n = 0; n < WAIT_MACROS; n++) begin
+        void'(push_request(keys[(n + 1) % WAIT_MACROS], 10));
+        settle();
+      end
+      csr_write(REG_ECC_INJECT, inject_word(1'b1, unit, 12, 1'b1, 44, 1'b1, 1'b1));
+      for (int n = 0; n < WAIT_MACROS; n++) begin
+        macro = (n + 1) % WAIT_MACROS;
+        tags[macro] = push_request(keys[macro], 4);
+        settle();
+      end
+      wait_flip_applied(applied, 60);
+      if (!applied) fail($sformatf("the flip armed for waiting macro %0d was never applied", unit));
+    endtask
+
     task automatic expect_halt(string where);
       int deadline;
       deadline = cycle + 400;
@@ -1580,11 +1610,15 @@ module tufa_crt_tb;
 
     // ECC errors injected into both tables, and return errors
     task automatic run_errors();
+      localparam int FLIP_MACRO = 5;
       logic [22:0] keys[$];
       logic [22:0] key;
       bit applied;
       int tag;
+      int tags[$];
       int base;
+      int woken;
+      int deadline;
 
       watchdog_cycles = 60000;
       stats_start();
@@ -1656,13 +1690,21 @@ module tufa_crt_tb;
       stats_check("corrected errors", 1'b1, 5, 0);
 
       // an uncorrectable error in a waiting record halts the tracker
-      stats_start();
-      csr_write(REG_ECC_INJECT, inject_word(1'b1, 5, 12, 1'b1, 30, 1'b1, 1'b1));
-      flip_waiting_record(60, 1, keys, applied);
+      flip_macro_record(FLIP_MACRO, keys, tags, applied);
       if (applied) begin
         halt_tolerant = 1'b1;
         ecc_responses = 0;
-        foreach (keys[n]) push_return(keys[n], 10);
+        woken = -1;
+        for (int n = 0; n < WAIT_MACROS && ecc_responses == 0; n++) begin
+          push_return(keys[n], 10);
+          deadline = cycle + 80;
+          while (ecc_responses == 0 && open_requests.exists(tags[n]) && cycle < deadline) @(posedge clk);
+          if (ecc_responses != 0) woken = n;
+        end
+        if (woken != FLIP_MACRO || last_ecc_tag != tags[FLIP_MACRO]) begin
+          fail($sformatf("flip armed for waiting macro %0d: ECC answered for the record in macro %0d (tag %04h), expected tag %04h",
+                         FLIP_MACRO, woken, last_ecc_tag, tags[FLIP_MACRO]));
+        end
         expect_halt("waiting-table error");
         csr_expect(REG_ECC_UNCORRECTABLE, 32'h1, '1, "waiting-table error: ECC_UNCORRECTABLE");
       end
