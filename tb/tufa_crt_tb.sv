@@ -1220,9 +1220,12 @@ module tufa_crt_tb;
       drain_and_probe(keys, "latency");
     endtask
 
-    // Waiting traffic, order within each context, and recovery after a pause
+    // Waiting traffic, order within each context, the lane's share with wakes
+    // and recovery after a pause
     task automatic run_waiting();
       localparam int WINDOW = 2000;
+      // 64 cycles behind wakes, and one behind a return that came first
+      localparam int PATIENCE_BOUND = GRANT_LATENCY + 64 + 2;
       logic [22:0] keys[$];
       logic [22:0] key;
       int requests_before;
@@ -1232,6 +1235,10 @@ module tufa_crt_tb;
       int resume_edge;
       int operations_before;
       int pending_peak;
+      int worst;
+      int patient;
+      int tag;
+      int base;
       credit_t credit;
 
       watchdog_cycles = 80000;
@@ -1352,6 +1359,59 @@ module tufa_crt_tb;
       foreach (traffic_keys[n]) keys.push_back(traffic_keys[n]);
       drain_traffic(20000);
       drain_and_probe(keys, "wake bank share");
+      traffic_keys.delete();
+
+      // Wakes wait for lane A in every cycle, against single requests to their
+      // bank. Sixteen contexts hold 40 waiting requests each and get all their
+      // credit back at once, and a return to the same bank in every cycle
+      // halves lane A's share there, so the wake buffer never runs dry. A
+      // request waits for at most 64 wakes, so it is answered within
+      // PATIENCE_BOUND cycles of its transfer.
+      set_vc_limit(5, 64);
+      keys.delete();
+      for (int n = 0; n < 16; n++) keys.push_back(key_at(NUM_BANKS - 1, 70 + n, 5, 740 + n));
+      foreach (keys[n]) void'(push_request(keys[n], 64));
+      settle();
+      for (int round = 0; round < 40; round++) begin
+        foreach (keys[n]) void'(push_request(keys[n], 1));
+      end
+      settle();
+      traffic_keys.delete();
+      for (int n = 0; n < 4; n++) traffic_keys.push_back(key_at(NUM_BANKS - 1, 90 + n, 0, 760 + n));
+      foreach (traffic_keys[n]) void'(push_request(traffic_keys[n], 1000));
+      settle();
+
+      track_edges = 1'b1;
+      queued_before = model.wakes;
+      foreach (keys[n]) push_return(keys[n], 64);
+      worst = 0;
+      patient = 0;
+      tag = -1;
+      base = cycle;
+      for (int n = 0; cycle < base + 600; n++) begin
+        @(posedge clk);
+        if (return_queue.size() < 2) push_return(traffic_keys[n % 4], 1);
+        if (tag >= 0 && answer_edge.exists(tag)) begin
+          if (answer_edge[tag] - sent_edge[tag] > worst) worst = answer_edge[tag] - sent_edge[tag];
+          patient++;
+          tag = -1;
+        end
+        if (tag < 0) tag = push_request(traffic_keys[patient % 4], 1);
+      end
+      if (tag >= 0 && sent_edge.exists(tag) && !answer_edge.exists(tag) && cycle - sent_edge[tag] > worst) begin
+        worst = cycle - sent_edge[tag];
+      end
+      $display("FIGURE patience_latency_max_cycles %0d", worst);
+      $display("FIGURE patience_requests %0d", patient);
+      $display("FIGURE patience_wakes %0d", model.wakes - queued_before);
+      if (worst > PATIENCE_BOUND) begin
+        fail($sformatf("a request to the bank of waking contexts waited %0d cycles for its answer, above %0d",
+                       worst, PATIENCE_BOUND));
+      end
+      settle();
+      track_edges = 1'b0;
+      foreach (traffic_keys[n]) keys.push_back(traffic_keys[n]);
+      drain_and_probe(keys, "request patience");
       traffic_keys.delete();
 
       // a list of 40 on one context, woken by returns as its grants come back
