@@ -135,8 +135,8 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
 set target [expr {([tcl::mathfunc::min {*}$flop_latencies] + [tcl::mathfunc::max {*}$flop_latencies]) / 2}]
 puts [format "clock tree: flop latencies centre on %.1f ps" $target]
 
-# The repair on the routed tree delays the early registers, which moves the centre later by about
-# CTS_MACRO_LATE, so the macros aim that far past it.
+# The repair on the routed tree delays the early registers and so moves their centre later. The
+# macros aim CTS_MACRO_LATE past the centre, which put them mid-window after routing in our runs.
 set target [expr {$target + $::env(CTS_MACRO_LATE)}]
 
 set taps {}

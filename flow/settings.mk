@@ -42,7 +42,7 @@ export SCAN_CHAINS_HCLK = 1
 export SCAN_TAIL_REACH = 20
 
 # placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.58
 export REGION_DENSITY_LIMIT = 65
 
 # clock tree
@@ -54,7 +54,7 @@ export CTS_MACRO_TAPS = 12
 export CTS_CLOCK_GATE = ICGx8DC_ASAP7_75t_SL
 export CTS_MAX_SKEW = 15
 export CTS_REPAIR_SKEW = 15
-export CTS_MACRO_LATE = 7
+export CTS_MACRO_LATE = 4
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 
