@@ -533,6 +533,17 @@ Clocks and resets
      - 2.5 ns (5.0 ns in shift)
      - small tree over the east middle band
 
+The ``clk`` tree is built once placement is done, and the units' fences are
+removed before it. A fence closes its rows to every cell outside its group, so
+with the fences in place a bank's leaf buffers stood on the fence edge, up to
+50 um from their registers, and the trunk zigzagged between fence edges. The
+register files' clock gates are taken off ``clk`` while the tree is built.
+Each macro's pair of gates then stands beside the macro behind a buffer of its
+own, on a nearby net of the ungated tree chosen by latency. The tree is evened
+out on estimated wires before routing and again on extracted wires after it.
+That second pass delays the early flops, so the macros aim 4 ps past the centre
+of the flop latencies.
+
 Both resets pass through ``tufa_reset_sync`` in their own domain, and
 ``hresetn`` also through a second one on ``clk`` for the handshake's ``clk``
 end. The core reset then splits. The port handshake registers (the ingress
