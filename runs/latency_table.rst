@@ -4,7 +4,7 @@ Request-to-grant latency
 ========================
 
 The table comes from the bench's latency run (``test latency seed 1 clk period 0.833 ns``), whose log ``build/bench/verilator/test=latency.log``
-was written 2026-12-22 18:38 UTC. The tree stood at commit ``02fd61b`` and had uncommitted changes in doc/layout.png, runs/signoff.csv.
+was written 2026-12-22 22:56 UTC. The tree stood at commit ``500c283`` and had uncommitted changes in runs/signoff.csv.
 Each bank gets one request with ``gnt_ready`` held high, first to a new context and then to the
 same context once it is live. The latency counts clk cycles from the request transfer to the
 grant transfer, against a limit of 10.
