@@ -1648,36 +1648,13 @@ module tufa_crt_tb;
       end
     endtask
 
-    // Queues one request on each of eight new contexts at a time, one for each
-    // waiting-table macro, until the armed flip lands on one of their records.
-    // The batch that took it is returned; the others are drained.
-    task automatic flip_waiting_record(int first_set, int vc, output logic [22:0] batch[$], output bit applied);
-      applied = 1'b0;
-      for (int round = 0; round < 16 && !applied; round++) begin
-        batch.delete();
-        for (int n = 0; n < WAIT_MACROS; n++) begin
-          batch.push_back(key_at(n % NUM_BANKS, first_set + round, vc, 820 + n));
-          void'(push_request(batch[n], 10));
-        end
-        settle();
-        foreach (batch[n]) void'(push_request(batch[n], 4));
-        settle();
-        wait_flip_applied(applied, 60);
-        if (!applied) begin
-          foreach (batch[n]) push_return(batch[n], 10);
-          settle();
-          drain_and_probe(batch, "records without the flip");
-        end
-      end
-      if (!applied) fail("the armed waiting-table flip was never applied");
-    endtask
-
-    // Arms a double flip for one waiting macro and queues one request on each
-    // of eight new contexts, so that keys[m] waits in macro m. Right after a
-    // core reset the allocator offers macros 1, 2 and so on, one to each
-    // request that passes the crossbar, eight granted requests included.
-    // The flip leaves the request tag alone, so the ECC response names it.
-    task automatic flip_macro_record(int unit, output logic [22:0] keys[$], output int tags[$], output bit applied);
+    // Arms a single or double flip for one waiting macro and queues one
+    // request on each of eight new contexts, so that keys[m] waits in macro m.
+    // Right after a core reset the allocator offers macros 1, 2 and so on, one
+    // to each request that passes the crossbar, eight granted requests
+    // included. The flips leave the request tag alone, so an ECC response
+    // names it.
+    task automatic flip_macro_record(int unit, bit double_flip, output logic [22:0] keys[$], output int tags[$], output bit applied);
       int macro;
       core_reset();
       set_vc_limit(1, 10);
@@ -1692,7 +1669,7 @@ module tufa_crt_tb;
         void'(push_request(keys[(n + 1) % WAIT_MACROS], 10));
         settle();
       end
-      csr_write(REG_ECC_INJECT, inject_word(1'b1, unit, 12, 1'b1, 44, 1'b1, 1'b1));
+      csr_write(REG_ECC_INJECT, inject_word(1'b1, unit, 12, 1'b1, 44, double_flip, 1'b1));
       for (int n = 0; n < WAIT_MACROS; n++) begin
         macro = (n + 1) % WAIT_MACROS;
         tags[macro] = push_request(keys[macro], 4);
@@ -1717,6 +1694,7 @@ module tufa_crt_tb;
 
     // ECC errors injected into both tables, and return errors
     task automatic run_errors();
+      localparam int CORRECTED_MACRO = 3;
       localparam int FLIP_MACRO = 5;
       logic [22:0] keys[$];
       logic [22:0] key;
@@ -1726,6 +1704,7 @@ module tufa_crt_tb;
       int base;
       int woken;
       int deadline;
+      logic [31:0] corrected;
 
       watchdog_cycles = 60000;
       stats_start();
@@ -1784,20 +1763,33 @@ module tufa_crt_tb;
       drain_and_probe(keys, "two corrected errors");
       csr_expect(REG_STATUS, 32'h1, 32'h3, "STATUS after corrected errors");
 
-      // a corrected error in a waiting record
-      set_vc_limit(1, 10);
-      csr_write(REG_ECC_INJECT, inject_word(1'b1, 3, 10, 1'b1, 0, 1'b0, 1'b1));
-      flip_waiting_record(20, 1, keys, applied);
+      stats_stop();
+      stats_check("corrected context errors", 1'b1, 4, 0);
+
+      // a corrected error in a waiting record, counted by the wake of the
+      // record in the flipped macro only
+      flip_macro_record(CORRECTED_MACRO, 1'b0, keys, tags, applied);
       if (applied) begin
-        foreach (keys[n]) push_return(keys[n], 10);
+        woken = -1;
+        for (int n = 0; n < WAIT_MACROS; n++) begin
+          push_return(keys[n], 10);
+          deadline = cycle + 80;
+          while (open_requests.exists(tags[n]) && cycle < deadline) @(posedge clk);
+          csr_read(REG_ECC_CORRECTED, corrected);
+          if (corrected != 0 && woken < 0) woken = n;
+        end
+        if (woken != CORRECTED_MACRO || corrected != 1) begin
+          fail($sformatf("flip armed for waiting macro %0d: ECC_CORRECTED first counted at the wake of macro %0d and reads %0d, expected macro %0d and 1",
+                         CORRECTED_MACRO, woken, corrected, CORRECTED_MACRO));
+        end
         settle();
         drain_and_probe(keys, "corrected waiting error");
       end
       stats_stop();
-      stats_check("corrected errors", 1'b1, 5, 0);
+      stats_check("corrected waiting error", 1'b1, 1, 0);
 
       // an uncorrectable error in a waiting record halts the tracker
-      flip_macro_record(FLIP_MACRO, keys, tags, applied);
+      flip_macro_record(FLIP_MACRO, 1'b1, keys, tags, applied);
       if (applied) begin
         halt_tolerant = 1'b1;
         ecc_responses = 0;
