@@ -194,20 +194,15 @@ The view check was seen to fail on a LEF with ``gnt_valid`` moved to the west
 edge (``make check-views CASE=tests/cases/views_pin_moved.mk``), and on a fast
 model that was a copy of the slow one.
 
-Figures of release 1.0
+Figures of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The views below come from run 009, ``make signoff`` on a clean checkout of
-commit ``02fd61b``. The view check passed every item but one: the slow model
-asks for 9.1 ps more setup at ``ret_data[9]`` than the 417 ps that the
-constraints leave the block, and 4.4 ps more at ``req_data[12]``. The flat
-timing of the same layout, with the port delays counted from the mean clock
-arrival as the constraints define them, meets these paths (the sign-off slack
-check passed). The model counts from the clock pin instead, and the ingress
-registers are clocked about 40 ps before the mean, so the model shows the
-skew that the plan's 30 ps target would have kept out. Until the tree is
-closer, the integrator should time the request and return ports from the
-model.
+The views below come from run 010, ``make signoff`` on a clean checkout of
+commit ``500c283``, and the view check passed every item. The least setup
+margin of the slow model is 6.5 ps at ``ret_data[22]``, against the 417 ps
+that the constraints leave the block. That margin depends on the ingress
+registers' clock arrival against the mean, so it moves with the tree. In
+release 1.0, with 52 ps of skew, the same model missed the budget by 9.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -216,13 +211,13 @@ model.
      - Setup
      - Hold
    * - SS
-     - -9.1 ps at ``ret_data[9]``
-     - 41.5 ps at ``pld_out[272]``
+     - 6.5 ps at ``ret_data[22]``
+     - 61.3 ps at ``pld_out[512]``
    * - FF
-     - 167.5 ps at ``ret_valid``
-     - 13.3 ps at ``pld_out[272]``
+     - 191.8 ps at ``ret_data[10]``
+     - 25.2 ps at ``pld_out[512]``
 
-The models give the ``clk`` tree 181.8 ps at FF and 273.3 ps at SS.
+The models give the ``clk`` tree 153.8 ps at FF and 230.0 ps at SS.
 
 The register file's typical-only view
 -------------------------------------

@@ -183,6 +183,26 @@ deck judged.
      - 0 (0)
      - 13,152
      - PASS (lock checked apart)
+   * - 010
+     - ``500c283``, clean checkout, release 1.1
+     - GDS
+     - +7
+     - 0
+     - +14
+     - 0
+     - 0 (0)
+     - 12,861
+     - PASS (lock checked apart)
+   * - 011
+     - ``af8ac2d``, the build of run 010, release run
+     - GDS (run 010's)
+     - +7
+     - 0
+     - +14
+     - 0
+     - 0 (0)
+     - 12,861
+     - PASS (``--release``)
 
 Records
 -------
@@ -198,12 +218,15 @@ Records
   tree builder's limits.
 * ``005-release-1.0.rst``: the new grid, the routed ECO's repair rounds, and
   the release run with its open items.
+* ``006-clock-tree-fences-and-release-1.1.rst``: what held the skew, the
+  fences removed before the tree, the tree repairs before and after routing,
+  the middle band's density, and the release run.
 * ``latency_table.rst`` and ``farthest_bank.rst``: the per-bank latency table
   and the farthest-bank timing excerpt of the release run, written by their
   make targets.
 
 Trials (letters) ran in folders of their own on the thread count given, and
-sign-off did not run on them.
+sign-off did not run on them unless their record says so.
 
 ``signoff.csv`` is the record that ``signoff run --record`` writes, of the last
 whole run.
