@@ -220,12 +220,16 @@ check-utilization:
 	$(call own_check,checks/utilization.tcl,check_utilization,CHECK_DB=$(CHECK_DB) \
 	    CHECK_RECORD=$(CHECK_RECORD) UTILIZATION_TARGET_PCT=62 UTILIZATION_MAX_PCT=80)
 
-# The excerpt names the tree that built the layout, which is this one unless LAYOUT_TREE says otherwise.
+# A run record names its run, as in make runs/farthest_bank.rst RUN=012, and the commit that built
+# what it records, and is refused in a tree with uncommitted changes. The layout may come from
+# another clean tree, LAYOUT_TREE, whose build folder holds it.
+RUN ?=
 FARTHEST_BANK_EXCERPT ?=
 LAYOUT_TREE ?= $(CURDIR)
 check-farthest-bank:
 	$(call own_check,checks/farthest_bank.tcl,check_farthest_bank,CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC) \
-	    CHECK_REPORT=$(OUT_DIR)/farthest_bank.txt FARTHEST_BANK_EXCERPT=$(FARTHEST_BANK_EXCERPT) LAYOUT_TREE=$(LAYOUT_TREE))
+	    CHECK_REPORT=$(OUT_DIR)/farthest_bank.txt FARTHEST_BANK_EXCERPT=$(FARTHEST_BANK_EXCERPT) LAYOUT_TREE=$(LAYOUT_TREE) \
+	    RUN=$(RUN))
 
 .PHONY: runs/farthest_bank.rst
 runs/farthest_bank.rst:
@@ -234,12 +238,12 @@ runs/farthest_bank.rst:
 checks: check-clock-tree check-slvt check-utilization check-farthest-bank
 
 # Request-to-grant latency of every bank in the bench's latency run, and with LATENCY_TABLE the
-# table as a run record
+# table as a run record, under the rules of the farthest-bank record
 LATENCY_LOG ?= $(BENCH_DIR)/verilator/test=latency.log
 LATENCY_TABLE ?=
 .PHONY: check-latency runs/latency_table.rst
 check-latency: $(if $(filter $(BENCH_DIR)/verilator/test=latency.log,$(LATENCY_LOG)),bench)
-	@LATENCY_LOG='$(LATENCY_LOG)' LATENCY_TABLE='$(LATENCY_TABLE)' NUM_BANKS=$(NUM_BANKS) LATENCY_LIMIT_CYCLES=10 \
+	@LATENCY_LOG='$(LATENCY_LOG)' LATENCY_TABLE='$(LATENCY_TABLE)' RUN='$(RUN)' NUM_BANKS=$(NUM_BANKS) LATENCY_LIMIT_CYCLES=10 \
 	    tclsh checks/latency_table.tcl
 
 runs/latency_table.rst:

@@ -4,6 +4,72 @@ set check_name "farthest bank check"
 source [file join [file dirname [info script]] verdict.tcl]
 require_inputs {CHECK_DB CHECK_SDC CHECK_REPORT FLOW_DIR PLATFORM_DIR} {CHECK_DB CHECK_SDC}
 
+# trees of the run record
+proc uncommitted {tree excerpt} {
+    set changes {}
+    foreach line [split [exec git --no-optional-locks -C $tree status --porcelain] \n] {
+        set changed [string range $line 3 end]
+        if {$line ne "" && [file normalize $tree/$changed] ne $excerpt} { lappend changes $changed }
+    }
+    return $changes
+}
+
+# A file's name from the root of its tree, or "" outside the tree. The build folder may be a link
+# out of the tree.
+proc project_path {tree file} {
+    set file [file normalize $file]
+    set roots [list $tree {}]
+    if {![catch {file readlink $tree/build} target]} {
+        lappend roots [file normalize [file join $tree $target]] build/
+    }
+    foreach {root prefix} $roots {
+        if {[string first $root/ $file] == 0} {
+            return $prefix[string range $file [string length $root/] end]
+        }
+    }
+    return ""
+}
+
+# The excerpt is refused before the timing is read. It needs the run's name, this tree clean but
+# for the excerpt, and the layout in the build folder of a clean tree, whose commit built it.
+set excerpt ""
+if {[info exists ::env(FARTHEST_BANK_EXCERPT)] && $::env(FARTHEST_BANK_EXCERPT) ne ""} {
+    set excerpt [file normalize $::env(FARTHEST_BANK_EXCERPT)]
+    set run ""
+    if {[info exists ::env(RUN)]} {
+        set run $::env(RUN)
+    }
+    if {$run eq ""} {
+        verdict 0 excerpt "not written, because RUN is not set; name the run, as in make runs/farthest_bank.rst RUN=012"
+    }
+    set check_tree [file normalize [exec git rev-parse --show-toplevel]]
+    set layout_tree $check_tree
+    if {[info exists ::env(LAYOUT_TREE)] && $::env(LAYOUT_TREE) ne ""} {
+        if {[catch {exec git -C $::env(LAYOUT_TREE) rev-parse --show-toplevel} layout_tree]} {
+            verdict 0 excerpt "not written, because the layout tree $::env(LAYOUT_TREE) is not a git tree"
+            finish
+        }
+        set layout_tree [file normalize $layout_tree]
+    }
+    set trees [list "this tree" $check_tree]
+    if {$layout_tree ne $check_tree} {
+        lappend trees "the layout tree $layout_tree" $layout_tree
+    }
+    foreach {name tree} $trees {
+        set changes [uncommitted $tree $excerpt]
+        if {[llength $changes]} {
+            verdict 0 excerpt "not written, because $name has uncommitted changes: [join $changes {, }]"
+        }
+    }
+    set layout [project_path $layout_tree $::env(CHECK_DB)]
+    if {$layout eq ""} {
+        verdict 0 excerpt "not written, because the layout $::env(CHECK_DB) is not in the layout tree $layout_tree"
+    }
+    if {$failures} finish
+    set check_commit [exec git -C $check_tree rev-parse --short HEAD]
+    set layout_commit [exec git -C $layout_tree rev-parse --short HEAD]
+}
+
 read_db $::env(CHECK_DB)
 source $::env(FLOW_DIR)/corners.tcl
 set_thread_count $::env(NUM_CORES)
@@ -183,32 +249,32 @@ close $report
 puts "report: $::env(CHECK_REPORT)"
 
 # excerpt for the run records
-if {[info exists ::env(FARTHEST_BANK_EXCERPT)] && $::env(FARTHEST_BANK_EXCERPT) ne ""} {
+if {$excerpt ne ""} {
     set complete [expr {[dict exists $figures slow setup] && [dict size [dict get $figures slow setup]] * 3 == [llength $stages]}]
     if {!$complete} {
         verdict 0 excerpt "not written, because a slow-corner setup path is missing"
         finish
     }
-    set tree [expr {[info exists ::env(LAYOUT_TREE)] && $::env(LAYOUT_TREE) ne "" ? $::env(LAYOUT_TREE) : [pwd]}]
-    set excerpt [file normalize $::env(FARTHEST_BANK_EXCERPT)]
-    set commit [exec git -C $tree rev-parse --short HEAD]
-    set changes 0
-    foreach line [split [exec git --no-optional-locks -C $tree status --porcelain] \n] {
-        if {$line ne "" && [file normalize $tree/[string range $line 3 end]] ne $excerpt} { incr changes }
-    }
-    set layout [file join [pwd] $::env(CHECK_DB)]
     set written [clock format [file mtime $::env(CHECK_DB)] -format "%Y-%m-%d %H:%M UTC" -gmt 1]
+    set report_name [project_path $check_tree $::env(CHECK_REPORT)]
+    if {$report_name eq ""} {
+        set report_name [file tail $::env(CHECK_REPORT)]
+    }
     set out [open $excerpt w]
-    puts $out ".. Written by the farthest-bank check (make runs/farthest_bank.rst). Do not edit."
+    puts $out ".. Written by the farthest-bank check (make runs/farthest_bank.rst RUN=$run). Do not edit."
     puts $out ""
     puts $out "Farthest-bank paths"
     puts $out "==================="
     puts $out ""
-    puts $out "Layout ``$layout`` (written $written), from the tree ``$tree``, which stood at commit"
-    puts $out "``$commit`` with [expr {$changes ? "$changes uncommitted changes" : "no uncommitted changes"}] when the check ran. Its timing was read with"
-    puts $out "parasitics extracted afresh, the OCV derates and the constraints of ``[file tail $::env(CHECK_SDC)]``."
-    puts $out "The farthest bank from the crossbar is ``$farthest``, [format %.0f $farthest_distance] um away (between the centres"
-    puts $out "of their registers)."
+    puts $out "Run $run: the layout ``$layout`` (written $written) of commit ``$layout_commit``,"
+    if {$layout_tree eq $check_tree} {
+        puts $out "checked in the same tree, which had no uncommitted changes."
+    } else {
+        puts $out "checked at commit ``$check_commit`` in another tree; neither tree had uncommitted changes."
+    }
+    puts $out "Its timing was read with parasitics extracted afresh, the OCV derates and the constraints of"
+    puts $out "``[file tail $::env(CHECK_SDC)]``. The farthest bank from the crossbar is ``$farthest``,"
+    puts $out "[format %.0f $farthest_distance] um away (between the centres of their registers)."
     puts $out ""
     puts $out "Worst setup path of each stage at the slow corner (ps). Wire is the sum of net delays and"
     puts $out "cell the sum of arc delays from the launching clock pin or input port."
@@ -242,7 +308,7 @@ if {[info exists ::env(FARTHEST_BANK_EXCERPT)] && $::env(FARTHEST_BANK_EXCERPT) 
     }
     puts $out ""
     puts $out "Check result: [expr {!$failures ? "PASS" : $failures == 1 ? "FAIL, one item failed" : "FAIL, $failures items failed"}]. The full report is"
-    puts $out "``[file normalize $::env(CHECK_REPORT)]``."
+    puts $out "``$report_name``."
     close $out
     puts "excerpt: $excerpt"
 }

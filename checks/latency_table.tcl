@@ -79,41 +79,62 @@ if {$figure ne ""} {
 }
 
 # table for the run records
-# It is written from a whole table only, and says which run and which commit it came from. The
-# tree counts as clean when nothing but the table itself differs from the commit.
+# It is written from a whole table only, with the run's name and from a clean tree but for the
+# table itself. The log must lie in that tree or its build folder, or the commit named would not be
+# the one that ran the bench.
 set table [setting LATENCY_TABLE ""]
 if {$table eq ""} finish
 if {[dict size $rows] != $banks || $figure eq ""} {
     verdict 0 "table file" "not written, because the table in $path is not whole"
     finish
 }
+set checked $failures
+# The run is read as it stands, not through setting, whose expr would turn 012 into 10.
+set run ""
+if {[info exists ::env(RUN)]} {
+    set run $::env(RUN)
+}
+if {$run eq ""} {
+    verdict 0 "table file" "not written, because RUN is not set; name the run, as in make runs/latency_table.rst RUN=012"
+}
 set table [file normalize $table]
-set tree [exec git rev-parse --show-toplevel]
-set commit [exec git rev-parse --short HEAD]
+set tree [file normalize [exec git rev-parse --show-toplevel]]
 set changes {}
 foreach line [split [exec git --no-optional-locks status --porcelain] \n] {
     set changed [string range $line 3 end]
     if {$line ne "" && [file normalize $tree/$changed] ne $table} { lappend changes $changed }
 }
-set bench_inputs [lsearch -all -inline -regexp $changes {^(rtl|tb)/|^design\.json$|^tools/bench\.mk$}]
-set run [string trim [lindex $lines 0]]
+if {[llength $changes]} {
+    verdict 0 "table file" "not written, because the tree has uncommitted changes: [join $changes {, }]"
+}
+set log_name ""
+set roots [list $tree {}]
+if {![catch {file readlink $tree/build} target]} {
+    lappend roots [file normalize [file join $tree $target]] build/
+}
+foreach {root prefix} $roots {
+    if {[string first $root/ [file normalize $path]] == 0} {
+        set log_name $prefix[string range [file normalize $path] [string length $root/] end]
+        break
+    }
+}
+if {$log_name eq ""} {
+    verdict 0 "table file" "not written, because the log $path is neither in the tree nor in its build folder"
+}
+if {$failures > $checked} finish
+set commit [exec git rev-parse --short HEAD]
+set test [string trim [lindex $lines 0]]
 set written [clock format [file mtime $path] -format "%Y-%m-%d %H:%M UTC" -gmt 1]
 
 set out [open $table w]
-puts $out ".. Written by the latency table check (make runs/latency_table.rst). Do not edit."
+puts $out ".. Written by the latency table check (make runs/latency_table.rst RUN=$run). Do not edit."
 puts $out ""
 puts $out "Request-to-grant latency"
 puts $out "========================"
 puts $out ""
-if {![llength $changes]} {
-    set state "was clean"
-} elseif {[llength $changes] <= 5} {
-    set state "had uncommitted changes in [join $changes {, }]"
-} else {
-    set state "had [llength $changes] uncommitted changes, [llength $bench_inputs] of them in the RTL, the testbench or its make file"
-}
-puts $out "The table comes from the bench's latency run (``$run``), whose log ``$path``"
-puts $out "was written $written. The tree stood at commit ``$commit`` and $state."
+puts $out "Run $run, commit ``$commit``, written from a tree with no uncommitted changes. The table comes"
+puts $out "from the bench's latency test (``$test``), whose log"
+puts $out "``$log_name`` was written $written."
 puts $out "Each bank gets one request with ``gnt_ready`` held high, first to a new context and then to the"
 puts $out "same context once it is live. The latency counts clk cycles from the request transfer to the"
 puts $out "grant transfer, against a limit of $limit."

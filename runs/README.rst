@@ -222,8 +222,12 @@ Records
   fences removed before the tree, the tree repairs before and after routing,
   the middle band's density, and the release run.
 * ``latency_table.rst`` and ``farthest_bank.rst``: the per-bank latency table
-  and the farthest-bank timing excerpt of the release run, written by their
-  make targets.
+  and the farthest-bank timing excerpt of the release run, written by
+  ``make runs/latency_table.rst RUN=...`` and ``make runs/farthest_bank.rst
+  RUN=...`` with the run's number. Each names its run and the commit that
+  built what it records, and is refused in a tree with uncommitted changes.
+  ``LAYOUT_TREE`` names another clean tree whose build folder holds the
+  layout.
 
 Trials (letters) ran in folders of their own on the thread count given, and
 sign-off did not run on them unless their record says so.
