@@ -8,8 +8,9 @@ const
   LIMIT_MAX : 2;
   OUTSTANDING : 3;
   AMOUNT_MAX : 2;
-  LANE_A_DEPTH : 2;
+  LANE_A_DEPTH : 1;
   LANE_B_DEPTH : 1;
+  WAKE_DEPTH : 1;
   EVENT_DEPTH : 3;
 
 type
@@ -68,10 +69,12 @@ type
     slot : Slot;
   end;
 
-  -- record the walk reads next, and the slot of the wake it sent last
+  -- record the walk reads next, the slot of the wake it sent last, and the
+  -- record it read whose claim is still open
   Walk : record
     slot : Slot;
     after : Slot;
+    fetched : Operation;
   end;
 
   Request : record
@@ -89,6 +92,8 @@ var
   busy : array [Slot] of boolean;
   laneA : array [0..LANE_A_DEPTH-1] of Operation;
   laneACount : 0..LANE_A_DEPTH;
+  wakes : array [0..WAKE_DEPTH-1] of Operation;
+  wakeCount : 0..WAKE_DEPTH;
   laneB : array [0..LANE_B_DEPTH-1] of CreditReturn;
   laneBCount : 0..LANE_B_DEPTH;
   events : array [0..EVENT_DEPTH-1] of Event;
@@ -164,7 +169,21 @@ function WalkedInLaneA(s : Slot) : boolean;
 begin
   return exists i : 0..LANE_A_DEPTH-1 do
     i < laneACount & laneA[i].wake & laneA[i].slot = s & laneA[i].walked
+  endexists |
+  exists i : 0..WAKE_DEPTH-1 do
+    i < wakeCount & wakes[i].slot = s & wakes[i].walked
   endexists;
+end;
+
+function Claiming() : boolean;
+begin
+  return !isundefined(walk.fetched.slot);
+end;
+
+-- picks and claims share the wake buffer's room
+function Room() : 0..WAKE_DEPTH;
+begin
+  return WAKE_DEPTH - wakeCount;
 end;
 
 procedure Normalize(w : Way);
@@ -182,8 +201,10 @@ end;
 
 procedure PopLaneA();
 begin
-  for i := 0 to LANE_A_DEPTH-2 do
-    laneA[i] := laneA[i+1];
+  for i := 0 to LANE_A_DEPTH-1 do
+    if i < LANE_A_DEPTH-1 then
+      laneA[i] := laneA[i+1];
+    endif;
   endfor;
   undefine laneA[LANE_A_DEPTH-1];
   laneACount := laneACount - 1;
@@ -193,6 +214,14 @@ procedure PushLaneA(op : Operation);
 begin
   laneA[laneACount] := op;
   laneACount := laneACount + 1;
+end;
+
+procedure PushWake(op : Operation);
+begin
+  assert wakeCount < WAKE_DEPTH "wake buffer overflows";
+  wakes[wakeCount] := op;
+  wakeCount := wakeCount + 1;
+  cover "wake buffer full" wakeCount = WAKE_DEPTH;
 end;
 
 procedure PushEvent(arm : boolean; s : Slot);
@@ -421,8 +450,11 @@ end;
 -- A wake acts only on the head of its list. Any other wake is a walked one
 -- behind a wake that did not fit, and it only clears its busy bit.
 
+-- The walk has its claim applied two cycles after its read, long before the
+-- wake it follows reaches the bank, so that wake waits for it.
 rule "bank takes a wake"
-  laneACount > 0 & laneA[0].wake & eventCount <= EVENT_DEPTH - 2
+  laneACount > 0 & laneA[0].wake & eventCount <= EVENT_DEPTH - 2 &
+  !(Claiming() & walk.after = laneA[0].slot)
 ==>
 var op : Operation;
     w : Way;
@@ -556,7 +588,7 @@ end;
 -- record read for a pick or a walk
 -- A link still in the next-write buffer reads as null and ends the walk.
 
-procedure ReadRecord(s : Slot; walked : boolean);
+function ReadRecord(s : Slot; walked : boolean) : Operation;
 var op : Operation;
 begin
   undefine op;
@@ -566,32 +598,44 @@ begin
   op.way := records[s].way;
   op.tag := records[s].tag;
   op.amount := records[s].amount;
-  undefine walk;
   if !records[s].held & !isundefined(records[s].next) then
     op.next := records[s].next;
-    walk.slot := op.next;
-    walk.after := s;
   endif;
-  PushLaneA(op);
+  return op;
+end;
+
+procedure Follow(op : Operation);
+begin
+  undefine walk;
+  if !isundefined(op.next) then
+    walk.slot := op.next;
+    walk.after := op.slot;
+  endif;
 end;
 
 -- scheduler pick
 -- With two slots a walk and a pick never want the read port together, so a
--- pick simply starts a new walk.
+-- pick simply starts a new walk. It waits while a claim is open.
 
 ruleset s : Slot do
   rule "scheduler picks"
-    ready[s] & laneACount < LANE_A_DEPTH
+    ready[s] & Room() > 0 & !Claiming()
   ==>
+  var op : Operation;
   begin
     assert Listed(s) "pick of a slot that holds no request";
     ready[s] := false;
     busy[s] := true;
-    ReadRecord(s, false);
+    op := ReadRecord(s, false);
+    PushWake(op);
+    Follow(op);
   end;
 end;
 
--- walk, claim in the scheduler
+-- walk: the read, then the claim in the scheduler
+-- The scheduler applies a claim one cycle after deciding it. Nothing can
+-- reach the slot in between, because it is neither armed nor busy and the
+-- decision leaves it out of the pick, so the model does both at once.
 
 rule "walk reads the next record"
   !isundefined(walk.slot)
@@ -600,14 +644,41 @@ var s : Slot;
 begin
   s := walk.slot;
   assert Listed(s) "walk reads a slot that holds no request";
-  if !ready[s] & !busy[s] & laneACount < LANE_A_DEPTH then
-    busy[s] := true;
-    ReadRecord(s, true);
+  walk.fetched := ReadRecord(s, true);
+  undefine walk.slot;
+end;
+
+rule "walk claims"
+  Claiming()
+==>
+var op : Operation;
+begin
+  op := walk.fetched;
+  if !ready[op.slot] & !busy[op.slot] & Room() > 0 then
+    busy[op.slot] := true;
+    PushWake(op);
+    Follow(op);
   else
-    cover "claim fails on a busy slot" busy[s];
-    cover "claim fails on a full lane" laneACount = LANE_A_DEPTH;
+    cover "claim fails on a busy slot" busy[op.slot];
+    cover "claim fails on a full wake buffer" !ready[op.slot] & !busy[op.slot];
     undefine walk;
   endif;
+end;
+
+-- crossbar takes a wake into lane A
+
+rule "crossbar takes a wake"
+  wakeCount > 0 & laneACount < LANE_A_DEPTH
+==>
+begin
+  PushLaneA(wakes[0]);
+  for i := 0 to WAKE_DEPTH-1 do
+    if i < WAKE_DEPTH-1 then
+      wakes[i] := wakes[i+1];
+    endif;
+  endfor;
+  undefine wakes[WAKE_DEPTH-1];
+  wakeCount := wakeCount - 1;
 end;
 
 -- next-write buffer drains
@@ -628,6 +699,7 @@ begin
   undefine ways;
   undefine records;
   undefine laneA;
+  undefine wakes;
   undefine laneB;
   undefine events;
   undefine link;
@@ -648,6 +720,7 @@ begin
     endfor;
   endfor;
   laneACount := 0;
+  wakeCount := 0;
   laneBCount := 0;
   eventCount := 0;
   limit := LIMIT_MAX;
@@ -801,10 +874,17 @@ invariant "every request is in flight, waiting or answered, exactly one"
 
 -- scheduler
 
-function WakesInFlight(s : Slot) : 0..LANE_A_DEPTH + EVENT_DEPTH;
-var n : 0..LANE_A_DEPTH + EVENT_DEPTH;
+function WakesInFlight(s : Slot) : 0..WAKE_DEPTH + LANE_A_DEPTH + EVENT_DEPTH;
+var n : 0..WAKE_DEPTH + LANE_A_DEPTH + EVENT_DEPTH;
 begin
   n := 0;
+  for i := 0 to WAKE_DEPTH-1 do
+    if i < wakeCount then
+      if wakes[i].slot = s then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
   for i := 0 to LANE_A_DEPTH-1 do
     if i < laneACount then
       if laneA[i].wake & laneA[i].slot = s then
@@ -834,8 +914,11 @@ invariant "only the head of a list is armed"
 
 -- walk
 
+-- The walk reads and claims a slot only while the wake ahead of it is still
+-- on its way to the bank.
 invariant "a walk reads only waiting slots behind their head"
-  !isundefined(walk.slot) -> Listed(walk.slot) & !IsHead(walk.slot);
+  (!isundefined(walk.slot) -> Listed(walk.slot) & !IsHead(walk.slot)) &
+  (Claiming() -> Listed(walk.fetched.slot) & !IsHead(walk.fetched.slot));
 
 -- progress: from every state the waiting requests can all be answered
 

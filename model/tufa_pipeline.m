@@ -2,15 +2,16 @@
 
 const
   KEYS : 3;
-  TOKENS : 3;
+  TOKENS : 5;
   IN_FLIGHT : 3;
   WAYS : 2;
-  SLOTS : 3;
-  PENDING_LIMIT : 2;
+  SLOTS : 4;
+  PENDING_LIMIT : 4;
   LIMIT : 2;
   AMOUNT_MAX : 2;
   HISTORY : 3;
-  BUFFER_DEPTH : 3;
+  BUFFER_DEPTH : 2;
+  WAKE_DEPTH : 2;
 
 type
   Key : 0..KEYS-1;
@@ -23,7 +24,7 @@ type
   Amount : 1..AMOUNT_MAX;
   Kind : enum { REQUEST, CREDIT_RETURN, WAKE };
   Status : enum { GRANT, SET_FULL, WAITQ_FULL, PENDING_FULL };
-  Phase : enum { IDLE, SENT, WAITING, ANSWERED };
+  Phase : enum { IDLE, SENT, WAITING, ANSWERED, DONE };
 
   -- context entry; a dead way has every field undefined
   Entry : record
@@ -75,6 +76,7 @@ type
     release : Slot;
     enqueue : Slot;
     linkFrom : Slot;
+    stall : Way;
   end;
 
   History : record
@@ -120,11 +122,23 @@ var
   free : array [Slot] of boolean;
   ready : array [Slot] of boolean;
   busy : array [Slot] of boolean;
-  wakeBuffer : Operation;
+  wakes : array [0..WAKE_DEPTH-1] of Operation;
+  wakeCount : 0..WAKE_DEPTH;
 
-  -- walk: the next field of the record read last, then the read address
+  -- walk: the next field of a record picked on the last edge, the read
+  -- address, the walked record whose claim is decided on this edge, and the
+  -- claim that is applied on this edge
   walkNext : Slot;
   walkSlot : Slot;
+  fetched : Operation;
+  claimed : Operation;
+  tried : Slot;
+
+  -- context of a wake that did not fit, one edge after its result
+  stopWay : Way;
+
+  -- start from the long list, where every request is made once
+  longList : boolean;
 
   -- sources and buffer manager
   sources : array [Token] of Source;
@@ -137,20 +151,16 @@ var
 
 function TokenKey(t : Token) : Key;
 begin
-  if t < 2 then
-    return 0;
-  else
+  if t = 2 then
     return 1;
+  else
+    return 0;
   endif;
 end;
 
 function Macro(s : Slot) : 0..1;
 begin
-  if s = 1 then
-    return 1;
-  else
-    return 0;
-  endif;
+  return s % 2;
 end;
 
 function Live(e : Entry) : boolean;
@@ -300,6 +310,7 @@ begin
     if e.credit + op.amount > LIMIT then
       cover "wake does not fit" true;
       cover "walked wake does not fit" op.walked;
+      u.stall := w;
     elsif isundefined(op.next) & e.pending >= 2 then
       -- link not yet readable
       cover "wake re-armed on a null next" true;
@@ -476,8 +487,44 @@ end;
 
 function WalkedWakeIn(s : Slot) : boolean;
 begin
-  return WalkedIn(wakeBuffer, s) | WalkedIn(stage3.op, s) | WalkedIn(stage4.op, s) |
+  for i := 0 to WAKE_DEPTH-1 do
+    if i < wakeCount then
+      if WalkedIn(wakes[i], s) then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return WalkedIn(stage3.op, s) | WalkedIn(stage4.op, s) |
     WalkedIn(stage5.op, s) | WalkedIn(stage6.op, s);
+end;
+
+-- wake buffer
+
+function Room() : 0..WAKE_DEPTH;
+begin
+  if Valid(claimed) then
+    return WAKE_DEPTH - wakeCount - 1;
+  endif;
+  return WAKE_DEPTH - wakeCount;
+end;
+
+procedure PushWake(op : Operation);
+begin
+  assert wakeCount < WAKE_DEPTH "wake buffer overflows";
+  wakes[wakeCount] := op;
+  wakeCount := wakeCount + 1;
+  cover "wake buffer full" wakeCount = WAKE_DEPTH;
+end;
+
+procedure PopWake();
+begin
+  for i := 0 to WAKE_DEPTH-1 do
+    if i < WAKE_DEPTH-1 then
+      wakes[i] := wakes[i+1];
+    endif;
+  endfor;
+  undefine wakes[WAKE_DEPTH-1];
+  wakeCount := wakeCount - 1;
 end;
 
 -- one clock edge
@@ -493,10 +540,11 @@ var old7 : UpdateStage;
     linkSlot : Slot;
     linkNext : Slot;
     wake : Operation;
-    room : boolean;
-    claim : Slot;
+    room : 0..WAKE_DEPTH;
+    applied : Operation;
+    decided : Operation;
     read : Slot;
-    nextRead : Slot;
+    stop : boolean;
     s : Slot;
     t : Token;
     k : Key;
@@ -512,22 +560,21 @@ begin
   port[1] := false;
   undefine linkSlot;
   undefine linkNext;
-  undefine nextRead;
-  if !isundefined(walkNext) then
-    nextRead := walkNext;
-  endif;
+  applied := claimed;
 
-  -- walk claim, decided on the bitmaps before this edge
-  -- A pick on this edge takes the read port, and the walk ends.
-  room := isundefined(wakeBuffer.kind);
-  undefine claim;
-  if pick = SLOTS & !isundefined(walkSlot) then
-    s := walkSlot;
-    if !ready[s] & !busy[s] & room then
-      claim := s;
+  -- claim of the record walked to on the last edge, on the bitmaps before
+  -- this edge
+  -- Picks and claims share the wake buffer's room. A claim holds its place
+  -- from its decision, and a pick on the same edge goes first.
+  room := Room();
+  undefine decided;
+  if Valid(fetched) then
+    s := fetched.slot;
+    if !ready[s] & !busy[s] & room > (pick != SLOTS ? 1 : 0) then
+      decided := fetched;
     else
       cover "claim fails on a busy slot" busy[s];
-      cover "claim fails on a full wake buffer" !room;
+      cover "claim fails on a full wake buffer" !ready[s] & !busy[s];
     endif;
   endif;
 
@@ -545,7 +592,11 @@ begin
         held[TokenKey(t)] := held[TokenKey(t)] + old7.op.amount;
       endif;
       undefine sources[t];
-      sources[t].phase := IDLE;
+      if t < 3 & !longList then
+        sources[t].phase := IDLE;
+      else
+        sources[t].phase := DONE;
+      endif;
     endif;
 
     if !isundefined(old7.release) then
@@ -562,7 +613,7 @@ begin
       if busy[old7.arm] then
         cover "arm of a busy slot dropped" true;
         cover "arm of a claimed slot dropped" WalkedWakeIn(old7.arm);
-      elsif !isundefined(claim) & claim = old7.arm then
+      elsif Valid(applied) & applied.slot = old7.arm then
         -- Dropped as beside a pick. Arms go to heads only and a claimed slot
         -- is never one, so no run of this model gets here.
       else
@@ -613,7 +664,10 @@ begin
 
   -- record read for the slot picked, else for the slot walked to
   -- A next part written on the same edge reads as null, and its check bits
-  -- are ignored.
+  -- are ignored. A wake that did not fit stops the walk of its context on
+  -- the edge of its result and the next, which a walk at one read every two
+  -- edges cannot slip through. The walk's slot stands for its predecessor
+  -- here, as both are in one list.
   undefine read;
   if pick != SLOTS then
     cover "walk ended by a pick" !isundefined(walkSlot);
@@ -621,8 +675,17 @@ begin
     read := pick;
   elsif !isundefined(walkSlot) then
     assert !isundefined(records[walkSlot].token) "walk reads a slot that holds no request";
-    if !isundefined(claim) then
-      read := claim;
+    stop := false;
+    if !isundefined(old7.stall) then
+      stop := old7.stall = records[walkSlot].way;
+    endif;
+    if !isundefined(stopWay) then
+      stop := stop | stopWay = records[walkSlot].way;
+    endif;
+    if stop then
+      cover "walk stopped" true;
+    else
+      read := walkSlot;
     endif;
   endif;
   undefine wake;
@@ -740,48 +803,80 @@ begin
     endif;
   endif;
 
-  -- crossbar takes the wake, the scheduler refills the wake path
+  -- wake buffer: the crossbar takes the head, then the claim of the last
+  -- edge and the pick of this one join in that order
   if Valid(incoming) then
     if incoming.kind = WAKE then
-      undefine wakeBuffer;
+      PopWake();
     endif;
   endif;
 
-  -- An arm that lands on the edge of its slot's pick is dropped with the
-  -- ready bit. Left set beside busy, it would pick the slot a second time.
+  -- An arm that lands on the edge of its slot's pick or claim is dropped
+  -- with the ready bit. Left set beside busy, it would pick the slot a
+  -- second time.
+  if Valid(applied) then
+    busy[applied.slot] := true;
+    ready[applied.slot] := false;
+    PushWake(applied);
+  endif;
   if pick != SLOTS then
-    wakeBuffer := wake;
     busy[pick] := true;
     ready[pick] := false;
-  elsif !isundefined(claim) then
-    wakeBuffer := wake;
-    busy[claim] := true;
+    PushWake(wake);
   endif;
 
-  -- the next field read on this edge addresses the walk's read two edges on
+  -- walk registers for the next edge
+  -- A walked record goes on only after its claim succeeded. The claimed slot
+  -- and a slot whose claim failed stay out of the next pick.
+  claimed := decided;
+  undefine tried;
+  if Valid(fetched) then
+    tried := fetched.slot;
+  endif;
+  undefine fetched;
+  if !isundefined(read) & pick = SLOTS then
+    fetched := wake;
+  endif;
   undefine walkSlot;
-  if !isundefined(nextRead) then
-    walkSlot := nextRead;
+  if Valid(decided) then
+    if !isundefined(decided.next) then
+      walkSlot := decided.next;
+    endif;
+  elsif !isundefined(walkNext) then
+    walkSlot := walkNext;
   endif;
   undefine walkNext;
-  if !isundefined(wake.next) then
+  if pick != SLOTS & !isundefined(wake.next) then
     walkNext := wake.next;
+  endif;
+  undefine stopWay;
+  if !isundefined(old7.stall) then
+    stopWay := old7.stall;
   endif;
 end;
 
 -- environment for one edge
--- The scheduler picks whenever the wake path is empty and a slot is ready. A
--- buffered wake waits only for a request or a return. At most IN_FLIGHT
--- operations are between edges 3 and 7, to bound the search.
+-- The scheduler picks whenever the wake buffer has room and a slot other
+-- than the one tried last is ready. A buffered wake waits only for a request
+-- or a return. At most IN_FLIGHT operations are between edges 3 and 7, to
+-- bound the search.
+
+function Pickable(s : Slot) : boolean;
+begin
+  if !isundefined(tried) then
+    if tried = s then
+      return false;
+    endif;
+  endif;
+  return ready[s];
+end;
 
 function PickAllowed(p : SlotOrNone) : boolean;
-var room : boolean;
 begin
-  room := isundefined(wakeBuffer.kind);
   if p = SLOTS then
-    return !room | forall s : Slot do !ready[s] endforall;
+    return Room() = 0 | forall s : Slot do !Pickable(s) endforall;
   endif;
-  return room & ready[p];
+  return Room() > 0 & Pickable(p);
 end;
 
 function Admitted() : boolean;
@@ -832,14 +927,14 @@ end;
 
 ruleset p : SlotOrNone do
   rule "wake"
-    !isundefined(wakeBuffer.kind) & InFlight(false) < IN_FLIGHT & PickAllowed(p)
+    wakeCount > 0 & InFlight(false) < IN_FLIGHT & PickAllowed(p)
   ==>
   begin
-    Clock(wakeBuffer, p);
+    Clock(wakes[0], p);
   end;
 
   rule "idle"
-    PickAllowed(p) & (isundefined(wakeBuffer.kind) | InFlight(false) = IN_FLIGHT)
+    PickAllowed(p) & (wakeCount = 0 | InFlight(false) = IN_FLIGHT)
   ==>
   var op : Operation;
   begin
@@ -848,9 +943,25 @@ ruleset p : SlotOrNone do
   end;
 end;
 
+-- Once the long list has drained, its sources go on as from reset.
+rule "long list drained"
+  longList & forall t : Token do sources[t].phase = DONE endforall
+==>
+begin
+  longList := false;
+  for t : Token do
+    if t < 3 then
+      sources[t].phase := IDLE;
+    endif;
+  endfor;
+end;
+
 -- Key 2 stands for the rest of the set: it starts with one unit of credit in
--- way 0 and can only return it.
-startstate "reset"
+-- way 0 and can only return it. Tokens 3 and 4 belong to key A and are used
+-- only by the long list below. From reset no more than three slots are ever
+-- held, so slot 3 stays free.
+
+procedure Reset();
 begin
   undefine stage3;
   undefine stage4;
@@ -862,9 +973,14 @@ begin
   undefine records;
   undefine buffer;
   bufferCount := 0;
-  undefine wakeBuffer;
+  undefine wakes;
+  wakeCount := 0;
   undefine walkNext;
   undefine walkSlot;
+  undefine fetched;
+  undefine claimed;
+  undefine tried;
+  undefine stopWay;
   undefine link;
   for s : Slot do
     free[s] := true;
@@ -873,7 +989,11 @@ begin
   endfor;
   for t : Token do
     undefine sources[t];
-    sources[t].phase := IDLE;
+    if t < 3 then
+      sources[t].phase := IDLE;
+    else
+      sources[t].phase := DONE;
+    endif;
   endfor;
   for k : Key do
     held[k] := 0;
@@ -882,6 +1002,48 @@ begin
   bank[0].credit := 1;
   bank[0].pending := 0;
   held[2] := 1;
+  longList := false;
+end;
+
+startstate "reset"
+begin
+  Reset();
+end;
+
+-- A holds 2 units in way 1 and waits with 2 units in slot 0 and 1 unit in
+-- each of slots 1 to 3, listed in that order. The first return wakes a head
+-- that does not fit while the walk reads the rest of the list.
+startstate "long list"
+var t : Token;
+begin
+  Reset();
+  longList := true;
+  sources[2].phase := DONE;
+  bank[1].key := 0;
+  bank[1].credit := 2;
+  bank[1].pending := 4;
+  bank[1].head := 0;
+  bank[1].tail := 3;
+  held[0] := 2;
+  for s : Slot do
+    if s < 2 then
+      t := s;
+    else
+      t := s + 1;
+    endif;
+    free[s] := false;
+    records[s].token := t;
+    records[s].way := 1;
+    records[s].amount := (s = 0 ? 2 : 1);
+    records[s].nextValid := s < 3;
+    sources[t].phase := WAITING;
+    sources[t].amount := records[s].amount;
+    sources[t].rank := s;
+    if s < 3 then
+      records[s].next := s + 1;
+      link[s] := s + 1;
+    endif;
+  endfor;
 end;
 
 -- credit conservation
@@ -1109,9 +1271,23 @@ begin
   return 0;
 end;
 
+function Buffered(s : Slot) : 0..WAKE_DEPTH;
+var n : 0..WAKE_DEPTH;
+begin
+  n := 0;
+  for i := 0 to WAKE_DEPTH-1 do
+    if i < wakeCount then
+      n := n + WakeIn(wakes[i], s);
+    endif;
+  endfor;
+  return n;
+end;
+
+-- a claim that is decided but not yet applied has no wake in flight
 invariant "a slot has at most one wake in flight"
+  (!Valid(claimed) | !busy[claimed.slot]) &
   forall s : Slot do
-    WakeIn(wakeBuffer, s) + WakeIn(stage3.op, s) +
+    Buffered(s) + WakeIn(stage3.op, s) +
       WakeIn(stage4.op, s) + WakeIn(stage5.op, s) + WakeIn(stage6.op, s) + Clearing(s) =
       (busy[s] ? 1 : 0)
   endforall;
@@ -1150,6 +1326,10 @@ cover "admission holds requests back" !Admitted();
 
 -- walk
 
+-- The walk reads and claims a slot only while the wake ahead of it is still
+-- on its way to the bank.
 invariant "a walk reads only waiting slots behind their head"
   (isundefined(walkNext) | Listed(walkNext) & !Head(walkNext)) &
-  (isundefined(walkSlot) | Listed(walkSlot) & !Head(walkSlot));
+  (isundefined(walkSlot) | Listed(walkSlot) & !Head(walkSlot)) &
+  (!Valid(fetched) | Listed(fetched.slot) & !Head(fetched.slot)) &
+  (!Valid(claimed) | Listed(claimed.slot) & !Head(claimed.slot));
