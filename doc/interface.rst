@@ -241,8 +241,10 @@ the credit to 750, wakes the waiting request, and it is granted (850).
 The waiting table holds 1,024 requests. A slot is taken only by a waiting
 request. Note that a request in flight holds a slot that it may not need, so a
 request can be rejected with ``WAITQ_FULL`` while up to ten slots are still held
-that way (eight requests in flight and two offers queued at the allocator). Near
-a full table the testbench must accept either outcome.
+that way (eight requests in flight and two offers queued at the allocator). A
+slot that a wake frees is offered again up to 14 cycles after the wake took the
+request lane, and is held the same way until then. Near a full table the
+testbench must accept either outcome.
 
 Returns and wakes
 -----------------
@@ -312,7 +314,9 @@ cases too.
      - A request that takes effect while its context has waiting requests is
        queued behind them. A wake takes effect 12 or more cycles after the
        operation that woke it, and the exact cycle is free, so whether a new
-       request finds the list already empty is free.
+       request finds the list already empty is free. Near a full list it is
+       free in the same way whether the request finds 1,023 waiting and is
+       rejected with ``PENDING_FULL``, except in the quiet case below.
    * - A wake and a request of another context in the same bank
      - The order is free. A wake goes ahead of a request to its own bank, so an
        older waiting request usually takes effect first, but a request that
@@ -368,6 +372,14 @@ next-write buffer, and by wakes. Wakes use the request lane in cycles with no
 request, and a wake that has waited 16 cycles goes first, so requests to other
 banks keep at least 15 cycles in 16. A wake also goes ahead of a request to its
 own bank, until wakes have been chosen over that request in 63 cycles.
+
+In a quiet tracker (``gnt_ready`` high, no other wake on its way and no request
+held) the order is fixed. A request takes the request lane one cycle after its
+transfer. The first wake of a return is ready for the lane 18 cycles after the
+return's transfer, and each further wake of a list walk 2 cycles after the one
+before it. A wake that is ready in the cycle that a request of its own bank
+wants goes first. The testbench holds requests that meet a wake near a full
+list or table to this order.
 
 Errors
 ------

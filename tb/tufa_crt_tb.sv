@@ -116,6 +116,7 @@ module tufa_crt_tb;
     function automatic void finish_run();
       if (finished) return;
       finished = 1'b1;
+      $display("rejects accepted as the alternative of a queued request: %0d", alternatives_taken);
       $display("FIGURE cycles %0d", cycle);
       if (mismatches == 0) begin
         $display("BENCH PASS");
@@ -220,6 +221,7 @@ module tufa_crt_tb;
       int edge_number;
       int order;
       int expected;
+      int alternative;
       bit woken;
       bit certain;
     } open_request_t;
@@ -245,6 +247,7 @@ module tufa_crt_tb;
     bit collect_grants = 1'b0;
     credit_t granted_fifo[$];
     int last_latency = 0;
+    int alternatives_taken = 0;
     int ecc_responses = 0;
     int last_ecc_tag = -1;
 
@@ -252,6 +255,7 @@ module tufa_crt_tb;
     bit track_edges = 1'b0;
     int sent_edge[int];
     int answer_edge[int];
+    int answer_status[int];
 
     // Transfer counts, since reset and since the statistics run started
     int request_transfers = 0;
@@ -329,6 +333,7 @@ module tufa_crt_tb;
       granted_fifo.delete();
       sent_edge.delete();
       answer_edge.delete();
+      answer_status.delete();
       answerable = 0;
       model.clear();
       note_limit_reset();
@@ -382,7 +387,8 @@ module tufa_crt_tb;
       open_requests[tag] = entry;
       open_per_key[key] = earlier_open ? open_per_key[key] + 1 : 1;
 
-      model.request(item.key, item.amount, item.tag);
+      model.request(item.key, item.amount, item.tag, edge_number);
+      open_requests[tag].alternative = model.alternative;
       take_model_responses();
 
       // Answered at effect and so in transfer order with every other such
@@ -407,7 +413,7 @@ module tufa_crt_tb;
       if (lower_credit.exists(key)) begin
         lower_credit[key] = (lower_credit[key] > item.amount) ? lower_credit[key] - item.amount : 0;
       end
-      model.credit_return(item.key, item.amount);
+      model.credit_return(item.key, item.amount, edge_number);
       take_model_responses();
     endfunction
 
@@ -440,13 +446,25 @@ module tufa_crt_tb;
       entry = open_requests[tag];
       key = int'(entry.key);
       last_latency = int'(edge_number - entry.edge_number);
-      if (track_edges) answer_edge[tag] = edge_number;
+      if (track_edges) begin
+        answer_edge[tag] = edge_number;
+        answer_status[tag] = status;
+      end
 
       if (!(halt_tolerant && status == ST_ECC) && (grant_key(word) != entry.key || grant_amount(word) != entry.amount)) begin
         fail($sformatf("response for tag %04h carries key %06h amount %0d, request had key %06h amount %0d",
                        tag, grant_key(word), grant_amount(word), entry.key, entry.amount));
       end
 
+      // A reject that the model named as the alternative of a queued request
+      if (entry.expected < 0 && entry.alternative >= 0 && status == entry.alternative) begin
+        model.withdraw(entry.key, entry.tag);
+        alternatives_taken++;
+        entry.expected = status;
+        answerable++;
+      end
+
+      if (entry.woken) model.confirm(entry.key);
       if (halt_tolerant && status == ST_ECC) begin
         ecc_responses++;
         last_ecc_tag = tag;
@@ -583,6 +601,12 @@ module tufa_crt_tb;
           fail($sformatf("req_ready still low %0d cycles after rst_n rose", next_edge - reset_release_edge));
           reset_reported = 1'b1;
         end
+      end
+
+      // Wakes of timed mode that take free lane A cycles up to this edge
+      if (model != null) begin
+        model.advance(next_edge);
+        take_model_responses();
       end
 
       // Grant port
@@ -1587,6 +1611,8 @@ module tufa_crt_tb;
       stats_stop();
       stats_check("pending count", 1'b1);
       core_reset();
+      case_full_list(1'b0);
+      case_full_list(1'b1);
 
       // the same in every way of every bank, with the ways below it held by
       // contexts of VC 0. The last request comes alone, so that it reads the
@@ -1627,6 +1653,7 @@ module tufa_crt_tb;
       if (model.slots_used != WAIT_SLOTS) fail($sformatf("model holds %0d waiting requests, expected a full table", model.slots_used));
       void'(push_request(make_key(1, key_tag_t'(2)), 1));
       settle();
+      case_full_table();
       for (int n = 0; n < 8; n++) push_return(make_key(n * 97 % TABLE_SETS, key_tag_t'(1)), 1);
       settle();
       void'(push_request(make_key(3, key_tag_t'(3)), 1));
@@ -1634,6 +1661,118 @@ module tufa_crt_tb;
       stats_stop();
       stats_check("waiting table", 1'b1);
       core_reset();
+    endtask
+
+    // A full list against its head's wake. A context at its limit of one
+    // unit holds 1,023 waiting requests, and a return of one unit lets its
+    // head fit. One more request of the context is sent at a sweep of edges
+    // around the head's wake, and is rejected with PENDING_FULL when it takes
+    // lane A ahead of the wake, or queued behind it. With a request for zero
+    // units to another bank in every cycle the wake waits for the lane, but
+    // a request to its own bank still goes behind it. Zero amounts take no
+    // slot, so the one free slot is not held in flight.
+    task automatic case_full_list(bit stream);
+      localparam int OFFSETS = 30;
+      localparam int STREAM = 44;
+      logic [22:0] keys[$];
+      logic [22:0] key;
+      int base;
+      int tag;
+      int rejected;
+      string outcomes;
+
+      set_vc_limit(5, 1);
+      key = key_at(2, 72, 5, 732 + stream);
+      for (int n = 0; n < 4; n++) keys.push_back(key_at(3, 80 + n, 0, 760 + n));
+      void'(push_request(key, 1));
+      settle();
+      for (int n = 0; n < PENDING_MAX; n++) void'(push_request(key, 1));
+      settle(4000);
+
+      model.set_timed(1'b1, cycle);
+      track_edges = 1'b1;
+      rejected = 0;
+      outcomes = "";
+      for (int offset = 0; offset < OFFSETS; offset++) begin
+        base = cycle + 4;
+        push_return(key, 1, base);
+        tag = -1;
+        for (int n = 0; n < (stream ? STREAM : offset + 1); n++) begin
+          if (n == offset) tag = push_request(key, 1, base + n);
+          else if (stream) void'(push_request(keys[n % 4], 0, base + n));
+        end
+        settle();
+        if (!open_requests.exists(tag)) begin
+          rejected++;
+          outcomes = {outcomes, answer_status[tag] == ST_PENDING_FULL ? "P" : "?"};
+          void'(push_request(key, 1));
+          settle();
+        end else begin
+          outcomes = {outcomes, "Q"};
+        end
+      end
+      track_edges = 1'b0;
+      sent_edge.delete();
+      answer_edge.delete();
+      answer_status.delete();
+      model.set_timed(1'b0, cycle);
+      $display("full list%s: request at return + 0 to %0d: %s", stream ? " behind a stream" : "", OFFSETS - 1, outcomes);
+      if (rejected == 0 || rejected == OFFSETS) fail("full list: the sweep did not reach both sides of the wake");
+      core_reset();
+    endtask
+
+    // A full waiting table against a wake in another bank. Every context is
+    // live at its limit of one unit, and 1,024 of them have a request
+    // waiting. A return lets one head in bank 1 fit, and its wake frees a
+    // slot. A request that must wait, in bank 2, is sent at a sweep of edges
+    // after the return, among requests for zero units to bank 0 in every
+    // cycle. These hold the wake back until it has waited WAKE_PATIENCE
+    // edges, so the request is rejected with WAITQ_FULL up to then. It is
+    // queued once the freed slot is surely back at the allocator, and in
+    // between either outcome is allowed.
+    task automatic case_full_table();
+      localparam int OFFSETS = 52;
+      localparam int STREAM = 60;
+      logic [22:0] head_key;
+      logic [22:0] key;
+      int base;
+      int tag;
+      int taken;
+      int rejected;
+      string outcomes;
+
+      model.set_timed(1'b1, cycle);
+      track_edges = 1'b1;
+      rejected = 0;
+      outcomes = "";
+      for (int offset = 0; offset < OFFSETS; offset++) begin
+        head_key = make_key(4 * (60 + offset) + 1, key_tag_t'(1));
+        key = make_key(4 * (60 + offset) + 2, key_tag_t'(3));
+        taken = alternatives_taken;
+        base = cycle + 4;
+        push_return(head_key, 1, base);
+        for (int n = 0; n < STREAM; n++) begin
+          if (n == offset) tag = push_request(key, 1, base + n);
+          else void'(push_request(make_key(0, key_tag_t'(1)), 0, base + n));
+        end
+        settle();
+        if (open_requests.exists(tag)) begin
+          outcomes = {outcomes, open_requests[tag].alternative >= 0 ? "q" : "Q"};
+        end else begin
+          rejected++;
+          if (answer_status[tag] != ST_WAITQ_FULL) outcomes = {outcomes, "?"};
+          else outcomes = {outcomes, alternatives_taken != taken ? "w" : "W"};
+          void'(push_request(head_key, 1));
+          settle();
+        end
+      end
+      track_edges = 1'b0;
+      sent_edge.delete();
+      answer_edge.delete();
+      answer_status.delete();
+      model.set_timed(1'b0, cycle);
+      $display("full table: request at return + 0 to %0d: %s", OFFSETS - 1, outcomes);
+      if (rejected == 0 || rejected == OFFSETS) fail("full table: the sweep did not reach both sides of the wake");
     endtask
 
     // Waits until the armed ECC flip has been applied, or gives up

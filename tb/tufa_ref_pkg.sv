@@ -17,6 +17,20 @@ package tufa_ref_pkg;
   localparam int LIMIT_RESET = 4095;
   localparam int GRANT_LATENCY = 10;
 
+  // Lane A timing of a quiet tracker, in clk edges. A request issues on lane
+  // A one edge after its transfer. The first wake of a return reaches the
+  // crossbar WAKE_REACH edges after the return's transfer, and a list walk
+  // brings the next one WALK_STEP edges after that. A wake that has waited
+  // WAKE_PATIENCE edges takes the lane from a request of another bank.
+  localparam int WAKE_REACH = 18;
+  localparam int WALK_STEP = 2;
+  localparam int WAKE_PATIENCE = 16;
+  // A slot that a request did not need, or that a wake freed, can be out of
+  // the allocator for SLOT_RECYCLE edges after the operation took lane A.
+  // Requests in flight and the allocator's offers hold at most SLOTS_HELD.
+  localparam int SLOT_RECYCLE = 14;
+  localparam int SLOTS_HELD = 10;
+
   typedef enum int {
     ST_GRANT = 0,
     ST_SET_FULL = 1,
@@ -161,11 +175,19 @@ package tufa_ref_pkg;
     bit woken;
   } response_t;
 
+  // wake on its way to lane A, timed mode
+  typedef struct {
+    int index;
+    int way;
+    int reach;
+  } wake_t;
+
   // One context: a way of a set
   class tufa_entry;
     logic [22:0] key;
     int credit;
     record_t waiting[$];
+    bit armed;
 
     function bit live();
       return credit != 0 || waiting.size() != 0;
@@ -173,16 +195,35 @@ package tufa_ref_pkg;
   endclass
 
   // Context table, waiting lists and limits
-  // Operations are applied in the order in which they take effect. A wake
-  // chain is run as soon as a return arms it. Where the design may run it
-  // later, the outcome of every request is the same, provided that no return
-  // exceeds the outstanding credit and that no limit is lowered under a
-  // waiting request while its wake may be in flight.
+  // Operations are applied in the order in which they take effect. By
+  // default a wake chain is run as soon as a return arms it, which is the
+  // earliest the design can run it. Far from a full list or table the
+  // outcome of every request is the same, provided that no return exceeds
+  // the outstanding credit and that no limit is lowered under a waiting
+  // request while its wake may be in flight. Near a full list or table a
+  // request that meets a wake still on its way may be rejected, so the
+  // model names that reject as the alternative outcome.
+  //
+  // In timed mode, for a quiet tracker, wakes take lane A as the crossbar
+  // does: in a cycle with no request, ahead of a request to their own bank,
+  // or ahead of any request once they have waited WAKE_PATIENCE edges. The
+  // walked wakes that follow a wake that did not fit are not modelled. They
+  // take lane A cycles but change nothing.
   class tufa_model;
     int limit[8];
     tufa_entry ways[TABLE_SETS][WAYS];
     int slots_used;
     response_t responses[$];
+
+    bit timed;
+    wake_t wake_queue[$];
+    int lane_edge;
+    int last_wake_edge;
+    int request_slot_edges[$];
+    int wake_slot_edges[$];
+    int unconfirmed[int];
+    int unconfirmed_total;
+    int alternative;
 
     int requests;
     int returns;
@@ -203,9 +244,19 @@ package tufa_ref_pkg;
         ways[index][way].key = '0;
         ways[index][way].credit = 0;
         ways[index][way].waiting.delete();
+        ways[index][way].armed = 1'b0;
       end
       slots_used = 0;
       responses.delete();
+      timed = 1'b0;
+      wake_queue.delete();
+      lane_edge = 0;
+      last_wake_edge = 0;
+      request_slot_edges.delete();
+      wake_slot_edges.delete();
+      unconfirmed.delete();
+      unconfirmed_total = 0;
+      alternative = -1;
       clear_counts();
     endfunction
 
@@ -271,17 +322,50 @@ package tufa_ref_pkg;
       responses.push_back(response);
       if (status == ST_GRANT) grants++;
       else rejects++;
+      if (woken) begin
+        unconfirmed[int'(key)] = unconfirmed.exists(int'(key)) ? unconfirmed[int'(key)] + 1 : 1;
+        unconfirmed_total++;
+      end
     endfunction
 
-    // Request, in the order of the interface's decision list
-    function void request(logic [22:0] key, int amount, logic [15:0] tag);
+    // The response of a wake was seen at the grant port, so the wake has
+    // taken effect in the design too
+    function void confirm(logic [22:0] key);
+      if (unconfirmed.exists(int'(key)) && unconfirmed[int'(key)] > 0) begin
+        unconfirmed[int'(key)]--;
+        unconfirmed_total--;
+      end
+    endfunction
+
+    // Slots that may be out of the allocator at a lane A edge
+    function int slots_held(int edge_number);
+      int held;
+      while (request_slot_edges.size() != 0 && request_slot_edges[0] + SLOT_RECYCLE <= edge_number) begin
+        void'(request_slot_edges.pop_front());
+      end
+      while (wake_slot_edges.size() != 0 && wake_slot_edges[0] + SLOT_RECYCLE <= edge_number) begin
+        void'(wake_slot_edges.pop_front());
+      end
+      held = request_slot_edges.size() < SLOTS_HELD ? request_slot_edges.size() : SLOTS_HELD;
+      held += timed ? wake_slot_edges.size() : unconfirmed_total;
+      return held;
+    endfunction
+
+    // Request transferred at the given edge, in the order of the
+    // interface's decision list
+    function void request(logic [22:0] key, int amount, logic [15:0] tag, int edge_number);
       int index;
       int way;
+      int lane;
+      int free_slots;
+      int others;
       tufa_entry entry;
       record_t record;
 
       requests++;
       index = key_index(key);
+      alternative = -1;
+      lane = take_lane(key_bank(key), edge_number + 1);
 
       if (amount == 0) begin
         respond(key, amount, tag, ST_AMOUNT_ZERO, 0);
@@ -297,6 +381,7 @@ package tufa_ref_pkg;
         way = free_way(index);
         if (way < 0) begin
           respond(key, amount, tag, ST_SET_FULL, 0);
+          request_slot_edges.push_back(lane);
           return;
         end
         ways[index][way].key = key;
@@ -306,17 +391,28 @@ package tufa_ref_pkg;
       if (entry.waiting.size() == 0 && entry.credit + amount <= limit[key_vc(key)]) begin
         entry.credit += amount;
         respond(key, amount, tag, ST_GRANT, 0);
+        request_slot_edges.push_back(lane);
         return;
       end
 
       if (entry.waiting.size() >= PENDING_MAX) begin
         respond(key, amount, tag, ST_PENDING_FULL, 0);
+        request_slot_edges.push_back(lane);
         return;
       end
-      if (slots_used >= WAIT_SLOTS) begin
+
+      // Each wake of this context that the design may not have taken yet
+      // leaves the request one more to wait behind.
+      others = (!timed && unconfirmed.exists(int'(key))) ? unconfirmed[int'(key)] : 0;
+      if (entry.waiting.size() + others >= PENDING_MAX) alternative = ST_PENDING_FULL;
+
+      free_slots = WAIT_SLOTS - slots_used;
+      if (free_slots == 0) begin
         respond(key, amount, tag, ST_WAITQ_FULL, 0);
         return;
       end
+      if (free_slots <= slots_held(lane)) alternative = ST_WAITQ_FULL;
+
       record.key = key;
       record.amount = amount;
       record.tag = tag;
@@ -325,10 +421,30 @@ package tufa_ref_pkg;
       queued++;
     endfunction
 
-    // Return; an unknown key or an excess amount counts as a return error
-    function void credit_return(logic [22:0] key, int amount);
+    // A request that the model queued was rejected with its alternative
+    function void withdraw(logic [22:0] key, logic [15:0] tag);
+      int index;
+      int way;
+      index = key_index(key);
+      way = find_way(key);
+      if (way < 0) return;
+      foreach (ways[index][way].waiting[n]) begin
+        if (ways[index][way].waiting[n].tag == tag) begin
+          ways[index][way].waiting.delete(n);
+          slots_used--;
+          queued--;
+          rejects++;
+          return;
+        end
+      end
+    endfunction
+
+    // Return transferred at the given edge; an unknown key or an excess
+    // amount counts as a return error
+    function void credit_return(logic [22:0] key, int amount, int edge_number);
       int way;
       tufa_entry entry;
+      wake_t wake;
 
       returns++;
       way = find_way(key);
@@ -343,7 +459,16 @@ package tufa_ref_pkg;
       end else begin
         entry.credit -= amount;
       end
-      if (entry.waiting.size() != 0) wake_chain(entry);
+      if (entry.waiting.size() == 0) return;
+      if (!timed) begin
+        wake_chain(entry);
+      end else if (!entry.armed) begin
+        entry.armed = 1'b1;
+        wake.index = key_index(key);
+        wake.way = way;
+        wake.reach = edge_number + WAKE_REACH;
+        queue_wake(wake);
+      end
     endfunction
 
     // Wakes from the head until one does not fit
@@ -366,6 +491,107 @@ package tufa_ref_pkg;
         slots_used--;
         wakes++;
       end
+    endfunction
+
+    // Timed mode, lane A
+
+    // The wake buffer is first in, first out, in the order of reach
+    function void queue_wake(wake_t wake);
+      int at;
+      at = wake_queue.size();
+      while (at > 0 && wake_queue[at - 1].reach > wake.reach) at--;
+      wake_queue.insert(at, wake);
+    endfunction
+
+    // One wake of a chain takes lane A at the edge
+    function void take_wake(int edge_number);
+      wake_t wake;
+      tufa_entry entry;
+      record_t head;
+      int entry_limit;
+
+      wake = wake_queue.pop_front();
+      lane_edge = edge_number;
+      last_wake_edge = edge_number;
+      entry = ways[wake.index][wake.way];
+      entry.armed = 1'b0;
+      if (entry.waiting.size() == 0) return;
+      head = entry.waiting[0];
+      entry_limit = limit[key_vc(entry.key)];
+      if (head.amount > entry_limit) begin
+        respond(head.key, head.amount, head.tag, ST_VC_LIMIT, 1);
+      end else if (entry.credit + head.amount <= entry_limit) begin
+        entry.credit += head.amount;
+        respond(head.key, head.amount, head.tag, ST_GRANT, 1);
+      end else begin
+        return;
+      end
+      void'(entry.waiting.pop_front());
+      slots_used--;
+      wakes++;
+      wake_slot_edges.push_back(edge_number);
+      if (entry.waiting.size() != 0) begin
+        entry.armed = 1'b1;
+        wake.reach += WALK_STEP;
+        queue_wake(wake);
+      end
+    endfunction
+
+    // Wakes that take lane A in free cycles up to the edge
+    function void advance(int edge_number);
+      int start;
+      if (!timed) return;
+      while (wake_queue.size() != 0) begin
+        start = wake_queue[0].reach > lane_edge + 1 ? wake_queue[0].reach : lane_edge + 1;
+        if (start > edge_number) break;
+        take_wake(start);
+      end
+    endfunction
+
+    // Lane A edge of a request of the bank that wants the edge. The wake at
+    // the head of the buffer goes first when it is there and goes to the
+    // same bank, or when it has waited WAKE_PATIENCE edges.
+    function int take_lane(int bank, int edge_number);
+      int start;
+      int waited_from;
+      wake_t wake;
+      if (!timed) return edge_number;
+      if (edge_number <= lane_edge) edge_number = lane_edge + 1;
+      while (wake_queue.size() != 0) begin
+        wake = wake_queue[0];
+        start = wake.reach > lane_edge + 1 ? wake.reach : lane_edge + 1;
+        waited_from = wake.reach > last_wake_edge + 1 ? wake.reach : last_wake_edge + 1;
+        if (start < edge_number) begin
+          take_wake(start);
+        end else if (start == edge_number && (wake.index % NUM_BANKS == bank || edge_number - waited_from >= WAKE_PATIENCE)) begin
+          take_wake(edge_number);
+          edge_number++;
+        end else begin
+          break;
+        end
+      end
+      lane_edge = edge_number;
+      return edge_number;
+    endfunction
+
+    // Timed mode starts with no wake on its way, and leaving it runs every
+    // wake still on its way
+    function void set_timed(bit on, int edge_number);
+      wake_t wake;
+      tufa_entry entry;
+      if (on && !timed) begin
+        lane_edge = edge_number;
+        last_wake_edge = edge_number;
+      end
+      if (!on) begin
+        while (wake_queue.size() != 0) begin
+          wake = wake_queue.pop_front();
+          entry = ways[wake.index][wake.way];
+          entry.armed = 1'b0;
+          wake_chain(entry);
+        end
+      end
+      timed = on;
     endfunction
 
     function int live_contexts();
