@@ -91,13 +91,13 @@ synth_command = SYNTH_DIR=$(OUT_DIR)/synth THREADS=$(NUM_CORES) NUM_BANKS=$(NUM_
 floorplan_inputs = $(NETLIST) flow/floorplan.tcl flow/libraries.tcl constraints/func.sdc
 pdn_inputs = $(OUT_DIR)/floorplan.odb flow/pdn.tcl flow/libraries.tcl
 scan_inputs = $(OUT_DIR)/pdn.odb flow/scan_swap.tcl flow/libraries.tcl
-place_inputs = $(OUT_DIR)/scan.odb $(SYNCHRONIZERS) flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl \
+place_inputs = $(OUT_DIR)/scan.odb $(SYNCHRONIZERS) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/libraries.tcl \
     constraints/func.sdc
-cts_inputs = $(OUT_DIR)/place.odb flow/cts.tcl flow/corners.tcl flow/reports.tcl $(CTS_REPAIR_SCRIPT) constraints/func.sdc
+cts_inputs = $(OUT_DIR)/place.odb flow/cts.tcl flow/clock_leaf.tcl flow/corners.tcl flow/reports.tcl $(CTS_REPAIR_SCRIPT) constraints/func.sdc
 grt_inputs = $(OUT_DIR)/cts.odb flow/grt.tcl flow/corners.tcl flow/reports.tcl constraints/func.sdc
 drt_inputs = $(OUT_DIR)/grt.odb flow/drt.tcl flow/corners.tcl flow/reports.tcl constraints/func.sdc
-eco_inputs = $(OUT_DIR)/drt.odb flow/eco.tcl flow/corners.tcl $(ECO_REPAIR_SCRIPT) $(ECO_CLOCK_SCRIPT) constraints/func.sdc
-final_inputs = $(OUT_DIR)/eco.odb flow/final.tcl flow/corners.tcl flow/reports.tcl constraints/func.sdc
+eco_inputs = $(OUT_DIR)/drt.odb flow/eco.tcl flow/clock_leaf.tcl flow/corners.tcl $(ECO_REPAIR_SCRIPT) $(ECO_CLOCK_SCRIPT) constraints/func.sdc
+final_inputs = $(OUT_DIR)/eco.odb flow/final.tcl flow/outputs.tcl flow/corners.tcl flow/reports.tcl constraints/func.sdc
 
 $(NETLIST): $(RTL_FILES) FORCE
 	$(call run_stage,synth,$(synth_inputs),$(synth_command),$@)

@@ -78,23 +78,7 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
     -max_skew $::env(CTS_MAX_SKEW)
 
 # register-file clock gates back on the register tree
-# A leaf qualifies when buffers alone lie between it and the clk port, so no other clock gate
-# stands in front of a macro's gate.
-proc ungated_leaf {net port} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getName] eq $port} { return 1 }
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
-        set net [[$driver findITerm A] getNet]
-        if {$net eq "NULL"} { return 0 }
-    }
-    return 0
-}
+source $::env(FLOW_DIR)/clock_leaf.tcl
 set leaves {}
 foreach net [$block getNets] {
     set driver ""
@@ -119,12 +103,6 @@ if {![llength $leaves]} {
 # where the nearest nets come early.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-proc latency {pin} {
-    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
-    set at [string first "(clk ^) r " $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} { return "" }
-    return [expr {($early + $late) / 2}]
-}
 set flop_latencies {}
 set count 0
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {

@@ -85,6 +85,151 @@ read_sdc $::env(SDC_FUNC)
 set_clock_uncertainty -setup 0 [get_clocks clk]
 source $::env(ECO_CLOCK_SCRIPT)
 
+# macro clocks on the routed tree
+# The macros were hung on the tree by estimate, and the repair above delays the early flops, so
+# the flops' window moves later than the macros. Each macro more than ECO_MACRO_CLOCK_TOLERANCE
+# off the window's centre is brought in, first by threshold flavours and then by moving its buffer.
+source $::env(FLOW_DIR)/clock_leaf.tcl
+proc macro_arrival {buffer} {
+    set arrivals {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        foreach sink [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+            if {[$sink isInputSignal]} {
+                lappend arrivals [latency [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]]
+            }
+        }
+    }
+    expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}
+}
+proc move_buffer {buffer net} {
+    set old [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    return [list $old $net]
+}
+proc route_nets {nets file} {
+    global_route -start_incremental
+    foreach net [lsort -unique $nets] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $file -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+    extract_for_timing
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FUNC)
+}
+extract_for_timing
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set flop_latencies {}
+set count 0
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    if {[incr count] % 4} continue
+    set arrival [latency $pin]
+    if {$arrival ne ""} { lappend flop_latencies $arrival }
+}
+set centre [expr {([tcl::mathfunc::min {*}$flop_latencies] + [tcl::mathfunc::max {*}$flop_latencies]) / 2}]
+puts [format "eco: flop latencies from %.1f to %.1f ps" [tcl::mathfunc::min {*}$flop_latencies] \
+    [tcl::mathfunc::max {*}$flop_latencies]]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set taps {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![ungated_leaf $net clk]} continue
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && ![string match clkbuf_macro_* [$driver getName]]} {
+            dict set taps $driver [latency [get_pins [$driver getName]/Y]]
+        }
+    }
+}
+# First the buffer and two gates of a macro take slower threshold flavours where that brings the
+# macro in. That keeps their footprint, pins and wires, so the effect is measured as it is.
+proc flavour {inst vt} {
+    set name [regsub {_75t_[A-Z]+$} [[$inst getMaster] getName] "_75t_$vt"]
+    $inst swapMaster [[ord::get_db] findMaster $name]
+}
+foreach buffer [$block getInsts] {
+    if {![string match clkbuf_macro_* [$buffer getName]]} continue
+    set now [macro_arrival $buffer]
+    if {abs($now - $centre) <= $::env(ECO_MACRO_CLOCK_TOLERANCE)} continue
+    set gates [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+    }]
+    set best {SL SL}
+    set best_miss [expr {abs($now - $centre)}]
+    foreach buffer_vt {SL R L} {
+        foreach gate_vt {SL R L} {
+            flavour $buffer $buffer_vt
+            foreach gate $gates { flavour $gate $gate_vt }
+            set miss [expr {abs([macro_arrival $buffer] - $centre)}]
+            if {$miss < $best_miss} {
+                set best [list $buffer_vt $gate_vt]
+                set best_miss $miss
+            }
+        }
+    }
+    flavour $buffer [lindex $best 0]
+    foreach gate $gates { flavour $gate [lindex $best 1] }
+    puts [format "eco: %s and its gates in %s and %s, %.1f ps off the centre, %.1f before" [$buffer getName] \
+        {*}$best $best_miss [expr {abs($now - $centre)}]]
+}
+
+set moved {}
+set moved_nets {}
+# A macro still off then moves its buffer to a net of the ungated tree within ECO_MACRO_TAP_REACH
+# whose routed latency should bring it at least ECO_MACRO_CLOCK_GAIN closer, the buffer and gates
+# taken to add the same delay on any net. The moved nets are routed and extracted again, and a
+# macro that came out further off than before goes back to its old net.
+foreach buffer [$block getInsts] {
+    if {![string match clkbuf_macro_* [$buffer getName]]} continue
+    set now [macro_arrival $buffer]
+    if {abs($now - $centre) <= $::env(ECO_MACRO_CLOCK_TOLERANCE)} continue
+    set old_net [[$buffer findITerm A] getNet]
+    set old_tap ""
+    foreach iterm [$old_net getITerms] {
+        if {[$iterm isOutputSignal]} { set old_tap [$iterm getInst] }
+    }
+    if {![dict exists $taps $old_tap]} continue
+    set added [expr {$now - [dict get $taps $old_tap]}]
+    lassign [$buffer getLocation] x y
+    set best ""
+    set best_miss [expr {abs($now - $centre) - $::env(ECO_MACRO_CLOCK_GAIN)}]
+    dict for {tap tap_latency} $taps {
+        lassign [$tap getLocation] tap_x tap_y
+        if {abs($tap_x - $x) + abs($tap_y - $y) > $::env(ECO_MACRO_TAP_REACH) * $dbu} continue
+        set miss [expr {abs($tap_latency + $added - $centre)}]
+        if {$miss < $best_miss} {
+            set best $tap
+            set best_miss $miss
+        }
+    }
+    if {$best eq ""} continue
+    lappend moved_nets {*}[move_buffer $buffer [[$best findITerm Y] getNet]]
+    lappend moved [list $buffer $old_net $now]
+    puts [format "eco: %s from %s to %s, %.1f ps off the centre of %.1f ps, expected %.1f" [$buffer getName] \
+        [$old_net getName] [[[$best findITerm Y] getNet] getName] [expr {$now - $centre}] $centre $best_miss]
+}
+if {[llength $moved]} {
+    route_nets $moved_nets $reports/violations_macro_clocks.rpt
+    set moved_nets {}
+    foreach item $moved {
+        lassign $item buffer old_net before
+        set after [macro_arrival $buffer]
+        puts [format "eco: %s now %.1f ps off the centre, %.1f before" [$buffer getName] \
+            [expr {$after - $centre}] [expr {$before - $centre}]]
+        if {abs($after - $centre) > abs($before - $centre)} {
+            lappend moved_nets {*}[move_buffer $buffer $old_net]
+            puts "eco: [$buffer getName] back on [$old_net getName]"
+        }
+    }
+    if {[llength $moved_nets]} {
+        route_nets $moved_nets $reports/violations_macro_clocks.rpt
+    }
+}
+
 # where the routed design stands
 # Hold is judged with scan enable free, as in the repairs before, so that shift paths count.
 extract_for_timing

@@ -135,7 +135,7 @@ dict for {bank ways} $bank_macros {
     set channel_high [expr {$right - $macro_width - $::env(MACRO_ROWS_HALO_X)}]
     set channel_width [expr {$channel_high - $channel_low - 2 * $::env(MACRO_PIN_WALL)}]
     set needed [expr {[dict get $unit_area "g_bank\[$bank\].u_bank"] / $::env(BANK_DENSITY)}]
-    set length [snap [expr {$needed / $channel_width}] 2.16]
+    set length [snap [expr {$needed / $channel_width}] $::env(BANK_REGION_STEP)]
     set mouth [expr {max($length - $bank_height, 0)}]
     if {$north} {
         set box [list $channel_low [expr {$bottom - $mouth}] $channel_high [expr {$bottom - $mouth + $length}]]

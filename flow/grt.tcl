@@ -19,6 +19,20 @@ file mkdir $reports
 # way into the pins along the macro walls.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     $::env(ROUTING_LAYER_ADJUSTMENT)
+
+# The payload bus takes nearly every M5 track over the two central macro columns, up to their
+# pin walls, and each pin of a wall reaches M5 by a via at the edge. A strip of M5 along every
+# pin wall is kept back from the global route, so that the pins' vias find tracks there.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set edge [expr {([$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]) / double($dbu)}]
+    set_global_routing_region_adjustment \
+        [list [expr {$edge - $::env(PIN_WALL_M5_STRIP)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {$edge + $::env(PIN_WALL_M5_STRIP)}] [expr {[$box yMax] / double($dbu)}]] \
+        -layer M5 -adjustment $::env(PIN_WALL_M5_ADJUSTMENT)
+}
 global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $reports/before_repair.txt

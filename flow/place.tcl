@@ -9,8 +9,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* ICG* DHL* DLL*}
 
+# spares
+source $::env(FLOW_DIR)/spares.tcl
+
+# The middle band is the fullest part of the core, so its units keep a site of room beside
+# each cell while they are placed.
+foreach unit $::env(PLACE_PADDED_UNITS) {
+    set_placement_padding -instances [get_cells $unit.*] -right $::env(PLACE_PADDING)
+}
+
 # first global placement
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -overflow $::env(PLACE_OVERFLOW)
 
 # scan chains
 source $::env(FLOW_DIR)/scan_stitch.tcl
@@ -80,6 +89,9 @@ report_failing_units $reports/failing_before_repair.txt
 repair_timing -setup
 detailed_placement
 optimize_mirroring
+foreach unit $::env(PLACE_PADDED_UNITS) {
+    set_placement_padding -instances [get_cells $unit.*] -right 0
+}
 check_placement -verbose
 
 # reports
