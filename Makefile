@@ -235,7 +235,12 @@ check-farthest-bank:
 runs/farthest_bank.rst:
 	@$(MAKE) --no-print-directory check-farthest-bank FARTHEST_BANK_EXCERPT=$(CURDIR)/$@
 
-checks: check-clock-tree check-slvt check-utilization check-farthest-bank
+# Spare cells: every placed cell within reach of a spare of each kind
+SPARE_REACH_LIMIT_UM ?= 30
+check-spares: $(OUT_DIR)/final.def
+	CHECK_DEF=$< SPARE_REACH_LIMIT_UM=$(SPARE_REACH_LIMIT_UM) CHECK_REPORT=$(OUT_DIR)/spares.txt python3 checks/spares.py
+
+checks: check-clock-tree check-slvt check-utilization check-farthest-bank check-spares
 
 # Request-to-grant latency of every bank in the bench's latency run, and with LATENCY_TABLE the
 # table as a run record, under the rules of the farthest-bank record

@@ -56,5 +56,12 @@ step floorplan-bad-case fails_with signal_layers make check-floorplan \
 step outline-bad-case fails_with frozen_outline make check-floorplan \
     CHECK_SETTINGS="flow/settings.mk tests/cases/floorplan_other_outline.mk"
 
+# spare cells on the final layout, and the check's bad case
+step spares make check-spares
+step spares-bad-case fails_with spare_reach make check-spares CASE=tests/cases/spares_sparse.mk
+
+# run records come from clean trees only
+step records-bad-case fails_with excerpt make check-farthest-bank CASE=tests/cases/farthest_bank_dirty_layout_tree.mk
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
