@@ -128,8 +128,16 @@ $(OUT_DIR)/eco.odb: $(OUT_DIR)/drt.odb FORCE
 
 $(OUT_DIR)/final.def $(OUT_DIR)/final.v $(OUT_DIR)/final.spef $(OUT_DIR)/final.sdc: $(OUT_DIR)/final.odb
 
+# A metal-only change takes the final layout of METAL_BASE and wires spare cells by METAL_EDITS.
+ifeq ($(METAL_BASE),)
 $(OUT_DIR)/final.odb: $(OUT_DIR)/eco.odb FORCE
 	$(call run_stage,final,$(final_inputs),$(PNR) flow/final.tcl,$@)
+else
+metal_inputs = $(METAL_BASE) $(METAL_EDITS) flow/metal_eco.tcl flow/clock_leaf.tcl flow/outputs.tcl flow/corners.tcl flow/reports.tcl \
+    constraints/func.sdc
+$(OUT_DIR)/final.odb: FORCE
+	$(call run_stage,metal,$(metal_inputs),METAL_BASE=$(METAL_BASE) METAL_EDITS=$(METAL_EDITS) $(PNR) flow/metal_eco.tcl,$@)
+endif
 
 # GDS: the final DEF with the cells' layouts; the register file has none and stays a black box.
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -170,7 +178,7 @@ views: $(OUT_DIR)/final.gds
 # the constraints that sign-off used
 check-views:
 	$(call own_check,checks/views.tcl,check_views,VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEF=$(VIEWS_LEF) \
-	    SIGNOFF_CONFIG=signoff/tufa_crt.toml CHECK_REPORT=$(OUT_DIR)/views.txt)
+	    SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) CHECK_REPORT=$(OUT_DIR)/views.txt)
 
 $(OUT_DIR)/place.def: $(OUT_DIR)/place.odb
 	$(PNR) flow/write_def.tcl > $(OUT_DIR)/write_def.log 2>&1
@@ -260,18 +268,63 @@ ci:
 
 # The whole sign-off run on the final layout, then our own checks. Every part runs, and the
 # target fails if any of them failed.
+SIGNOFF_CONFIG ?= signoff/tufa_crt.toml
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 OWN_CHECKS ?= sim4 check-latency check-scan check-floorplan check-views checks
 signoff: views
 	@status=0; \
-	signoff run signoff/tufa_crt.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	    > $(OUT_DIR)/signoff.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(OUT_DIR)/signoff.log || tail -20 $(OUT_DIR)/signoff.log; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
+
+# Metal-only change
+# The change's RTL and testbench edits are a patch in eco/, applied to a copy of the sources.
+# Its layout is this flow's final layout with spare cells wired in by eco/NAME.tcl, and it has
+# its own sign-off configuration. The own checks run on its copy and its layout; the floorplan
+# check stays with the base layout, whose placement the change keeps.
+ECO ?= waited
+ECO_DIR := build/eco/$(ECO)
+ECO_SOURCES := $(ECO_DIR)/src
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_CONFIG := signoff/tufa_crt_$(ECO).toml
+eco_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCES)/design.json"))$(1)))')
+ECO_MAKE = $(MAKE) --no-print-directory OUT=$(ECO_FLOW) METAL_BASE=$(OUT_DIR)/final.odb METAL_EDITS=eco/$(ECO).tcl \
+    RTL_FILES="$(call eco_files,["files"])" BENCH_DIR=$(ECO_DIR)/bench \
+    BENCH_RTL="$(filter $(ECO_SOURCES)/rtl/%,$(call eco_files,["files"]))" \
+    BENCH_TB="$(call eco_files,["bench"]["files"])" SIGNOFF_CONFIG=$(ECO_CONFIG) \
+    SIGNOFF_OUT=build/signoff/$(ECO) CHECK_RECORD=$(OUT_DIR)/floorplan.txt
+.PHONY: eco-sources eco-synth eco-layout eco-views eco-signoff eco-equiv eco-bench
+
+$(ECO_SOURCES)/design.json: eco/$(ECO).patch design.json $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv)
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb design.json $(ECO_SOURCES)/
+	patch -s -p1 -d $(ECO_SOURCES) < eco/$(ECO).patch
+	python3 -c 'import json, sys; \
+	    path = "$(ECO_SOURCES)/design.json"; d = json.load(open(path)); \
+	    moved = lambda names: ["$(ECO_SOURCES)/" + name for name in names]; \
+	    d["files"] = moved(d["files"]); d["bench"]["files"] = moved(d["bench"]["files"]); \
+	    d["model"] = "$(ECO_SOURCES)/" + d["model"]; \
+	    json.dump(d, open(path, "w"), indent=2)'
+
+eco-sources: $(ECO_SOURCES)/design.json
+eco-synth: eco-sources
+	$(ECO_MAKE) synth
+eco-layout: eco-synth final
+	$(ECO_MAKE) gds
+eco-views: eco-synth final
+	$(ECO_MAKE) views
+eco-bench: eco-sources
+	$(ECO_MAKE) bench
+eco-equiv: eco-layout
+	$(ECO_MAKE) equiv EQUIV_STAGE=final
+eco-signoff: eco-synth final
+	$(ECO_MAKE) signoff OWN_CHECKS="sim4 check-latency check-scan check-views checks"
 
 # Picture of a layout's cells and macros; doc/layout.png is the final one, committed for the README.
 PICTURE_STAGE ?= final
