@@ -243,11 +243,69 @@ it from.
 Scan
 ----
 
-Every flop is on one of 16 scan chains, 15 on ``clk`` and chain 15 on ``hclk``.
+Every flop of the logic is on one of 16 scan chains, 15 on ``clk`` and chain 15
+on ``hclk``. The spare flops are not.
 The chip's tester drives ``scan_en`` high to shift. The chains invert, because
 ASAP7's scan flop has only an inverted output. The register-file macros are not
 tested by scan: with ``scan_en`` high their read and write enables are held
 low.
+
+Spare cells
+-----------
+
+The layout holds 60 groups of spare cells for metal-only changes, one at each
+point of a 20 um grid (6 columns, 10 rows) over the core, moved at most 10 um
+off the point to clear the macros, the pin-wall strips and the payload strips.
+Every group has the same 26 cells, so the block holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - Flop
+     - ``DFFHQNx1``
+     - 240
+   * - Flop with set and reset
+     - ``DFFASRHQNx1``
+     - 60
+   * - AOI22, AO22, OAI22
+     - ``AOI22xp5``, ``AO22x1``, ``OAI22xp5``
+     - 240, 120, 120
+   * - AOI21, OAI21
+     - ``AOI21xp5``, ``OAI21xp5``
+     - 60 each
+   * - NAND2, NOR2
+     - ``NAND2xp5``, ``NOR2xp33``
+     - 120 each
+   * - XOR2
+     - ``XOR2xp5``
+     - 60
+   * - Inverter, buffers
+     - ``INVx2``, ``BUFx2``, ``BUFx4``
+     - 120, 60, 60
+   * - Ties
+     - ``TIELOx1``, ``TIEHIx1``
+     - 60 each
+
+A spare is named ``spare_rRR_cCC_KIND`` after its grid row and column (for
+example ``spare_r03_c04_aoi22_1``). Its inputs, a flop's clock included, are
+on the group's low tie net ``spare_rRR_cCC_lo``, and the reset flop's set and
+reset on ``spare_rRR_cCC_hi``. Outputs are open. A spare is free while its
+first input is still on the tie net. The spare flops are off the clock tree
+and out of the scan chains. The largest distance from a placed cell to the
+nearest spare of each kind is in the plan.
+
+A metal-only change is a Tcl file in ``eco/`` that ``flow/metal_eco.tcl`` runs
+on the final database of the release it changes. The file finds cells and nets
+by query and connects spare pins with ``wire_pin``, ``new_net`` and
+``clock_pin``, which puts a spare flop's clock on the nearest leaf of the
+ungated ``clk`` tree. The stage stops if any cell was added, moved or resized,
+and routes again only the nets whose pins changed. The ECO's own sign-off
+configuration then compares the result with the release's layout, and
+equivalence is proved against the changed RTL. A change that needs a cell kind
+which no nearby group has left needs new base layers.
 
 Waiting-table sizing
 --------------------

@@ -611,22 +611,111 @@ of about 50 um. In the west half the left column stands at the die edge and the
 right one at the centre line, and in the east half the other way round, so the
 two inner columns abut at the centre line under the payload bus. Way 0 and way 1 are the north and south macros of
 the west column, ways 2 and 3 those of the east column. The bank's logic is
-held to a region in the channel next to the middle band, at 68% density, and
+held to a region in the channel next to the middle band, at 67% density, and
 the rest of the channel is free for the units of the middle band.
 
 The middle band between the north and south banks holds the waiting table as
 two rows of facing macro pairs (macros 0 to 3 west of the centre, 4 to 7 east),
-the ingress and crossbar against the west pins, the slot allocator, the
-scheduler with its bitmaps, the grant output, and the CSR block and statistics
-against the east pins. The west banks are near the crossbar and far from the
-grant port, and the east banks the other way round, so the path from crossbar
-to grant is about equally long for every bank. Each hop of up to 230 um has a
-cycle of its own. Requests and results cross the payload band on M4 and M6 at
-right angles to the bus.
+the ingress and crossbar against the west pins, the slot allocator, the grant
+output, and the CSR block and statistics against the east pins. The west banks
+are near the crossbar and far from the grant port, and the east banks the other
+way round, so the path from crossbar to grant is about equally long for every
+bank. Each hop of up to 230 um has a cycle of its own. Requests and results
+cross the payload band on M4 and M6 at right angles to the bus.
+
+The scheduler and its bitmaps sit in the north half, around the payload
+stage's strip and along the north edge of the band. The band has no room for
+them. Its free area is about 5,060 um\ :sup:`2`, or 3,290 um\ :sup:`2` of cells
+at 65%, while the units that stand there with the scheduler need 5,764
+um\ :sup:`2` (the scheduler 2,154, the waiting table's logic 912, the slot
+allocator 863, the grant output 531, the crossbar 450 and the rest 854). When
+trial Q held the scheduler to the band with a fence, the waiting table's logic
+and the crossbar were pushed out into the strips, the band filled to only 46%
+around the scheduler, and placement ended 84.5 ps short (TNS -1,352 ps, against
++42.2 ps without the fence), mostly on paths inside the scheduler and from the
+waiting table into it. Left free, placement spreads the scheduler over the
+north half, where its gated groups are the latest clock sinks, and the clock
+tree evens them out.
 
 Region densities are budgeted at 65% or less. Each macro input needs hold
 padding (the macro's 50 ps hold, derated), so a 2 um strip along every pin wall
-is kept free of logic for hold buffers.
+is kept free of logic for hold buffers. The payload bus takes nearly every M5 track
+over the two central macro columns, and each pin reaches M5 through a via at
+the wall, so global routing keeps 60% of M5 back in a 2 um strip along every
+pin wall.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries 60 groups of spare cells for metal-only changes, one at
+each point of a 20 um grid of 6 columns and 10 rows over the core. A group is
+placed at its grid point, or at the nearest free spot within 10 um of it, on
+two rows. It stays 2 um from the macros, 3 um from the pin-wall strips and out
+of the payload strips. The write data of a macro pair runs along the pin wall
+between the two macros' pins, which makes the channel in front of a wall the
+most crowded place for wires. The groups are placed and fixed before global
+placement, so the logic is placed round them, and repair and the clock tree
+leave them alone (they are marked dont_touch).
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``DFFHQNx1``
+     - 4
+     - added register bit
+   * - ``DFFASRHQNx1``
+     - 1
+     - register with a set or reset
+   * - ``AOI22xp5``
+     - 4
+     - hold-or-load mux of an added register (QN fed back), read mux
+   * - ``AO22x1``
+     - 2
+     - non-inverting select
+   * - ``OAI22xp5``
+     - 2
+     - read mux of a FIFO or register file, two entries a gate
+   * - ``AOI21xp5``, ``OAI21xp5``
+     - 1 each
+     - changed condition
+   * - ``NAND2xp5``, ``NOR2xp33``
+     - 2 each
+     - changed condition, mux trees
+   * - ``XOR2xp5``
+     - 1
+     - parity, compare, count
+   * - ``INVx2``, ``BUFx2``, ``BUFx4``
+     - 2, 1, 1
+     - polarity, fanout, a long new net
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - hold the group's inputs
+
+The mix follows the changes that a late fix of this design is likely to need.
+Most such fixes add or change a field of a result or response word, which
+passes through lane registers and the grant FIFO, so they need a register with
+a hold mux at every stage it crosses and a read mux across the FIFO's
+entries. The library has no MUX2, so a hold mux is an AOI22 with the flop's QN
+fed back, and a read mux is a tree of OAI22, NOR2 and NAND2. One bit added to
+the grant word takes 16 flops, 17 AOI22 and AO22, 7 OAI22 and about 10 smaller
+gates, which four neighbouring groups hold. A changed decision in a bank or
+the scheduler needs a few AOI, OAI, NAND and NOR gates, and a parity or
+counter fix an XOR. The grid's pitch keeps every placed cell within about 30
+um of a spare of each kind (``make check-spares`` measures it on the final
+layout).
+
+Each group has its own TIELO and TIEHI. Every gate input, every flop's data
+input and every flop's clock is tied low (net ``spare_rRR_cCC_lo``), and the
+set and reset inputs of the reset flop are tied high (``spare_rRR_cCC_hi``).
+The outputs are left open. The spare flops are not on the clock tree, so
+they load no leaf and draw no clock power while unused. A metal
+change connects a flop that it uses to the nearest leaf net of the ungated
+``clk`` tree, and with an explicit hold mux the flop then works like a gated
+register. The spare flops are plain flops, not scan flops, so they stay out of
+the scan chains, and a register that a metal change adds is not scanned.
 
 Power
 -----
