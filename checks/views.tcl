@@ -76,8 +76,19 @@ verdict [expr {[dict size $ports] > 0}] netlist "[dict size $ports] ports of tuf
 if {![dict size $ports]} finish
 
 # sign-off's modes, allowances and assumed supply feed points
-# The configuration is read table by table, which is all that these few keys need.
+# The configuration and the files it includes are read table by table, which is all that these
+# few keys need.
 set config [text_of $::env(SIGNOFF_CONFIG)]
+if {[regexp -line {^include\s*=\s*\[(.*)\]} $config -> included]} {
+    foreach path [regexp -all -inline {"[^"]+"} $included] {
+        set path [string trim $path \"]
+        if {![file exists $path]} {
+            verdict 0 config "$path, which $::env(SIGNOFF_CONFIG) includes, is missing"
+            finish
+        }
+        append config \n [text_of $path]
+    }
+}
 set tables {}
 foreach line [split $config \n] {
     if {[regexp {^\[\[?([\w.]+)\]\]?\s*$} $line -> table]} {
