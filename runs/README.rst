@@ -203,6 +203,26 @@ deck judged.
      - 0 (0)
      - 12,861
      - PASS (``--release``)
+   * - 012
+     - ``ba46e39``, clean checkout
+     - GDS
+     - +31
+     - 0
+     - +6
+     - 0
+     - 0 (0)
+     - 13,140
+     - PASS (view check failed)
+   * - 013
+     - ``f7e6a43``, clean checkout, release 1.2
+     - GDS
+     - +31
+     - 0
+     - +6
+     - 0
+     - 0 (0)
+     - 13,140
+     - PASS
 
 Records
 -------
@@ -221,6 +241,9 @@ Records
 * ``006-clock-tree-fences-and-release-1.1.rst``: what held the skew, the
   fences removed before the tree, the tree repairs before and after routing,
   the middle band's density, and the release run.
+* ``007-spares-and-release-1.2.rst``: the spare cells, the routing at the
+  central pin walls, the macro clocks after routing, the scheduler trial, and
+  runs 012 and 013 with the release run.
 * ``latency_table.rst`` and ``farthest_bank.rst``: the per-bank latency table
   and the farthest-bank timing excerpt of the release run, written by
   ``make runs/latency_table.rst RUN=...`` and ``make runs/farthest_bank.rst

@@ -1,13 +1,13 @@
-.. Written by the farthest-bank check (make runs/farthest_bank.rst). Do not edit.
+.. Written by the farthest-bank check (make runs/farthest_bank.rst RUN=013). Do not edit.
 
 Farthest-bank paths
 ===================
 
-Layout ``/var/cache/release2/build/flow/final.odb`` (written 2026-12-22 22:27 UTC), from the tree ``/var/cache/release2``, which stood at commit
-``500c283`` with 2 uncommitted changes when the check ran. Its timing was read with
-parasitics extracted afresh, the OCV derates and the constraints of ``func.sdc``.
-The farthest bank from the crossbar is ``g_bank[2].u_bank``, 149 um away (between the centres
-of their registers).
+Run 013: the layout ``build/flow/final.odb`` (written 2026-12-23 06:40 UTC) of commit ``f7e6a43``,
+checked in the same tree, which had no uncommitted changes.
+Its timing was read with parasitics extracted afresh, the OCV derates and the constraints of
+``func.sdc``. The farthest bank from the crossbar is ``g_bank[2].u_bank``,
+147 um away (between the centres of their registers).
 
 Worst setup path of each stage at the slow corner (ps). Wire is the sum of net delays and
 cell the sum of arc delays from the launching clock pin or input port.
@@ -23,92 +23,92 @@ cell the sum of arc delays from the launching clock pin or input port.
      - Startpoint
      - Endpoint
    * - request port to ingress
-     - 21.6
-     - 382.9
+     - 38.4
+     - 369.4
      - 2.3 (1%)
-     - 380.6 (99%)
-     - ``req_data[10]``
-     - ``u_ingress.head_bank_q[0][1]$_DFFE_PP_/D``
+     - 367.1 (99%)
+     - ``req_data[9]``
+     - ``u_ingress.head_bank_q[0][0]$_DFFE_PP_/D``
    * - ingress to crossbar, lane A
-     - 132.1
-     - 621.0
-     - 64.4 (10%)
-     - 556.6 (90%)
-     - ``u_ingress.read_q[0]$_SDFF_PP0_/QN``
-     - ``u_xbar.lane_a[34]$_DFF_P_/D``
+     - 155.3
+     - 605.4
+     - 18.5 (3%)
+     - 586.9 (97%)
+     - ``u_ingress.count_q[0][0]$_SDFF_PP0_/QN``
+     - ``u_xbar.lane_a[50]$_DFF_P_/D``
    * - crossbar to bank input, lane A
-     - 191.5
-     - 527.7
-     - 26.2 (5%)
-     - 501.5 (95%)
+     - 110.2
+     - 623.2
+     - 21.0 (3%)
+     - 602.2 (97%)
      - ``u_xbar.lane_a_bank[2]$_SDFF_PP0_/QN``
-     - ``g_bank[2].u_bank.op2_q[72]$_DFF_P_/D``
+     - ``g_bank[2].u_bank.op2_q[6]$_DFF_P_/D``
    * - bank input to macros
-     - 360.8
-     - 375.4
-     - 18.5 (5%)
-     - 356.9 (95%)
+     - 315.6
+     - 403.6
+     - 10.1 (3%)
+     - 393.5 (97%)
      - ``g_bank[2].u_bank.op2_q[91]$_SDFF_PP0_/QN``
      - ``g_bank[2].u_bank.g_way[2].u_ram.u_macro/ren_in``
    * - bank result to merge, lane A
-     - 247.7
-     - 488.5
-     - 23.4 (5%)
-     - 465.1 (95%)
-     - ``g_bank[2].u_bank.update_q[109]$_DFF_P_/QN``
+     - 203.7
+     - 532.7
+     - 42.9 (8%)
+     - 489.8 (92%)
+     - ``g_bank[2].u_bank.update_q[110]$_SDFF_PP0_/QN``
      - ``u_merge.lane_a_q[96]$_DFF_P_/D``
    * - merge to scheduler
-     - 310.5
-     - 431.5
-     - 36.6 (8%)
-     - 394.9 (92%)
-     - ``u_merge.halted$_DFFE_PP_/QN``
-     - ``u_sched.halted_q$_SDFF_PP0_/D``
+     - 361.1
+     - 353.7
+     - 30.8 (9%)
+     - 322.9 (91%)
+     - ``u_merge.lane_a_q[47]$_DFF_P_/QN``
+     - ``u_sched.clear_q[3]$_DFF_P_/D``
    * - merge to grant output
-     - 155.3
-     - 591.7
-     - 16.5 (3%)
-     - 575.2 (97%)
+     - 149.4
+     - 607.4
+     - 13.4 (2%)
+     - 594.0 (98%)
      - ``u_merge.lane_a_q[108]$_DFF_P_/QN``
-     - ``u_gnt_out.storage_q[13][17]$_DFFE_PP_/D``
+     - ``u_gnt_out.stored_q$_SDFF_PP0_/D``
    * - grant output to port
-     - 147.9
-     - 266.8
-     - 5.0 (2%)
-     - 261.8 (98%)
-     - ``u_gnt_out.out_data_q[33]$_DFFE_PP_/QN``
-     - ``gnt_data[33]``
+     - 173.3
+     - 231.9
+     - 3.5 (2%)
+     - 228.4 (98%)
+     - ``u_gnt_out.out_data_q[28]$_DFFE_PP_/QN``
+     - ``gnt_data[28]``
    * - return port to ingress
-     - 8.3
-     - 315.2
-     - 1.1 (0%)
-     - 314.1 (100%)
-     - ``ret_data[11]``
-     - ``u_ingress.entry_q[1][111]$_DFFE_PP_/D``
+     - 36.4
+     - 288.5
+     - 1.2 (0%)
+     - 287.3 (100%)
+     - ``ret_data[10]``
+     - ``u_ingress.entry_q[1][50]$_DFFE_PP_/D``
    * - ingress to crossbar, lane B
-     - 175.2
-     - 554.1
-     - 18.5 (3%)
-     - 535.6 (97%)
-     - ``u_ingress.read_q[1]$_SDFF_PP0_/QN``
-     - ``u_xbar.lane_b[54]$_DFF_P_/D``
+     - 249.0
+     - 498.4
+     - 10.1 (2%)
+     - 488.3 (98%)
+     - ``u_ingress.count_q[0][0]$_SDFF_PP0_/QN``
+     - ``u_xbar.lane_b_bank[3]$_SDFF_PP0_/D``
    * - crossbar to bank input, lane B
-     - 214.9
-     - 503.2
-     - 18.5 (4%)
-     - 484.7 (96%)
-     - ``u_xbar.lane_b[69]$_DFF_P_/QN``
-     - ``g_bank[2].u_bank.op2_q[69]$_DFF_P_/D``
+     - 176.8
+     - 553.0
+     - 15.8 (3%)
+     - 537.2 (97%)
+     - ``u_xbar.lane_b[2]$_DFF_P_/QN``
+     - ``g_bank[2].u_bank.op2_q[2]$_DFF_P_/D``
    * - bank result to merge, lane B
-     - 435.2
-     - 325.8
-     - 6.3 (2%)
-     - 319.5 (98%)
+     - 252.2
+     - 501.0
+     - 20.7 (4%)
+     - 480.3 (96%)
      - ``g_bank[2].u_bank.update_q[110]$_SDFF_PP0_/QN``
-     - ``u_merge.lane_b_q[110]$_DFF_P_/D``
+     - ``u_merge.lane_b_q[38]$_DFF_P_/D``
 
-The least hold slack at the slow corner is 47.7 ps (request port to ingress).
-The least hold slack at the fast corner is 16.0 ps (ingress to crossbar, lane A).
+The least hold slack at the slow corner is 41.7 ps (return port to ingress).
+The least hold slack at the fast corner is 6.9 ps (return port to ingress).
 
 Check result: PASS. The full report is
-``/var/cache/release2-build/flow/farthest_bank.txt``.
+``build/flow/farthest_bank.txt``.

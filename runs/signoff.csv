@@ -19,16 +19,16 @@ tufa_crt,bench_wake_bank_req_per_kcycle,247
 tufa_crt,bench_wake_bank_wakes_per_kcycle,236
 tufa_crt,bench_wake_share_req_per_kcycle,937
 tufa_crt,bench_wake_share_wakes_per_kcycle,62
-tufa_crt,cell_area_um2,12861
+tufa_crt,cell_area_um2,13139.6
 tufa_crt,core_area_um2,28575.9
 tufa_crt,die_area_um2,28575.9
 tufa_crt,excepted_endpoints,272
 tufa_crt,exceptions,14
-tufa_crt,hold_slack_ns,0.012816
+tufa_crt,hold_slack_ns,0.005404
 tufa_crt,max_delays_ns,5.833
 tufa_crt,period_ns,0.833
-tufa_crt,power_mw,102.609
-tufa_crt,setup_slack_ns,0.010175
+tufa_crt,power_mw,102.684
+tufa_crt,setup_slack_ns,0.035313
 tufa_crt,synth_cells,72899
 tufa_crt,timed_endpoints,67258
-tufa_crt,wire_length_um,796430
+tufa_crt,wire_length_um,803748
