@@ -210,3 +210,19 @@ sign-off figures equal run 012's, and every own check passed:
 It wrote ``runs/signoff.csv``, and the latency table and the farthest-bank
 excerpt were written from the same checkout at ``f7e6a43`` with no uncommitted
 changes (``RUN=013``).
+
+Run 015
+-------
+
+Run 015 is the release run, ``signoff run --release``, on the build of run 013
+from its checkout moved to ``8622b3e``, the commit that records run 013. The
+commits between ``f7e6a43`` and it change records and documents only, so the
+build is the one that those files describe. ``record`` held the layout to the
+figures that run 013 had written:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  record       35 of 35 items passed
+   SIGNOFF PASS tufa_crt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+

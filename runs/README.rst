@@ -223,6 +223,16 @@ deck judged.
      - 0 (0)
      - 13,140
      - PASS
+   * - 015
+     - ``8622b3e``, the build of run 013, release run
+     - GDS (run 013's)
+     - +31
+     - 0
+     - +6
+     - 0
+     - 0 (0)
+     - 13,140
+     - PASS (``--release``)
 
 Records
 -------
@@ -243,7 +253,7 @@ Records
   the middle band's density, and the release run.
 * ``007-spares-and-release-1.2.rst``: the spare cells, the routing at the
   central pin walls, the macro clocks after routing, the scheduler trial, and
-  runs 012 and 013 with the release run.
+  runs 012 and 013, and the release run 015.
 * ``latency_table.rst`` and ``farthest_bank.rst``: the per-bank latency table
   and the farthest-bank timing excerpt of the release run, written by
   ``make runs/latency_table.rst RUN=...`` and ``make runs/farthest_bank.rst
