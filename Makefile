@@ -298,7 +298,7 @@ ECO_MAKE = $(MAKE) --no-print-directory OUT=$(ECO_FLOW) METAL_BASE=$(OUT_DIR)/fi
     BENCH_RTL="$(filter $(ECO_SOURCES)/rtl/%,$(call eco_files,["files"]))" \
     BENCH_TB="$(call eco_files,["bench"]["files"])" SIGNOFF_CONFIG=$(ECO_CONFIG) \
     SIGNOFF_OUT=build/signoff/$(ECO) CHECK_RECORD=$(OUT_DIR)/floorplan.txt
-.PHONY: eco-sources eco-synth eco-layout eco-views eco-signoff eco-equiv eco-bench
+.PHONY: eco-sources eco-synth eco-layout eco-views eco-signoff eco-bench
 
 $(ECO_SOURCES)/design.json: eco/$(ECO).patch design.json $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv)
 	rm -rf $(ECO_SOURCES)
@@ -321,8 +321,6 @@ eco-views: eco-synth final
 	$(ECO_MAKE) views
 eco-bench: eco-sources
 	$(ECO_MAKE) bench
-eco-equiv: eco-layout
-	$(ECO_MAKE) equiv EQUIV_STAGE=final
 eco-signoff: eco-synth final
 	$(ECO_MAKE) signoff OWN_CHECKS="sim4 check-latency check-scan check-views checks"
 

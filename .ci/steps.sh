@@ -63,5 +63,10 @@ step spares-bad-case fails_with spare_reach make check-spares CASE=tests/cases/s
 # run records come from clean trees only
 step records-bad-case fails_with excerpt make check-farthest-bank CASE=tests/cases/farthest_bank_dirty_layout_tree.mk
 
+# the metal-only change on the final layout: its netlist against the changed RTL, and the base
+# layers against the final layout
+step metal-change make eco-layout
+step metal-change-checks signoff run signoff/tufa_crt_waited.toml --only equiv,rtl,frozen --out build/signoff/ci-metal
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
