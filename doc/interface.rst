@@ -180,6 +180,10 @@ output.
    * - 53:38
      - ``tag``
      - Request tag
+   * - 54
+     - ``waited``
+     - 1 when the response was decided at a wake of the waiting request, 0
+       when the request was decided on arrival (see Returns and wakes)
 
 .. list-table:: Grant status
    :header-rows: 1
@@ -277,6 +281,46 @@ does not fit (8 + 4 > 10). The request for 1 would fit, but it waits behind the
 head and gets no response. A return of 3 then brings the credit to 5. The head
 is granted (9), then the request for 1 (10), and the request for 2 does not fit
 and waits at the head.
+
+The ``waited`` bit of a grant tells the source whether its request was queued.
+A request that is decided on arrival is answered with ``waited`` = 0, whatever
+its status. A request that was queued is answered by its wake with
+``waited`` = 1, and the status is ``GRANT``, ``VC_LIMIT`` (the limit was lowered
+under it) or ``ECC`` (the wake met an uncorrectable error in its record or its
+context).
+
+For example, a context at its limit of two units holds one waiting request for
+one unit, and a return of two units lets it fit. In a quiet tracker (see Order
+and timing) a second request for one unit that is transferred up to 16 cycles
+after the return takes the request lane ahead of the head's wake. It is queued
+behind the head and later granted with ``waited`` = 1. One transferred 17 or
+more cycles after the return finds the list just emptied and is granted on
+arrival with ``waited`` = 0.
+
+The value follows from the order of effect, which is fixed except in these
+cases, where either value can be seen:
+
+* A request and a return of its context in the same cycle, while its list is
+  empty, or a later return while the request is held at the crossbar. The
+  return can let the request fit on arrival (``waited`` = 0) or wake it after it
+  was queued (``waited`` = 1). The status is ``GRANT`` in both.
+* A request whose context has woken requests whose responses have not all left
+  the grant port within 10 cycles of its transfer. The request can find the list
+  already empty (``waited`` = 0) or be queued behind the wakes (``waited`` = 1),
+  and it is granted in both. In a quiet tracker the order below fixes it.
+* A request transferred while a ``VC_LIMIT`` write of its VC takes effect,
+  where the order is free (see Order and timing), if its amount is above the
+  new limit and it must wait under the old one. It is rejected with
+  ``VC_LIMIT`` on arrival (``waited`` = 0) or at its wake (``waited`` = 1).
+* Near a full list or table, a request that is rejected with ``PENDING_FULL``
+  or ``WAITQ_FULL`` instead of being queued, as described above. A reject always
+  has ``waited`` = 0.
+* After a halt, an ``ECC`` response to a request accepted before the halt can
+  have either value, since the error may have been met on arrival or at the
+  wake.
+
+Wakes of other contexts, in the same bank or not, change the ``waited`` bit of a
+request only through the ways of its set and the slots of the waiting table.
 
 Order and timing
 ----------------
