@@ -297,7 +297,7 @@ ECO_MAKE = $(MAKE) --no-print-directory OUT=$(ECO_FLOW) METAL_BASE=$(OUT_DIR)/fi
     RTL_FILES="$(call eco_files,["files"])" BENCH_DIR=$(ECO_DIR)/bench \
     BENCH_RTL="$(filter $(ECO_SOURCES)/rtl/%,$(call eco_files,["files"]))" \
     BENCH_TB="$(call eco_files,["bench"]["files"])" SIGNOFF_CONFIG=$(ECO_CONFIG) \
-    SIGNOFF_OUT=build/signoff/$(ECO) CHECK_RECORD=$(OUT_DIR)/floorplan.txt
+    SIGNOFF_OUT=build/signoff/$(ECO) CHECK_RECORD=$(OUT_DIR)/floorplan.txt SCAN_CHAIN_FILE=$(OUT_DIR)/scan_chains.txt
 .PHONY: eco-sources eco-synth eco-layout eco-views eco-signoff eco-bench
 
 $(ECO_SOURCES)/design.json: eco/$(ECO).patch design.json $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv)

@@ -184,6 +184,13 @@ proc spare_flop {anchor} {
 set waited_flop [insts_matching "u_merge.lane_a_q\\\[42\\\]*"]
 set not_waited [[$waited_flop findITerm QN] getNet]
 
+# The flag's complement fans out to 17 spares over about 40 um, more than the lane's flop can
+# drive within the slew limit, so a spare buffer near the FIFO's bit 53 carries it.
+set flag_buffer [spare_near buf1 [insts_matching "u_gnt_out.storage_q\\\[7\\\]\\\[53\\\]*"]]
+give_output $flag_buffer
+wire_pin $flag_buffer A $not_waited
+set not_waited [output_of $flag_buffer]
+
 # FIFO storage
 # Entry i: D = AOI22(write, not waited, hold, QN), so the flop holds the bit itself.
 set entry_q {}

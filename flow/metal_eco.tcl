@@ -59,7 +59,7 @@ proc new_net {name} {
     return $net
 }
 # The spare flops' clocks are tied low, so a flop that is put to use joins the nearest leaf net
-# of the ungated tree of the clock.
+# of the ungated tree of the clock: a net that drives flops, not clock gates.
 source $::env(FLOW_DIR)/clock_leaf.tcl
 proc clock_leaf_near {inst_name port} {
     set inst [find_inst $inst_name]
@@ -74,7 +74,7 @@ proc clock_leaf_near {inst_name port} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set master [[$iterm getInst] getMaster]
-            if {![$master isSequential] || [$master isBlock]} continue
+            if {![string match *DFF* [$master getName]] && ![string match SDF* [$master getName]]} continue
             incr sinks
             set box [[$iterm getInst] getBBox]
             set reach [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
