@@ -233,6 +233,16 @@ deck judged.
      - 0 (0)
      - 13,140
      - PASS (``--release``)
+   * - 014
+     - ``263565b``, clean checkout, the waited change
+     - GDS (metal only)
+     - -184 (sign-off)
+     - not read
+     - +5 (sign-off)
+     - 0
+     - 0 (0)
+     - 13,140
+     - FAIL: slack, electrical
 
 Records
 -------
@@ -254,6 +264,8 @@ Records
 * ``007-spares-and-release-1.2.rst``: the spare cells, the routing at the
   central pin walls, the macro clocks after routing, the scheduler trial, and
   runs 012 and 013, and the release run 015.
+* ``008-waited-metal-change-and-release-1.3.rst``: the waited bit made in
+  spare cells on release 1.2's layout, and why run 014 missed timing.
 * ``latency_table.rst`` and ``farthest_bank.rst``: the per-bank latency table
   and the farthest-bank timing excerpt of the release run, written by
   ``make runs/latency_table.rst RUN=...`` and ``make runs/farthest_bank.rst
