@@ -34,7 +34,7 @@ Run 008
 -------
 
 Run 008 took commit ``3089c1e`` to GDS (0 router violations, setup +39.2 ps and
-hold +6.4 ps at the ECO stage, eqcheck equivalent) and through ``make signoff``.
+hold +6.4 ps at the ECO stage, proved equivalent) and through ``make signoff``.
 Every check passed but these:
 
 .. code-block:: text
