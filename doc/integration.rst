@@ -256,7 +256,7 @@ Spare cells
 The layout holds 60 groups of spare cells for metal-only changes, one at each
 point of a 20 um grid (6 columns, 10 rows) over the core, moved at most 10 um
 off the point to clear the macros, the pin-wall strips and the payload strips.
-Every group has the same 26 cells, so the block holds:
+Every group has the same 30 cells, so the block holds:
 
 .. list-table::
    :header-rows: 1
@@ -271,14 +271,14 @@ Every group has the same 26 cells, so the block holds:
      - ``DFFASRHQNx1``
      - 60
    * - AOI22, AO22, OAI22
-     - ``AOI22xp5``, ``AO22x1``, ``OAI22xp5``
-     - 240, 120, 120
+     - ``AOI22xp5``, ``AO22x1``, ``OAI22x1``
+     - 240, 120, 240
    * - AOI21, OAI21
      - ``AOI21xp5``, ``OAI21xp5``
      - 60 each
    * - NAND2, NOR2
-     - ``NAND2xp5``, ``NOR2xp33``
-     - 120 each
+     - ``NAND2x1``, ``NOR2x1``
+     - 120, 180
    * - XOR2
      - ``XOR2xp5``
      - 60

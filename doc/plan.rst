@@ -675,14 +675,14 @@ leave them alone (they are marked dont_touch).
    * - ``AO22x1``
      - 2
      - non-inverting select
-   * - ``OAI22xp5``
-     - 2
+   * - ``OAI22x1``
+     - 4
      - read mux of a FIFO or register file, two entries a gate
    * - ``AOI21xp5``, ``OAI21xp5``
      - 1 each
      - changed condition
-   * - ``NAND2xp5``, ``NOR2xp33``
-     - 2 each
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 3
      - changed condition, mux trees
    * - ``XOR2xp5``
      - 1
@@ -701,9 +701,14 @@ a hold mux at every stage it crosses and a read mux across the FIFO's
 entries. The library has no MUX2, so a hold mux is an AOI22 with the flop's QN
 fed back, and a read mux is a tree of OAI22, NOR2 and NAND2. One bit added to
 the grant word takes 16 flops, 17 AOI22 and AO22, 7 OAI22 and about 10 smaller
-gates, which four neighbouring groups hold. A changed decision in a bank or
-the scheduler needs a few AOI, OAI, NAND and NOR gates, and a parity or
-counter fix an XOR. The grid's pitch keeps every placed cell within about 30
+gates. The read mux sits between the FIFO's read pointer and its next
+register, so it must fit in two neighbouring groups, in gates that drive a
+hop of 20 um. Release 1.2 had two OAI22xp5, two NAND2xp5 and two NOR2xp33 in
+a group, so the first metal change (run 014) spread its read mux over five
+groups and missed setup by 183.5 ps. From release 1.2.1 a group has four
+OAI22x1, two NAND2x1 and three NOR2x1, which add 0.64 um2 to it. A changed
+decision in a bank or the scheduler needs a few AOI, OAI, NAND and NOR gates,
+and a parity or counter fix an XOR. The grid's pitch keeps every placed cell within about 30
 um of a spare of each kind (``make check-spares`` measures it on the final
 layout).
 
