@@ -640,9 +640,13 @@ tree evens them out.
 Region densities are budgeted at 65% or less. Each macro input needs hold
 padding (the macro's 50 ps hold, derated), so a 2 um strip along every pin wall
 is kept free of logic for hold buffers. The payload bus takes nearly every M5 track
-over the two central macro columns, and each pin reaches M5 through a via at
-the wall, so global routing keeps 60% of M5 back in a 2 um strip along every
-pin wall.
+over the two central macro columns, so global routing keeps 60% of M5 back in
+a 2 um strip along every pin wall. The M5 track right over the pins is blocked.
+Where two neighbouring pins both climbed to it, their via pads stood too close
+for the M5 end-of-line rule, and on the second spare base (trial X) detailed
+routing left 17 such violations, which four rounds of rerouting did not clear.
+With the track blocked, the pins leave on M4 and climb a few tracks out, and
+trial Z routed with no violation.
 
 Spare cells
 ~~~~~~~~~~~

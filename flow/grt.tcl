@@ -33,6 +33,18 @@ foreach inst [[ord::get_db_block] getInsts] {
             [expr {$edge + $::env(PIN_WALL_M5_STRIP)}] [expr {[$box yMax] / double($dbu)}]] \
         -layer M5 -adjustment $::env(PIN_WALL_M5_ADJUSTMENT)
 }
+
+# Two neighbouring pins that both climb to the M5 track right over the wall leave their via
+# pads too close for its end-of-line rule, and the detailed router seldom undoes that choice.
+# That track is blocked along every pin wall, so the pins leave on M4 and climb further out.
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set pin_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] - round(0.012 * $dbu) : [$box xMin] + round(0.012 * $dbu)}]
+    odb::dbObstruction_create [ord::get_db_block] $m5 [expr {$pin_x - round(0.024 * $dbu)}] [$box yMin] \
+        [expr {$pin_x + round(0.024 * $dbu)}] [$box yMax]
+}
 global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $reports/before_repair.txt
