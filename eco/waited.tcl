@@ -126,21 +126,33 @@ proc logic_driver {net} {
 }
 
 # spares
-# The nearest free spare of a kind to a cell; a spare is free while its first input is tied.
+# A spare is free while its first input is tied.
 set taken {}
+proc is_free {inst} {
+    if {[$inst getName] in $::taken} { return 0 }
+    set first [[lindex [lmap iterm [$inst getITerms] {
+        expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" ? $iterm : [continue]}
+    }] 0] getNet]
+    expr {$first ne "NULL" && [string match spare_*_lo [$first getName]]}
+}
+proc take {inst anchor} {
+    lappend ::taken [$inst getName]
+    set distance [expr {abs([[$inst getBBox] xMin] - [[$anchor getBBox] xMin]) + \
+        abs([[$inst getBBox] yMin] - [[$anchor getBBox] yMin])}]
+    puts [format "waited: %-26s %6.1f um from %s" [$inst getName] \
+        [expr {$distance / double([[ord::get_db_block] getDbUnitsPerMicron])}] [plain [$anchor getName]]]
+    return [$inst getName]
+}
+
+# The nearest free spare of a kind to a cell
 proc spare_near {kind anchor} {
-    global taken block
+    global block
     set x [[$anchor getBBox] xMin]
     set y [[$anchor getBBox] yMin]
     set best ""
     set best_distance 0
     foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![regexp "^spare_r\\d+_c\\d+_${kind}\\d*\$" $name] || $name in $taken} continue
-        set first [[lindex [lmap iterm [$inst getITerms] {
-            expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" ? $iterm : [continue]}
-        }] 0] getNet]
-        if {$first eq "NULL" || ![string match spare_*_lo [$first getName]]} continue
+        if {![regexp "^spare_r\\d+_c\\d+_${kind}\\d*\$" [$inst getName]] || ![is_free $inst]} continue
         set distance [expr {abs([[$inst getBBox] xMin] - $x) + abs([[$inst getBBox] yMin] - $y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $inst
@@ -148,10 +160,47 @@ proc spare_near {kind anchor} {
         }
     }
     if {$best eq ""} { error "waited: no free spare $kind" }
-    lappend taken [$best getName]
-    puts [format "waited: %-24s %-26s %6.1f um from %s" $kind [$best getName] \
-        [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}] [plain [$anchor getName]]]
-    return [$best getName]
+    return [take $best $anchor]
+}
+
+# The nearest group to a cell that still holds the given counts of free spares, as a dict of
+# kind to the free spares' names
+proc group_near {anchor needs {other ""}} {
+    global block
+    set groups {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(spare_r\d+_c\d+)_(.+?)_?\d+$} [$inst getName] -> group kind]} continue
+        if {$group eq $other || ![is_free $inst]} continue
+        dict lappend groups $group $kind $inst
+    }
+    set x [[$anchor getBBox] xMin]
+    set y [[$anchor getBBox] yMin]
+    set best ""
+    set best_distance 0
+    dict for {group members} $groups {
+        set free {}
+        foreach {kind inst} $members { dict lappend free $kind $inst }
+        set enough 1
+        dict for {kind count} $needs {
+            if {![dict exists $free $kind] || [llength [dict get $free $kind]] < $count} { set enough 0 }
+        }
+        if {!$enough} continue
+        set tie [$block findInst ${group}_tielo]
+        set distance [expr {abs([[$tie getBBox] xMin] - $x) + abs([[$tie getBBox] yMin] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [list $group $free]
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "waited: no group with $needs free" }
+    return $best
+}
+proc spare_from {group kind anchor} {
+    set free [lindex $group 1]
+    foreach inst [dict get $free $kind] {
+        if {[is_free $inst]} { return [take $inst $anchor] }
+    }
+    error "waited: [lindex $group 0] has no free $kind left"
 }
 proc net {name} {
     set net [[ord::get_db_block] findNet $name]
@@ -190,6 +239,26 @@ set flag_buffer [spare_near buf1 [insts_matching "u_gnt_out.storage_q\\\[7\\\]\\
 give_output $flag_buffer
 wire_pin $flag_buffer A $not_waited
 set not_waited [output_of $flag_buffer]
+
+# read mux groups
+# The read mux and the next register take two neighbouring groups, taken before the storage
+# flops, so that the tree from the read selects to the next register crosses one gap only.
+set next_anchor [insts_matching "u_gnt_out.next_data_q\\\[53\\\]*"]
+set next_group [group_near $next_anchor {oai22 3 nor2 3 nand2 1 aoi22 1 dff 1}]
+set next_tie [find_inst [lindex $next_group 0]_tielo]
+set far_group [group_near $next_tie {oai22 4 nor2 3 nand2 1} [lindex $next_group 0]]
+set read_gates {}
+foreach {group count} [list $far_group 4 $next_group 3] {
+    for {set gate 0} {$gate < $count} {incr gate} {
+        lappend read_gates [spare_from $group oai22 $next_anchor]
+    }
+}
+set far_nor [lmap gate {0 1 2} { spare_from $far_group nor2 $next_anchor }]
+set far_nand [spare_from $far_group nand2 $next_anchor]
+set next_nor [lmap gate {0 1 2} { spare_from $next_group nor2 $next_anchor }]
+set next_nand [spare_from $next_group nand2 $next_anchor]
+set next_mux [spare_from $next_group aoi22 $next_anchor]
+set next_flop [spare_from $next_group dff $next_anchor]
 
 # FIFO storage
 # Entry i: D = AOI22(write, not waited, hold, QN), so the flop holds the bit itself.
@@ -231,57 +300,38 @@ for {set entry 0} {$entry < 14} {incr entry} {
 # read mux
 # new = stored ? entry at the read pointer : pushed bit, as the complement of an AND of
 # (not selected or not set) over the entries, with (no push or stored) for the pushed bit.
+# Entries 0 to 7 meet in the far group, the rest and the pushed bit in the next register's.
 set stored [value_net [insts_matching "u_gnt_out.stored_q*"]]
-
-set anchor [insts_matching "u_gnt_out.next_data_q\\\[53\\\]*"]
+proc gate {spare inputs} {
+    give_output $spare
+    foreach {pin net} $inputs { wire_pin $spare $pin $net }
+    output_of $spare
+}
 set terms {}
 for {set pair 0} {$pair < 7} {incr pair} {
-    set gate [spare_near oai22_ $anchor]
-    give_output $gate
-    wire_pin $gate A1 [lindex $entry_select [expr {2 * $pair}]]
-    wire_pin $gate A2 [lindex $entry_q [expr {2 * $pair}]]
-    wire_pin $gate B1 [lindex $entry_select [expr {2 * $pair + 1}]]
-    wire_pin $gate B2 [lindex $entry_q [expr {2 * $pair + 1}]]
-    lappend terms [output_of $gate]
+    lappend terms [gate [lindex $read_gates $pair] [list \
+        A1 [lindex $entry_select [expr {2 * $pair}]] A2 [lindex $entry_q [expr {2 * $pair}]] \
+        B1 [lindex $entry_select [expr {2 * $pair + 1}]] B2 [lindex $entry_q [expr {2 * $pair + 1}]]]]
 }
-set gate [spare_near nor2_ $anchor]
-give_output $gate
-wire_pin $gate A $not_waited
-wire_pin $gate B $stored
-lappend terms [output_of $gate]
-
-set level {}
-foreach {first second} $terms {
-    set gate [spare_near nor2_ $anchor]
-    give_output $gate
-    wire_pin $gate A $first
-    wire_pin $gate B $second
-    lappend level [output_of $gate]
-}
-set halves {}
-foreach {first second} $level {
-    set gate [spare_near nand2_ $anchor]
-    give_output $gate
-    wire_pin $gate A $first
-    wire_pin $gate B $second
-    lappend halves [output_of $gate]
-}
-set gate [spare_near nor2_ $anchor]
-give_output $gate
-wire_pin $gate A [lindex $halves 0]
-wire_pin $gate B [lindex $halves 1]
-set new_inverted [output_of $gate]
+set pushed [gate [lindex $far_nor 2] [list A $not_waited B $stored]]
+set low_half [gate $far_nand [list \
+    A [gate [lindex $far_nor 0] [list A [lindex $terms 0] B [lindex $terms 1]]] \
+    B [gate [lindex $far_nor 1] [list A [lindex $terms 2] B [lindex $terms 3]]]]]
+set high_half [gate $next_nand [list \
+    A [gate [lindex $next_nor 0] [list A [lindex $terms 4] B [lindex $terms 5]]] \
+    B [gate [lindex $next_nor 1] [list A [lindex $terms 6] B $pushed]]]]
+set new_inverted [gate [lindex $next_nor 2] [list A $low_half B $high_half]]
 
 # next register
 set next_roles [register_roles "u_gnt_out.next_data_q"]
-set next_flop [spare_flop $anchor]
-set mux [spare_near aoi22_ $anchor]
-give_output $mux
-wire_pin $mux A1 [dict get $next_roles hold]
-wire_pin $mux A2 [flop_q $next_flop]
-wire_pin $mux B1 [dict get $next_roles load]
-wire_pin $mux B2 $new_inverted
-wire_pin $next_flop D [output_of $mux]
+give_output $next_flop
+clock_pin $next_flop CLK clk
+give_output $next_mux
+wire_pin $next_mux A1 [dict get $next_roles hold]
+wire_pin $next_mux A2 [flop_q $next_flop]
+wire_pin $next_mux B1 [dict get $next_roles load]
+wire_pin $next_mux B2 $new_inverted
+wire_pin $next_flop D [output_of $next_mux]
 
 # output register and port
 # The output register loads the next register's bit, or the pushed one when the next register
