@@ -116,6 +116,36 @@ foreach name $touched_nets {
 global_route -end_incremental
 detailed_route -output_drc $reports/violations.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 
+# spares used and left, by area
+# A spare is in use once its first input has left the tie net. The areas are the halves of the
+# middle band and of the bank rows north and south of it, from the base's floorplan record.
+set record [open [file dirname $::env(METAL_BASE)]/floorplan.txt]
+regexp -line {^middle_band_um (\S+) (\S+)} [read $record] -> band_low band_high
+close $record
+set dbu [$block getDbUnitsPerMicron]
+set half [expr {[[$block getDieArea] xMax] / 2}]
+set regions {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_r\d+_c\d+)_(.+?)_?\d+$} [$inst getName] -> group kind]} continue
+    set first [lindex [lmap iterm [$inst getITerms] {
+        expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" ? $iterm : [continue]}
+    }] 0]
+    set used [expr {![string match spare_*_lo [[$first getNet] getName]]}]
+    set y [expr {[[$inst getBBox] yMin] / double($dbu)}]
+    set row [expr {$y < $band_low ? "south" : ($y < $band_high ? "middle" : "north")}]
+    set side [expr {[[$inst getBBox] xMin] < $half ? "west" : "east"}]
+    dict incr regions "${row}_$side $kind [expr {$used ? "used" : "free"}]"
+}
+set stream [open $reports/spares.txt w]
+puts $stream [format "%-12s %-6s %5s %5s" area kind used free]
+foreach key [lsort -unique [lmap {key count} $regions { lrange $key 0 1 }]] {
+    lassign $key region kind
+    set used [expr {[dict exists $regions "$key used"] ? [dict get $regions "$key used"] : 0}]
+    set free [expr {[dict exists $regions "$key free"] ? [dict get $regions "$key free"] : 0}]
+    puts $stream [format "%-12s %-6s %5d %5d" $region $kind $used $free]
+}
+close $stream
+
 set stream [open $reports/touched_nets.txt w]
 puts $stream [join $touched_nets \n]
 close $stream
