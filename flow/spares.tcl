@@ -5,23 +5,24 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # group contents
-# Two rows of a group: the flops, then the gates and the ties that hold their inputs. AOI22 with
+# Two rows of a group: the flops, then the gates and the ties that hold their inputs. A kind with
+# two or more cells has one at each end of its row and a single cell stands in the middle, so
+# that the cells beyond the outer groups reach each kind within the plan's 30 um. AOI22 with
 # a flop's QN fed back is the hold mux of an added register, since the library has no MUX2.
 # The read mux of a FIFO bit (seven OAI22 and a NOR2 and NAND2 tree) fits in two neighbouring
 # groups, in x1 gates, since a tree spread over several groups missed the clock in weaker ones.
 # Every input is tied, the flops' clocks too, so that an unused flop loads no clock leaf.
 set spare_rows {
-    {dff0 DFFHQNx1_ASAP7_75t_R dff1 DFFHQNx1_ASAP7_75t_R dff2 DFFHQNx1_ASAP7_75t_R
-     dff3 DFFHQNx1_ASAP7_75t_R dffr0 DFFASRHQNx1_ASAP7_75t_R xor2_0 XOR2xp5_ASAP7_75t_R
-     inv0 INVx2_ASAP7_75t_R inv1 INVx2_ASAP7_75t_R}
-    {tielo TIELOx1_ASAP7_75t_R tiehi TIEHIx1_ASAP7_75t_R
-     aoi22_0 AOI22xp5_ASAP7_75t_R aoi22_1 AOI22xp5_ASAP7_75t_R aoi22_2 AOI22xp5_ASAP7_75t_R
-     aoi22_3 AOI22xp5_ASAP7_75t_R ao22_0 AO22x1_ASAP7_75t_R ao22_1 AO22x1_ASAP7_75t_R
-     oai22_0 OAI22x1_ASAP7_75t_R oai22_1 OAI22x1_ASAP7_75t_R oai22_2 OAI22x1_ASAP7_75t_R
-     oai22_3 OAI22x1_ASAP7_75t_R aoi21_0 AOI21xp5_ASAP7_75t_R oai21_0 OAI21xp5_ASAP7_75t_R
-     nand2_0 NAND2x1_ASAP7_75t_R nand2_1 NAND2x1_ASAP7_75t_R nor2_0 NOR2x1_ASAP7_75t_R
-     nor2_1 NOR2x1_ASAP7_75t_R nor2_2 NOR2x1_ASAP7_75t_R
-     buf0 BUFx2_ASAP7_75t_R buf1 BUFx4_ASAP7_75t_R}
+    {inv0 INVx2_ASAP7_75t_R dff0 DFFHQNx1_ASAP7_75t_R dff1 DFFHQNx1_ASAP7_75t_R
+     dffr0 DFFASRHQNx1_ASAP7_75t_R xor2_0 XOR2xp5_ASAP7_75t_R
+     dff2 DFFHQNx1_ASAP7_75t_R dff3 DFFHQNx1_ASAP7_75t_R inv1 INVx2_ASAP7_75t_R}
+    {buf0 BUFx2_ASAP7_75t_R aoi22_0 AOI22xp5_ASAP7_75t_R ao22_0 AO22x1_ASAP7_75t_R
+     oai22_0 OAI22x1_ASAP7_75t_R nand2_0 NAND2x1_ASAP7_75t_R nor2_0 NOR2x1_ASAP7_75t_R
+     oai22_1 OAI22x1_ASAP7_75t_R aoi22_1 AOI22xp5_ASAP7_75t_R aoi21_0 AOI21xp5_ASAP7_75t_R
+     tielo TIELOx1_ASAP7_75t_R tiehi TIEHIx1_ASAP7_75t_R oai21_0 OAI21xp5_ASAP7_75t_R
+     aoi22_2 AOI22xp5_ASAP7_75t_R oai22_2 OAI22x1_ASAP7_75t_R nor2_1 NOR2x1_ASAP7_75t_R
+     nor2_2 NOR2x1_ASAP7_75t_R nand2_1 NAND2x1_ASAP7_75t_R oai22_3 OAI22x1_ASAP7_75t_R
+     ao22_1 AO22x1_ASAP7_75t_R aoi22_3 AOI22xp5_ASAP7_75t_R buf1 BUFx4_ASAP7_75t_R}
 }
 set group_width 0
 foreach row $spare_rows {
