@@ -43,7 +43,7 @@ export SCAN_CHAINS_HCLK = 1
 export SCAN_TAIL_REACH = 20
 
 # placement
-export PLACE_DENSITY = 0.58
+export PLACE_DENSITY = 0.56
 export PLACE_OVERFLOW = 0.05
 export PLACE_PADDED_UNITS = u_gnt_out u_waitq
 export PLACE_PADDING = 1
