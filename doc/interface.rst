@@ -184,7 +184,7 @@ output.
      - ``waited``
      - 1 when the response was decided at a wake of the waiting request, 0
        when the request was decided on arrival (see Returns and wakes). The
-       bit comes with the waited change; release 1.2 keeps it at 0
+       bit comes with the waited change; releases 1.2 and 1.2.1 keep it at 0
 
 .. list-table:: Grant status
    :header-rows: 1

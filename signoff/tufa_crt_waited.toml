@@ -1,4 +1,4 @@
-# Sign-off configuration of the waited-bit change: release 1.2's layout with spare cells wired in metal
+# Sign-off configuration of the waited-bit change: release 1.2.1's layout with spare cells wired in metal
 include = ["signoff/tufa_crt.limits.toml", "signoff/tufa_crt.common.toml"]
 design = "build/eco/waited/src/design.json"
 patience = 3
@@ -23,4 +23,4 @@ reason = "reserved grant bits, zero by the interface specification"
 start = "build/flow/final.def"
 keep = ["base_layers", "pins", "outline", "clock_tree"]
 except = ["spare_*"]
-reason = "a metal-only change on the base layers of release 1.2; the spare flops that it uses join clock leaves"
+reason = "a metal-only change on the base layers of release 1.2.1; the spare flops that it uses join clock leaves"
