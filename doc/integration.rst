@@ -256,7 +256,7 @@ Spare cells
 The layout holds 60 groups of spare cells for metal-only changes, one at each
 point of a 20 um grid (6 columns, 10 rows) over the core, moved at most 10 um
 off the point to clear the macros, the pin-wall strips and the payload strips.
-Every group has the same 30 cells, so the block holds:
+Every group has the same 29 cells, so the block holds:
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +302,8 @@ on the final database of the release it changes. The file finds cells and nets
 by query and connects spare pins with ``wire_pin``, ``new_net`` and
 ``clock_pin``, which puts a spare flop's clock on the nearest leaf of the
 ungated ``clk`` tree. The stage stops if any cell was added, moved or resized,
-and routes again only the nets whose pins changed. The ECO's own sign-off
+and routes again only the nets whose pins changed. It lists the spares of each
+kind still free in each area of the floorplan in ``metal/spares.txt``. The ECO's own sign-off
 configuration then compares the result with the release's layout, and
 equivalence is proved against the changed RTL. A change that needs a cell kind
 which no nearby group has left needs new base layers.

@@ -651,15 +651,17 @@ trial Z routed with no violation.
 Spare cells
 ~~~~~~~~~~~
 
-The layout carries 60 groups of spare cells for metal-only changes, one at
-each point of a 20 um grid of 6 columns and 10 rows over the core. A group is
-placed at its grid point, or at the nearest free spot within 10 um of it, on
-two rows. It stays 2 um from the macros, 3 um from the pin-wall strips and out
-of the payload strips. The write data of a macro pair runs along the pin wall
-between the two macros' pins, which makes the channel in front of a wall the
-most crowded place for wires. The groups are placed and fixed before global
-placement, so the logic is placed round them, and repair and the clock tree
-leave them alone (they are marked dont_touch).
+The layout carries 60 groups of spare cells for metal-only changes, one at each
+point of a 20 um grid of 6 columns and 10 rows over the core. A group is placed
+at its grid point, or at the nearest free spot within 10 um of it, on two rows.
+A kind with two or more cells has one at each end of its row, and a single cell
+stands in the middle, so that the cells beyond the outer groups reach every
+kind within 30 um. A group stays 2 um from the macros, 3 um from the pin-wall
+strips and out of the payload strips. The write data of a macro pair runs along
+the pin wall between the two macros' pins, which makes the channel in front of
+a wall the most crowded place for wires. The groups are placed and fixed before
+global placement, so the logic is placed round them, and repair and the clock
+tree leave them alone (they are marked dont_touch).
 
 .. list-table:: One spare group
    :header-rows: 1
@@ -701,20 +703,19 @@ leave them alone (they are marked dont_touch).
 The mix follows the changes that a late fix of this design is likely to need.
 Most such fixes add or change a field of a result or response word, which
 passes through lane registers and the grant FIFO, so they need a register with
-a hold mux at every stage it crosses and a read mux across the FIFO's
-entries. The library has no MUX2, so a hold mux is an AOI22 with the flop's QN
-fed back, and a read mux is a tree of OAI22, NOR2 and NAND2. One bit added to
-the grant word takes 16 flops, 17 AOI22 and AO22, 7 OAI22 and about 10 smaller
-gates. The read mux sits between the FIFO's read pointer and its next
-register, so it must fit in two neighbouring groups, in gates that drive a
-hop of 20 um. Release 1.2 had two OAI22xp5, two NAND2xp5 and two NOR2xp33 in
-a group, so the first metal change (run 014) spread its read mux over five
-groups and missed setup by 183.5 ps. From release 1.2.1 a group has four
-OAI22x1, two NAND2x1 and three NOR2x1, which add 0.64 um2 to it. A changed
-decision in a bank or the scheduler needs a few AOI, OAI, NAND and NOR gates,
-and a parity or counter fix an XOR. The grid's pitch keeps every placed cell within about 30
-um of a spare of each kind (``make check-spares`` measures it on the final
-layout).
+a hold mux at every stage it crosses and a read mux across the FIFO's entries.
+The library has no MUX2, so a hold mux is an AOI22 with the flop's QN fed back,
+and a read mux is a tree of OAI22, NOR2 and NAND2. One bit added to the grant
+word takes 16 flops, 17 AOI22 and AO22, 7 OAI22 and about 10 smaller gates. The
+read mux sits between the FIFO's read pointer and its next register, so it must
+fit in two neighbouring groups, in gates that drive a hop of 20 um. Release 1.2
+had two OAI22xp5, two NAND2xp5 and two NOR2xp33 in a group, so the first metal
+change (run 014) spread its read mux over five groups and missed setup by 183.5
+ps. From release 1.2.1 a group has four OAI22x1, two NAND2x1 and three NOR2x1,
+which add 0.61 um\ :sup:`2` to it. A changed decision in a bank or the
+scheduler needs a few AOI, OAI, NAND and NOR gates, and a parity or counter fix
+an XOR. The grid's pitch keeps every placed cell within about 30 um of a spare
+of each kind (``make check-spares`` measures it on the final layout).
 
 Each group has its own TIELO and TIEHI. Every gate input, every flop's data
 input and every flop's clock is tied low (net ``spare_rRR_cCC_lo``), and the
