@@ -243,6 +243,26 @@ deck judged.
      - 0 (0)
      - 13,140
      - FAIL: slack, electrical
+   * - 016
+     - ``cbedc00``, clean checkout, release 1.2.1
+     - GDS
+     - +32
+     - 0
+     - +13
+     - 0
+     - 0 (0)
+     - 13,206
+     - PASS
+   * - 017
+     - ``cbedc00``, clean checkout, the waited change, release 1.3
+     - GDS (metal only)
+     - +35 (sign-off)
+     - 0
+     - +13 (sign-off)
+     - 0
+     - 0 (0)
+     - 13,206
+     - PASS
 
 Records
 -------
@@ -266,6 +286,9 @@ Records
   runs 012 and 013, and the release run 015.
 * ``008-waited-metal-change-and-release-1.3.rst``: the waited bit made in
   spare cells on release 1.2's layout, and why run 014 missed timing.
+* ``009-second-spare-base-and-release-1.3.rst``: the stronger spare mix, the
+  blocked M5 track at the pin walls, the placement density and hold margin of
+  release 1.2.1 (run 016), and the waited change on it (run 017).
 * ``latency_table.rst`` and ``farthest_bank.rst``: the per-bank latency table
   and the farthest-bank timing excerpt of the release run, written by
   ``make runs/latency_table.rst RUN=...`` and ``make runs/farthest_bank.rst
