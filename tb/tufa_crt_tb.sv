@@ -1540,6 +1540,7 @@ module tufa_crt_tb;
       logic [22:0] fifth;
 
       watchdog_cycles = 100000;
+      case_two_macros();
 
       // an amount above its VC limit is rejected and leaves nothing behind
       set_vc_limit(3, 1000);
@@ -2721,6 +2722,45 @@ module tufa_crt_tb;
       $display("clear before arm: head granted %0d cycles after the return, later at %0d of %0d offsets",
                fastest, reread, OFFSETS);
       if (reread == 0) fail("clear before arm: no offset made the head's wake read a null next");
+    endtask
+
+    // Slot offers from two macros. Right after a core reset the allocator
+    // offers macros 1, 2 and so on, one to each request that passes the
+    // crossbar, so eight contexts that fill the waiting table in turn hold one
+    // macro each, keys[m] the slots of macro m. Two of them are drained, which
+    // leaves free slots in those two macros only, and refilled by requests
+    // sent back to back. The search must go from either macro to the other
+    // without a lost cycle, so no request of the refill finds the offer queue
+    // empty while more slots are free than the requests in flight can hold.
+    // The pairs are one to four macros apart, in both directions.
+    task automatic case_two_macros();
+      localparam int PAIRS = 4;
+      localparam int MACRO_SLOTS = WAIT_SLOTS / WAIT_MACROS;
+      int first[PAIRS] = '{0, 4, 2, 3};
+      int second[PAIRS] = '{1, 6, 5, 7};
+      logic [22:0] keys[$];
+      int rejects;
+
+      core_reset();
+      set_vc_limit(6, MACRO_SLOTS);
+      for (int m = 0; m < WAIT_MACROS; m++) keys.push_back(key_at(m % NUM_BANKS, 120 + m, 6, 1200 + m));
+      for (int n = 1; n <= WAIT_MACROS; n++) void'(push_request(keys[n % WAIT_MACROS], MACRO_SLOTS));
+      for (int n = 1; n <= WAIT_SLOTS; n++) void'(push_request(keys[n % WAIT_MACROS], 1));
+      settle(4000);
+      if (model.slots_used != WAIT_SLOTS) fail($sformatf("two macros: %0d slots used after the fill, expected all", model.slots_used));
+
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        push_return(keys[first[pair]], MACRO_SLOTS);
+        push_return(keys[second[pair]], MACRO_SLOTS);
+        settle();
+        rejects = run_rejects;
+        for (int n = 0; n < 2 * MACRO_SLOTS; n++) void'(push_request(keys[n % 2 ? second[pair] : first[pair]], 1));
+        settle();
+        rejects = run_rejects - rejects;
+        $display("two macros: %0d and %0d refilled, %0d of %0d requests rejected with %0d slots still free",
+                 first[pair], second[pair], rejects, 2 * MACRO_SLOTS, WAIT_SLOTS - model.slots_used);
+      end
+      core_reset();
     endtask
 
     // Hazards of the bank pipeline and the waiting lists
