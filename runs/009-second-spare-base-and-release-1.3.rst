@@ -170,7 +170,7 @@ passed. Its flow equalled trial AD.
      - 13,140
      - 13,206
 
-Release 1.1 had setup +7 ps at sign-off (run 010), skew 25.9 ps, 6.5 ps of
+Release 1.1 had setup +10 ps at sign-off (run 010), skew 25.9 ps, 6.5 ps of
 port margin in the SS view and 64.7% in the east half of the middle band, so
 no margin of release 1.2.1 is thinner than release 1.1's. The hold buffers
 and the larger groups cost the drop 0.2 to 0.3 points.
@@ -243,3 +243,24 @@ An entry is a flop and its AOI22 hold mux.
 
 Ties are not counted. Groups r03 and r06 stand on the middle band's edges,
 so their flop rows and gate rows count to different areas.
+
+Release runs
+------------
+
+``signoff run --release`` ran on run 016's build (run 018) and on run 017's
+build (run 019) after their records landed at ``abb96e3``, and each gave
+``SIGNOFF PASS`` with ``record`` judged:
+
+.. code-block:: text
+
+   SIGNOFF PASS tufa_crt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tufa_crt_waited: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The first attempt at run 018 was stopped by mistake, together with a run of
+the waited configuration that had started on a tree with uncommitted
+changes. Both were started again from clean trees, and these are their
+results.
+
+Not run: sign-off's mutant run with the limits run's refill case, which
+landed after runs 016 and 017.
+

@@ -263,6 +263,26 @@ deck judged.
      - 0 (0)
      - 13,206
      - PASS
+   * - 018
+     - ``abb96e3``, the build of run 016, release run
+     - GDS (run 016's)
+     - +32
+     - 0
+     - +13
+     - 0
+     - 0 (0)
+     - 13,206
+     - PASS (``--release``)
+   * - 019
+     - ``abb96e3``, the build of run 017, release run
+     - GDS (run 017's)
+     - +35 (sign-off)
+     - 0
+     - +13 (sign-off)
+     - 0
+     - 0 (0)
+     - 13,206
+     - PASS (``--release``)
 
 Records
 -------
@@ -288,7 +308,8 @@ Records
   spare cells on release 1.2's layout, and why run 014 missed timing.
 * ``009-second-spare-base-and-release-1.3.rst``: the stronger spare mix, the
   blocked M5 track at the pin walls, the placement density and hold margin of
-  release 1.2.1 (run 016), and the waited change on it (run 017).
+  release 1.2.1 (run 016), the waited change on it (run 017), and the release
+  runs 018 and 019.
 * ``latency_table.rst`` and ``farthest_bank.rst``: the per-bank latency table
   and the farthest-bank timing excerpt of the release run, written by
   ``make runs/latency_table.rst RUN=...`` and ``make runs/farthest_bank.rst
