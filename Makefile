@@ -3,14 +3,42 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := flow
 
-OUT ?= build/flow
-NUM_BANKS ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
-RTL_FILES ?= $(shell if [ -f design.json ]; then \
-    python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
-    else ls rtl/*.sv rtl/*.v 2>/dev/null; fi)
+MAIN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-include flow/settings.mk
+# Levels
+# tufa_crt: the 4-bank tracker. Its layers are release 1.2.1's base, built from the sources of that
+# release (BASE_SOURCES, which eco/base.patch gives from this tree), and release 1.3 is the
+# metal-only change on them (make eco-signoff), proved against this tree's RTL.
+# tufa_crt8: the eight-bank derivative, this tree's RTL with TUFA_CRT8 defined.
+LEVEL ?= tufa_crt
+BASE_SOURCES := build/base/src
+ifeq ($(LEVEL),tufa_crt)
+OUT ?= build/flow
+NUM_BANKS := 4
+TOP := tufa_crt
+RTL_DEFINES :=
+RTL_FILES ?= $(addprefix $(BASE_SOURCES)/,$(MAIN_RTL_FILES))
+LEVEL_SETTINGS :=
+SIGNOFF_CONFIG ?= signoff/tufa_crt.toml
+else ifeq ($(LEVEL),tufa_crt8)
+OUT ?= build/flow8
+NUM_BANKS := 8
+TOP := tufa_crt8
+RTL_DEFINES := TUFA_CRT8
+RTL_FILES ?= $(MAIN_RTL_FILES)
+LEVEL_SETTINGS := flow/tufa_crt8.mk
+SIGNOFF_CONFIG ?= signoff/tufa_crt8.toml
+BENCH_DIR ?= build/bench8
+BENCH_DEFINES := TUFA_CRT8
+SCAN_DIR ?= $(CURDIR)/build/scancheck8
+else
+$(error LEVEL is tufa_crt or tufa_crt8, not $(LEVEL))
+endif
+export TOP RTL_DEFINES
+SETTINGS_FILES := flow/settings.mk $(LEVEL_SETTINGS)
+
+include $(SETTINGS_FILES)
 include tools/tools.mk
 -include model/model.mk
 -include tools/bench.mk
@@ -22,7 +50,7 @@ endif
 
 export FLOW_DIR := $(CURDIR)/flow
 export OUT_DIR := $(abspath $(OUT))
-export NETLIST := $(OUT_DIR)/synth/tufa_crt.v
+export NETLIST := $(OUT_DIR)/synth/$(TOP).v
 export SDC_FUNC := $(CURDIR)/constraints/func.sdc
 export SDC_SHIFT := $(CURDIR)/constraints/shift.sdc
 export SYNCHRONIZERS := $(OUT_DIR)/synth/synchronizers.txt
@@ -44,7 +72,7 @@ heading_drt := routing
 heading_eco := clock tree|routing
 heading_final := routing|final
 stage_setting_names = $(shell awk '/^\# [a-z ]+$$/{section=substr($$0, 3)} \
-    $$1 == "export" && section ~ /^(all stages|$(heading_$(1)))$$/ {print $$2}' flow/settings.mk)
+    $$1 == "export" && section ~ /^(all stages|$(heading_$(1)))$$/ {print $$2}' $(SETTINGS_FILES) | sort -u)
 stage_settings = $(foreach name,$(call stage_setting_names,$(1)),'$(name)=$($(name))')
 
 # Runs a stage unless the content of its inputs, its command and its settings are as last time.
@@ -98,6 +126,26 @@ grt_inputs = $(OUT_DIR)/cts.odb flow/grt.tcl flow/corners.tcl flow/reports.tcl c
 drt_inputs = $(OUT_DIR)/grt.odb flow/drt.tcl flow/corners.tcl flow/reports.tcl constraints/func.sdc
 eco_inputs = $(OUT_DIR)/drt.odb flow/eco.tcl flow/clock_leaf.tcl flow/corners.tcl $(ECO_REPAIR_SCRIPT) $(ECO_CLOCK_SCRIPT) constraints/func.sdc
 final_inputs = $(OUT_DIR)/eco.odb flow/final.tcl flow/outputs.tcl flow/corners.tcl flow/reports.tcl constraints/func.sdc
+
+# Release 1.2.1's sources: a copy of rtl/, tb/ and design.json taken back by eco/base.patch and
+# checked file by file against eco/base.sha256
+$(BASE_SOURCES)/design.json: eco/base.patch eco/base.sha256 design.json $(MAIN_RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv)
+	rm -rf $(BASE_SOURCES)
+	mkdir -p $(BASE_SOURCES)
+	cp -r rtl tb design.json $(BASE_SOURCES)/
+	patch -s -p1 -d $(BASE_SOURCES) < eco/base.patch
+	cd $(BASE_SOURCES) && sha256sum --check --quiet $(CURDIR)/eco/base.sha256
+	cd $(BASE_SOURCES) && find rtl tb design.json -type f | sort | diff - <(cut -c67- $(CURDIR)/eco/base.sha256 | sort)
+	python3 -c 'import json; \
+	    path = "$(BASE_SOURCES)/design.json"; d = json.load(open(path)); \
+	    moved = lambda names: ["$(BASE_SOURCES)/" + name for name in names]; \
+	    d["files"] = moved(d["files"]); d["bench"]["files"] = moved(d["bench"]["files"]); \
+	    d["model"] = "$(BASE_SOURCES)/" + d["model"]; \
+	    json.dump(d, open(path, "w"), indent=2)'
+
+$(addprefix $(BASE_SOURCES)/,$(MAIN_RTL_FILES)): $(BASE_SOURCES)/design.json ;
+
+base-sources: $(BASE_SOURCES)/design.json
 
 $(NETLIST): $(RTL_FILES) FORCE
 	$(call run_stage,synth,$(synth_inputs),$(synth_command),$@)
@@ -268,8 +316,7 @@ ci:
 
 # The whole sign-off run on the final layout, then our own checks. Every part runs, and the
 # target fails if any of them failed.
-SIGNOFF_CONFIG ?= signoff/tufa_crt.toml
-SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_OUT ?= build/signoff/$(if $(filter tufa_crt8,$(LEVEL)),tufa_crt8,full)
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 OWN_CHECKS ?= sim4 check-latency check-scan check-floorplan check-views checks
@@ -283,46 +330,34 @@ signoff: views
 	exit $$status
 
 # Metal-only change
-# The change's RTL and testbench edits are a patch in eco/, applied to a copy of the sources.
-# Its layout is this flow's final layout with spare cells wired in by eco/NAME.tcl, and it has
-# its own sign-off configuration. The own checks run on its copy and its layout; the floorplan
+# The change is in this tree's RTL and testbench; the 4-bank layers are built from the sources
+# before it. Its layout is this flow's final layout with spare cells wired in by eco/NAME.tcl, its
+# netlist for the proofs is this tree's RTL synthesized at 4 banks, and it has its own sign-off
+# configuration. The own checks run on this tree's bench and the change's layout; the floorplan
 # check stays with the base layout, whose placement the change keeps.
 ECO ?= waited
 ECO_DIR := build/eco/$(ECO)
-ECO_SOURCES := $(ECO_DIR)/src
 ECO_FLOW := $(ECO_DIR)/flow
 ECO_CONFIG := signoff/tufa_crt_$(ECO).toml
-eco_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCES)/design.json"))$(1)))')
-ECO_MAKE = $(MAKE) --no-print-directory OUT=$(ECO_FLOW) METAL_BASE=$(OUT_DIR)/final.odb METAL_EDITS=eco/$(ECO).tcl \
-    RTL_FILES="$(call eco_files,["files"])" BENCH_DIR=$(ECO_DIR)/bench \
-    BENCH_RTL="$(filter $(ECO_SOURCES)/rtl/%,$(call eco_files,["files"]))" \
-    BENCH_TB="$(call eco_files,["bench"]["files"])" SIGNOFF_CONFIG=$(ECO_CONFIG) \
+ECO_MAKE = $(MAKE) --no-print-directory LEVEL=tufa_crt OUT=$(ECO_FLOW) METAL_BASE=$(OUT_DIR)/final.odb \
+    METAL_EDITS=eco/$(ECO).tcl RTL_FILES="$(MAIN_RTL_FILES)" BENCH_DIR=$(ECO_DIR)/bench SIGNOFF_CONFIG=$(ECO_CONFIG) \
     SIGNOFF_OUT=build/signoff/$(ECO) CHECK_RECORD=$(OUT_DIR)/floorplan.txt SCAN_CHAIN_FILE=$(OUT_DIR)/scan_chains.txt
-.PHONY: eco-sources eco-synth eco-layout eco-views eco-signoff eco-bench
+.PHONY: base-sources eco-synth eco-layout eco-views eco-signoff eco-bench release-1.3
 
-$(ECO_SOURCES)/design.json: eco/$(ECO).patch design.json $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv)
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb design.json $(ECO_SOURCES)/
-	patch -s -p1 -d $(ECO_SOURCES) < eco/$(ECO).patch
-	python3 -c 'import json, sys; \
-	    path = "$(ECO_SOURCES)/design.json"; d = json.load(open(path)); \
-	    moved = lambda names: ["$(ECO_SOURCES)/" + name for name in names]; \
-	    d["files"] = moved(d["files"]); d["bench"]["files"] = moved(d["bench"]["files"]); \
-	    d["model"] = "$(ECO_SOURCES)/" + d["model"]; \
-	    json.dump(d, open(path, "w"), indent=2)'
-
-eco-sources: $(ECO_SOURCES)/design.json
-eco-synth: eco-sources
+eco-synth:
 	$(ECO_MAKE) synth
 eco-layout: eco-synth final
 	$(ECO_MAKE) gds
 eco-views: eco-synth final
 	$(ECO_MAKE) views
-eco-bench: eco-sources
+eco-bench:
 	$(ECO_MAKE) bench
 eco-signoff: eco-synth final
 	$(ECO_MAKE) signoff OWN_CHECKS="sim4 check-latency check-scan check-views checks"
+
+# Release 1.3 from a clean tree: release 1.2.1's base layers, the metal-only change and its sign-off
+release-1.3:
+	$(MAKE) --no-print-directory LEVEL=tufa_crt eco-signoff
 
 # Picture of a layout's cells and macros; doc/layout.png is the final one, committed for the README.
 PICTURE_STAGE ?= final

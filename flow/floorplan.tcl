@@ -8,7 +8,7 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeregfile_128x64.lef
 source $::env(FLOW_DIR)/libraries.tcl
 read_verilog $::env(NETLIST)
-link_design tufa_crt
+link_design $::env(TOP)
 read_sdc $::env(SDC_FUNC)
 set_thread_count $::env(NUM_CORES)
 

@@ -1,9 +1,19 @@
 // Tufa-CRT receive-side credit reservation tracker
+// The 4-bank tracker is tufa_crt; with TUFA_CRT8 defined the same logic is the eight-bank
+// derivative tufa_crt8.
+`ifdef TUFA_CRT8
+module tufa_crt8
+  import tufa_pkg::*;
+#(
+  parameter int NUM_BANKS = 8
+) (
+`else
 module tufa_crt
   import tufa_pkg::*;
 #(
   parameter int NUM_BANKS = 4
 ) (
+`endif
   input  logic         clk,
   input  logic         hclk,
   input  logic         rst_n,

@@ -21,7 +21,7 @@ module tufa_gnt_out (
 );
 
   localparam int DEPTH = 14;
-  localparam int WIDTH = 54;
+  localparam int WIDTH = 55;
 
   logic [WIDTH-1:0] storage_q [DEPTH];
   logic [3:0]       read_q;
@@ -99,7 +99,7 @@ module tufa_gnt_out (
   assign next_valid_held = next_valid_q | push_valid;
 
   // The FIFO's non-empty flag is kept in a register of its own, because it
-  // selects the source of all 54 bits of the next register.
+  // selects the source of all 55 bits of the next register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_q <= '0;

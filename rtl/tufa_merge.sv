@@ -80,8 +80,10 @@ module tufa_merge
   end
 
   // grant port
+  // Every wake result clears its slot's busy bit and no request result
+  // does, so that bit is the grant's waited flag.
   assign grant_push = lane_a_q.valid & lane_a_q.respond;
-  assign grant_data = {10'b0, lane_a_q.rtag, lane_a_q.amount, lane_a_q.key, lane_a_q.status};
+  assign grant_data = {9'b0, lane_a_q.clear_busy, lane_a_q.rtag, lane_a_q.amount, lane_a_q.key, lane_a_q.status};
   assign grant_credit = lane_a_q.valid & !lane_a_q.respond;
 
   // slots

@@ -1,6 +1,6 @@
 # Sign-off configuration of tufa_crt: the locked limits, and what follows the implementation
 include = ["signoff/tufa_crt.limits.toml", "signoff/tufa_crt.common.toml"]
-design = "design.json"
+design = "build/base/src/design.json"
 patience = 3
 
 [files]

@@ -1,6 +1,6 @@
 # Sign-off configuration of the waited-bit change: release 1.2.1's layout with spare cells wired in metal
 include = ["signoff/tufa_crt.limits.toml", "signoff/tufa_crt.common.toml"]
-design = "build/eco/waited/src/design.json"
+design = "design.json"
 patience = 3
 
 [files]

@@ -29,7 +29,11 @@ module scan_shift_tb;
   logic ahb_hreadyout;
   logic ahb_hresp;
 
+`ifdef TUFA_CRT8
+  tufa_crt8 dut (
+`else
   tufa_crt dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .hclk          (hclk),

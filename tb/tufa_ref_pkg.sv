@@ -2,7 +2,11 @@
 package tufa_ref_pkg;
 
   // Sizes, all following the bank count (4 or 8)
+`ifdef TUFA_CRT8
+  localparam int NUM_BANKS = 8;
+`else
   localparam int NUM_BANKS = 4;
+`endif
   localparam int INDEX_BITS = NUM_BANKS == 8 ? 10 : 9;
   localparam int TAG_BITS = 23 - INDEX_BITS;
   localparam int VC_SHIFT = TAG_BITS - 3;
@@ -145,6 +149,10 @@ package tufa_ref_pkg;
 
   function automatic logic [15:0] grant_tag(logic [63:0] word);
     return word[53:38];
+  endfunction
+
+  function automatic bit grant_waited(logic [63:0] word);
+    return word[54];
   endfunction
 
   function automatic logic [31:0] inject_word(bit waiting_table, int unit, int bit_a, bit flip_a,
@@ -331,7 +339,8 @@ package tufa_ref_pkg;
     // The response of a wake was seen at the grant port, so the wake has
     // taken effect in the design too
     function void confirm(logic [22:0] key);
-      if (unconfirmed.exists(int'(key)) && unconfirmed[int'(key)] > 0) begin
+      if (!unconfirmed.exists(int'(key))) return;
+      if (unconfirmed[int'(key)] > 0) begin
         unconfirmed[int'(key)]--;
         unconfirmed_total--;
       end
@@ -403,7 +412,8 @@ package tufa_ref_pkg;
 
       // Each wake of this context that the design may not have taken yet
       // leaves the request one more to wait behind.
-      others = (!timed && unconfirmed.exists(int'(key))) ? unconfirmed[int'(key)] : 0;
+      others = 0;
+      if (!timed && unconfirmed.exists(int'(key))) others = unconfirmed[int'(key)];
       if (entry.waiting.size() + others >= PENDING_MAX) alternative = ST_PENDING_FULL;
 
       free_slots = WAIT_SLOTS - slots_used;
