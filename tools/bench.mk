@@ -3,9 +3,11 @@
 BENCH_DIR ?= build/bench
 BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 0.833
-BENCH_RTL := rtl/tufa_pkg.sv $(filter-out rtl/tufa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_RTL ?= rtl/tufa_pkg.sv $(filter-out rtl/tufa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS := tb/models/fakeregfile_128x64.sv tb/models/icg_model.sv
-BENCH_TB := tb/tufa_ref_pkg.sv tb/tufa_crt_tb.sv
+BENCH_TB ?= tb/tufa_ref_pkg.sv tb/tufa_crt_tb.sv
+# TUFA_CRT8 builds the bench and the design at eight banks
+BENCH_DEFINES ?=
 BENCH_FILES := $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 
 # One word a run, plusargs joined by commas
@@ -22,7 +24,7 @@ VERILATOR_BIN := $(BENCH_DIR)/verilator/Vtufa_crt_tb
 $(VERILATOR_BIN): $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)/verilator
 	poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	    --top-module tufa_crt_tb -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/verilator/obj \
+	    $(addprefix +define+,$(BENCH_DEFINES)) --top-module tufa_crt_tb -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/verilator/obj \
 	    -o $(abspath $(VERILATOR_BIN)) $(BENCH_FILES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
 	    || { tail -20 $(BENCH_DIR)/verilator/build.log; exit 1; }
 
@@ -53,7 +55,7 @@ bench: $(VERILATOR_BIN)
 
 $(BENCH_DIR)/poppy/files.f: $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)/poppy
-	@printf '%s\n' $(abspath $(BENCH_FILES)) > $@
+	@printf '%s\n' $(addprefix +define+,$(BENCH_DEFINES)) $(abspath $(BENCH_FILES)) > $@
 
 POPPY_SIM = poppy sim -f $(BENCH_DIR)/poppy/files.f --top tufa_crt_tb --timescale 1ns/1ps \
     --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --cache $(BENCH_DIR)/poppy/cache

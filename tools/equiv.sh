@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Equivalence of the flow's last netlist with the RTL: gatesyn writes the reference, eqcheck proves it.
-# Arguments: netlist, stages folder, work folder; RTL_FILES, NUM_BANKS, PLATFORM_DIR and EQUIV_WALL_S from make.
+# Arguments: netlist, stages folder, work folder; TOP, RTL_DEFINES, RTL_FILES, NUM_BANKS, PLATFORM_DIR and
+# EQUIV_WALL_S from make.
 set -euo pipefail
 
 netlist=$1
@@ -30,7 +31,9 @@ for lib in "${libs[@]}"; do
 done
 
 # reference without the scan outputs, which the RTL ties low and the chains drive
-gatesyn ref --top tufa_crt -G NUM_BANKS="$NUM_BANKS" "${lib_args[@]}" --blackbox fakeregfile_128x64 \
+defines=()
+for define in ${RTL_DEFINES:-}; do defines+=(-D "$define"); done
+gatesyn ref --top "$TOP" "${defines[@]}" -G NUM_BANKS="$NUM_BANKS" "${lib_args[@]}" --blackbox fakeregfile_128x64 \
     --remove-port scan_out --findings "$work/in/findings.txt" -o "$work/in/ref.v" $RTL_FILES \
     > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
@@ -53,8 +56,8 @@ cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: 'tufa_crt'
-verilog_design2_top: 'tufa_crt'
+verilog_design1_top: '$TOP'
+verilog_design2_top: '$TOP'
 liberty_files: [$lib_list]
 mode: replace
 golden_x: free

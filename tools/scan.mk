@@ -66,6 +66,7 @@ check-scan: $(if $(filter $(SCAN_DIR)/$(SCAN_STAGE).v,$(SCAN_NETLIST)),scan-netl
 	    rm -f $(SCAN_SIM_DIR)/delays_$(SCAN_CORNER).sdf; \
 	fi; \
 	printf -- '-v %s\n' $(SCAN_CELL_MODELS) > $(SCAN_SIM_DIR)/files.f; \
+	printf '%s\n' $(addprefix +define+,$(RTL_DEFINES)) >> $(SCAN_SIM_DIR)/files.f; \
 	printf '%s\n' $(abspath tb/models/fakeregfile_128x64.sv) $(SCAN_SIM_DIR)/netlist.v \
 	    $(abspath tb/scan_shift_tb.sv) >> $(SCAN_SIM_DIR)/files.f; \
 	timeout $(SCAN_TIME_LIMIT_S) poppy sim -f $(SCAN_SIM_DIR)/files.f --top scan_shift_tb --timescale 1ns/1ps \

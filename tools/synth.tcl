@@ -1,4 +1,4 @@
-# Synthesis of tufa_crt for gatesyn; run from the repository root by tools/tools.mk.
+# Synthesis of a level (TOP, with RTL_DEFINES) for gatesyn; run from the repository root by tools/tools.mk.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set out_dir $::env(SYNTH_DIR)
@@ -44,7 +44,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # design
-read_rtl -top tufa_crt -parameter NUM_BANKS=$::env(NUM_BANKS) {*}$::env(RTL_FILES)
+set top $::env(TOP)
+foreach define $::env(RTL_DEFINES) {
+    read_rtl -define $define
+}
+read_rtl -top $top -parameter NUM_BANKS=$::env(NUM_BANKS) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # synchronizers, for the scan stitching
@@ -61,4 +65,4 @@ synthesize -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
 report_checks -path_count 20 > $out_dir/paths.txt
-write_netlist -flat -paths $out_dir/tufa_crt.v
+write_netlist -flat -paths $out_dir/$top.v
