@@ -888,3 +888,148 @@ macros checks passed on it.
 The cells' share is now the larger one. Halving the M5 pitch would bring
 build D to about 1.1% and 1.2% in our rerun, but it doubles the grid's share
 of the M5 tracks, and the budget does not need it.
+
+Eight-bank derivative
+---------------------
+
+``tufa_crt8`` is the same RTL at ``NUM_BANKS`` = 8: 32 context macros (8 banks of
+4 ways, 4,096 contexts) and the same 8 waiting-table macros, 40
+``fakeregfile_128x64`` in all. It keeps the ports, clocks, modes, scan, clock
+gates, payload stages, layers and budgets of ``tufa_crt``. The define
+``TUFA_CRT8`` names the top ``tufa_crt8`` and sets the bank count in the RTL and
+in the testbench's reference model, so every register and instance below the
+top keeps its name at both bank counts, and the constraints, crossings and
+flow scripts serve both levels. Its design description is ``design8.json``,
+its sign-off configuration ``signoff/tufa_crt8.toml``, and ``make ...
+LEVEL=tufa_crt8`` builds it in ``build/flow8`` with the settings of
+``flow/settings.mk`` and, over them, ``flow/tufa_crt8.mk``.
+
+Outline
+~~~~~~~
+
+The trial synthesis at full size (run 020, commit ``97cbee2``) gave 104,097
+cells, 23,636 of them registers, and 14,621 um\ :sup:`2` of standard cells.
+Counted as for ``tufa_crt`` (flops at their scan twin's size, 16,572
+um\ :sup:`2`, and the 40 macros' 11,236 um\ :sup:`2`), 62% utilization needs
+44,852 um\ :sup:`2`. The 4-bank rule (width from the 3:2 area, rounded up to
+two sites, then height rounded up to eight rows) gives 173.016 x 261.360 um,
+whose aspect of 1.511 misses the limit of 1.49 to 1.51. We take the smallest
+die on the same grid with that area and an aspect inside the limit: 173.124 x
+259.200 um (1,603 site pairs by 120 row groups), 44,874 um\ :sup:`2`, 61.97%
+utilization, aspect 1.497. The outline is fixed at these numbers in
+``flow/tufa_crt8.mk``, and the floorplan check fails on any other.
+
+The requirements estimate about 80,000 placed cells at 8 banks. The synthesized
+netlist already has 104,057 cells, 30% more, and ``tufa_crt`` grew by 26% from
+synthesis to its final placement (72,899 to 91,832, with spares, hold buffers
+and the clock tree), which puts ``tufa_crt8`` near 131,000 placed cells, inside
+the sign-off ceiling of 160,000. The banks take 62% of the cell area; each is
+about 1,280 um\ :sup:`2`, as in ``tufa_crt``, against the architecture's
+estimate of 750 to 900.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan is the architecture's eight-bank one. From north to south: the
+payload strip (6.48 um, as in ``tufa_crt``), two banks a quadrant, the middle
+band, two banks, the payload strip. A bank is 43.28 um wide and 67.2 um high.
+Banks 0 and 1 are at the north-west, 2 and 3 at the south-west, 4 and 5 at the
+north-east and 6 and 7 at the south-east, the first of each pair to the west.
+Each bank's flipped column faces its unflipped one across a channel of 26.6 um,
+and the columns of neighbouring banks stand back to back, so the die edges and
+the centre line each have a column against them. The payload bus runs over the
+two central columns on M5 and M7, as in ``tufa_crt``.
+
+The bank's logic is held to a region in its channel at 67% density. The channel
+leaves 19.6 um of rows between the two 2 um pin-wall strips, so a region of
+1,915 um\ :sup:`2` runs 97.9 um from the bank's far end and reaches 30.7 um into
+the middle band. The middle band is 111.8 um high, and the waiting table's row
+(33.6 um) sits in its middle with 38.6 um left on each side for the bank mouths.
+
+The band's free area, after the waiting table, its pin walls and the eight
+bank mouths, is about 10,800 um\ :sup:`2`, or 7,000 um\ :sup:`2` of cells at 65%.
+The units that stand there need 5,840 um\ :sup:`2` before buffers: the
+scheduler 2,151, the waiting table's logic 913, the slot allocator 865, the
+grant output 544, the crossbar 451, statistics 309, ingress 269, the CSR block
+216 and the merge 122. So unlike ``tufa_crt``, the band may hold the scheduler.
+Placement runs decide between the scheduler left free (as in ``tufa_crt``) and
+held to the band, by setup slack, the densest region and routing overflow.
+
+What ``tufa_crt`` taught is kept: the 2 um pin-wall strips kept free for hold
+buffers, the M5 track over every macro pin wall blocked for the router, global
+routing's 60% M5 reserve along the walls, every region at 65% or less, and the
+macro clock taps ahead of their neighbour flops.
+
+Hops and latency
+~~~~~~~~~~~~~~~~
+
+The latency stays 10 cycles from request to grant in every bank, with the
+pipeline of section Pipeline and one cycle for each hop. The die is 35 um wider
+and 52 um taller than ``tufa_crt``'s, and the farthest banks (5 at the
+north-east and 7 at the south-east, at the east edge) lie furthest from the
+crossbar at the west pins. The grant output sits at the east pins, so the
+bank-to-grant distance shrinks for them, and bank 0 and 2 at the west edge have
+the longest path to the grant output instead. The planned distances are
+between register centres, with the merge in the middle of the band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop
+     - ``tufa_crt`` (run 016)
+     - ``tufa_crt8`` planned
+     - Expected slack
+   * - crossbar to bank input
+     - 153 um, 520 ps, +208 ps
+     - up to 215 um
+     - about +110 ps
+   * - bank result to merge
+     - 564 ps, +190 ps
+     - up to 140 um
+     - about +130 ps
+   * - merge to grant output
+     - 590 ps, +146 ps
+     - up to 90 um
+     - about +100 ps
+   * - merge to scheduler
+     - 309 ps, +436 ps
+     - up to 120 um
+     - about +350 ps
+
+The expected slacks add 1.5 ps a micrometre of buffered wire at the slow corner
+to the ``tufa_crt`` figures. Every hop is under the architecture's 230 um for
+a cycle, so no stage is added and the margin stays at zero cycles. The
+farthest-bank check finds the bank farthest from the crossbar and reports each
+hop's worst path, on the placed database first and on the final one at
+sign-off.
+
+Spares and power
+~~~~~~~~~~~~~~~~
+
+Spare groups follow the ``tufa_crt`` scheme on the same 20 um grid (9 columns
+and 13 rows at this outline, fewer where macros and strips leave no room), with
+the same mix, out of the scan chains and with tied inputs, and
+``make check-spares`` holds every placed cell within 30 um of each kind.
+
+The grid keeps the ``tufa_crt`` structure (rails on M1 and M2, straps on M5 and
+M6, the M8 and M9 mesh on the assumed 21.6 um bumps centred on the block), with
+16 more macros at 1.5 mW. Its straps are set from the drop map of the first
+routed build against the 3% limit on each rail.
+
+Release 1.3 from the same tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rtl/`` holds the product's function, the ``waited`` bit included, at both bank
+counts. Release 1.3 of ``tufa_crt`` is release 1.2.1's layers with the waited
+bit added in metal, so its base must be built from the sources before the
+change. ``eco/base.patch`` takes a copy of ``rtl/``, ``tb/`` and
+``design.json`` back to release 1.2.1's sources, and ``eco/base.sha256`` checks
+every file of the copy, so the base layers are those of release 1.2.1 byte for
+byte (the rebuilt netlist and final DEF equal run 016's). We chose this over a
+second copy of the old sources, which would double the RTL in the tree, and over
+reading them from the history, which a tree exported without it could not
+build. ``eco/base_patch.sh`` writes both files again after any change to
+``rtl/`` or ``tb/``. The metal-only stage and sign-off's frozen check then run
+against that base, and sign-off's equivalence proves the changed netlist
+against ``rtl/`` at 4 banks. An RTL change for the derivative must therefore
+leave the 4-bank logic unchanged, which that proof shows.
