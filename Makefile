@@ -206,7 +206,7 @@ $(OUT_DIR)/drt.v $(OUT_DIR)/eco.v: $(OUT_DIR)/%.v: $(OUT_DIR)/%.odb
 # the abstract), then one for each mode's constraints, read on both corners. Each corner loads its
 # own libraries alone, since with several loaded the fast model takes slow delays.
 VIEWS_DIR ?= $(OUT_DIR)/views
-VIEWS_LEF ?= $(VIEWS_DIR)/tufa_crt.lef
+VIEWS_LEF ?= $(VIEWS_DIR)/$(TOP).lef
 .PHONY: check-views
 views: $(OUT_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
@@ -219,8 +219,8 @@ views: $(OUT_DIR)/final.gds
 	    VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$${mode%%:*} VIEW_SDC=$${mode#*:} $(PNR) flow/views.tcl \
 	        > $(VIEWS_DIR)/views_$${mode%%:*}.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$${mode%%:*}.log; exit 1; }; \
 	done
-	cp $(OUT_DIR)/final.gds $(VIEWS_DIR)/tufa_crt.gds
-	cp $(OUT_DIR)/final.v $(VIEWS_DIR)/tufa_crt.v
+	cp $(OUT_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(OUT_DIR)/final.v $(VIEWS_DIR)/$(TOP).v
 
 # The views as the chip's integrator reads them, against the plan's pin edges, the port budgets and
 # the constraints that sign-off used
@@ -358,6 +358,11 @@ eco-signoff: eco-synth final
 # Release 1.3 from a clean tree: release 1.2.1's base layers, the metal-only change and its sign-off
 release-1.3:
 	$(MAKE) --no-print-directory LEVEL=tufa_crt eco-signoff
+
+# Assumed bump feed points of the level for sign-off's power check, written from its settings
+.PHONY: bumps
+bumps:
+	python3 flow/bumps.py $(DIE_WIDTH) $(DIE_HEIGHT) $(BUMP_PITCH) $(BUMP_OFFSET) $(M9_STRAP_GAP) > signoff/$(TOP).bumps.toml
 
 # Picture of a layout's cells and macros; doc/layout.png is the final one, committed for the README.
 PICTURE_STAGE ?= final

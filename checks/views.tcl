@@ -2,15 +2,16 @@
 
 set check_name "views check"
 source [file join [file dirname [info script]] verdict.tcl]
-require_inputs {VIEWS_DIR VIEWS_LEF SIGNOFF_CONFIG CHECK_REPORT PLATFORM_DIR} {VIEWS_DIR VIEWS_LEF SIGNOFF_CONFIG}
+require_inputs {VIEWS_DIR VIEWS_LEF SIGNOFF_CONFIG CHECK_REPORT PLATFORM_DIR TOP} {VIEWS_DIR VIEWS_LEF SIGNOFF_CONFIG}
 set views $::env(VIEWS_DIR)
+set top $::env(TOP)
 set report [open $::env(CHECK_REPORT) w]
 
 # files
 set files {}
 foreach name {tufa_crt.gds tufa_crt.v tufa_crt_slow.lib tufa_crt_fast.lib tufa_crt_slow.spef tufa_crt_fast.spef
         tufa_crt_func.sdc tufa_crt_shift.sdc} {
-    dict set files $name $views/$name
+    dict set files $name $views/[string map [list tufa_crt $top] $name]
 }
 dict set files tufa_crt.lef $::env(VIEWS_LEF)
 set missing {}
@@ -32,9 +33,9 @@ proc text_of {path} {
 set gds [open [dict get $files tufa_crt.gds] rb]
 binary scan [read $gds 4] SS length record
 close $gds
-set named [catch {exec grep -c -a -F tufa_crt [dict get $files tufa_crt.gds]}]
+set named [catch {exec grep -c -a -F $top [dict get $files tufa_crt.gds]}]
 verdict [expr {$length == 6 && $record == 2 && !$named}] gds "GDSII header [expr {$record == 2 ? "found" : "missing"}],\
-    [expr {$named ? "no cell" : "a cell"}] named tufa_crt"
+    [expr {$named ? "no cell" : "a cell"}] named $top"
 set nets {}
 foreach corner {slow fast} {
     set spef [dict get $files tufa_crt_$corner.spef]
@@ -46,7 +47,7 @@ foreach corner {slow fast} {
     close $file
     if {[catch {exec grep -c {^\*D_NET} $spef} count]} { set count 0 }
     dict set nets $corner $count
-    verdict [expr {$design eq "tufa_crt" && $count > 0}] "spef $corner" "design '$design', $count nets"
+    verdict [expr {$design eq $top && $count > 0}] "spef $corner" "design '$design', $count nets"
 }
 verdict [expr {[dict get $nets slow] == [dict get $nets fast]}] "spef corners" \
     "[dict get $nets slow] nets at the slow corner and [dict get $nets fast] at the fast one"
@@ -57,7 +58,7 @@ set ports {}
 set netlist [open [dict get $files tufa_crt.v]]
 set inside 0
 while {[gets $netlist line] >= 0} {
-    if {[regexp {^\s*module\s+tufa_crt\M} $line]} { set inside 1 }
+    if {[regexp "^\\s*module\\s+$top\\M" $line]} { set inside 1 }
     if {!$inside} continue
     if {[regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([\w$]+)\s*;} $line -> direction high low name]} {
         if {$high eq ""} {
@@ -72,7 +73,7 @@ while {[gets $netlist line] >= 0} {
     }
 }
 close $netlist
-verdict [expr {[dict size $ports] > 0}] netlist "[dict size $ports] ports of tufa_crt"
+verdict [expr {[dict size $ports] > 0}] netlist "[dict size $ports] ports of $top"
 if {![dict size $ports]} finish
 
 # sign-off's modes, allowances and assumed supply feed points
@@ -320,9 +321,9 @@ if {[catch {read_lef -tech $tech_lef; read_lef -library [dict get $files tufa_cr
     verdict 0 lef "not read: $message"
     finish
 }
-set master [[ord::get_db] findMaster tufa_crt]
+set master [[ord::get_db] findMaster $top]
 if {$master eq "NULL"} {
-    verdict 0 lef "no macro tufa_crt in [dict get $files tufa_crt.lef]"
+    verdict 0 lef "no macro $top in [dict get $files tufa_crt.lef]"
     finish
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -571,7 +572,7 @@ foreach corner {slow fast} {
             lappend astray "$name missing"
         }
     }
-    verdict [expr {![llength $astray] && [dict get $header name] eq "tufa_crt_$corner"
+    verdict [expr {![llength $astray] && [dict get $header name] eq "${top}_$corner"
         && [dict get $header time_unit] eq "1ps"}] "liberty $corner pins" \
         "library [dict get $header name], time unit [dict get $header time_unit], [llength $model_pins] pins,\
         [expr {[llength $astray] ? "[llength $astray] differ from the netlist, such as [lrange $astray 0 2]" : "as in the netlist"}]"

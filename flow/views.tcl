@@ -1,9 +1,10 @@
-# Hand-off views of tufa_crt: one corner's parasitics and Liberty, or one mode's constraints
+# Hand-off views of a level: one corner's parasitics and Liberty, or one mode's constraints
 
 read_db $::env(OUT_DIR)/final.odb
 source $::env(FLOW_DIR)/corners.tcl
 set_thread_count $::env(NUM_CORES)
 set views $::env(VIEWS_DIR)
+set top $::env(TOP)
 set ::clock_tree_built 1
 
 # constraints of one mode
@@ -11,10 +12,10 @@ set ::clock_tree_built 1
 # clock arrival at either corner, which is the reference that the constraints pick.
 if {[info exists ::env(VIEW_MODE)]} {
     foreach corner [dict keys $corners] {
-        read_spef -corner $corner $views/tufa_crt_$corner.spef
+        read_spef -corner $corner $views/${top}_$corner.spef
     }
     read_sdc $::env(VIEW_SDC)
-    write_sdc -map_hpins $views/tufa_crt_$::env(VIEW_MODE).sdc
+    write_sdc -map_hpins $views/${top}_$::env(VIEW_MODE).sdc
     exit
 }
 
@@ -22,7 +23,7 @@ if {[info exists ::env(VIEW_MODE)]} {
 # The abstract is written before the extraction, which drops the router's patches.
 set corner $::env(VIEW_CORNER)
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/tufa_crt.lef
+    write_abstract_lef -bloat_occupied_layers $views/$top.lef
 }
 
 # parasitics
@@ -30,10 +31,10 @@ if {$corner eq "slow"} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $views/tufa_crt_$corner.spef
-read_spef $views/tufa_crt_$corner.spef
+write_spef $views/${top}_$corner.spef
+read_spef $views/${top}_$corner.spef
 
 # timing model
 # The SDC here has no set_driving_cell, which would count the driver into every arc of the model.
 read_sdc $::env(VIEW_SDC)
-write_timing_model -library_name tufa_crt_$corner $views/tufa_crt_$corner.lib
+write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib

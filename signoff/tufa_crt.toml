@@ -1,5 +1,5 @@
 # Sign-off configuration of tufa_crt: the locked limits, and what follows the implementation
-include = ["signoff/tufa_crt.limits.toml", "signoff/tufa_crt.common.toml"]
+include = ["signoff/tufa_crt.limits.toml", "signoff/tufa_crt.common.toml", "signoff/tufa_crt.bumps.toml"]
 design = "build/base/src/design.json"
 patience = 3
 

@@ -1,7 +1,7 @@
 # Sign-off configuration of tufa_crt8, the eight-bank derivative: the locked limits, and what follows
 # the implementation. The design description defines TUFA_CRT8, which names the top tufa_crt8 and
 # sets eight banks.
-include = ["signoff/tufa_crt8.limits.toml", "signoff/tufa_crt.common.toml"]
+include = ["signoff/tufa_crt8.limits.toml", "signoff/tufa_crt.common.toml", "signoff/tufa_crt8.bumps.toml"]
 design = "design8.json"
 patience = 3
 

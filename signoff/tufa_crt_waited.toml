@@ -1,5 +1,5 @@
 # Sign-off configuration of the waited-bit change: release 1.2.1's layout with spare cells wired in metal
-include = ["signoff/tufa_crt.limits.toml", "signoff/tufa_crt.common.toml"]
+include = ["signoff/tufa_crt.limits.toml", "signoff/tufa_crt.common.toml", "signoff/tufa_crt.bumps.toml"]
 design = "design.json"
 patience = 3
 
