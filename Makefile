@@ -232,9 +232,9 @@ $(OUT_DIR)/place.def: $(OUT_DIR)/place.odb
 	$(PNR) flow/write_def.tcl > $(OUT_DIR)/write_def.log 2>&1
 
 early: $(OUT_DIR)/place.def
-	signoff run signoff/tufa_crt.toml --early $(OUT)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/place.def
 
-CHECK_SETTINGS ?= flow/settings.mk
+CHECK_SETTINGS ?= $(SETTINGS_FILES)
 CHECK_PENDING ?=
 check-floorplan: $(OUT_DIR)/place.def
 	CHECK_DEF=$< CHECK_SETTINGS="$(CHECK_SETTINGS)" CHECK_PENDING="$(CHECK_PENDING)" $(PNR) checks/floorplan.tcl

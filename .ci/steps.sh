@@ -68,5 +68,16 @@ step records-bad-case fails_with excerpt make check-farthest-bank CASE=tests/cas
 step metal-change make eco-layout
 step metal-change-checks signoff run signoff/tufa_crt_waited.toml --only equiv,rtl,frozen --out build/signoff/ci-metal
 
+# the eight-bank derivative: function at 8 banks, the flow through detailed routing and its ECO,
+# the gate, the early sign-off run and the floorplan check with its outline's bad case
+step function8 signoff run signoff/tufa_crt8.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function8 -j 8
+step four-state8 make sim4 LEVEL=tufa_crt8
+step flow8 make flow LEVEL=tufa_crt8
+step flow-gate8 make gate LEVEL=tufa_crt8
+step early8 make early LEVEL=tufa_crt8
+step floorplan8 make check-floorplan LEVEL=tufa_crt8 CHECK_PENDING=signoff/pending
+step outline-bad-case8 fails_with frozen_outline make check-floorplan LEVEL=tufa_crt8 \
+    CHECK_SETTINGS="flow/settings.mk flow/tufa_crt8.mk tests/cases/floorplan8_other_outline.mk"
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

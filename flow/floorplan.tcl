@@ -286,6 +286,12 @@ foreach inst [unit_cells u_payload.] {
         lappend payload_in $inst
     }
 }
+# A scheduler fence, SCHEDULER_FENCE (x_low y_low x_high y_high in um), is a trial setting; without
+# it the scheduler is placed freely.
+if {[info exists ::env(SCHEDULER_FENCE)] && [llength $::env(SCHEDULER_FENCE)] == 4} {
+    fence scheduler [list $::env(SCHEDULER_FENCE)] [unit_cells u_sched.]
+}
+
 fence payload_in [list [list $region_low [expr {$height - $strip}] $region_high $height]] $payload_in
 fence payload_out [list [list $region_low 0 $region_high $strip]] $payload_out
 
