@@ -636,7 +636,7 @@ module tufa_crt_tb;
       logic [559:0] payload;
 
       next_edge = cycle + 1;
-      entering_reset = reset_release_edge < 0 && next_edge >= reset_fall_edge && next_edge < reset_fall_edge + reset_entry_edges;
+      entering_reset = !reset_discarded && next_edge >= reset_fall_edge && next_edge < reset_fall_edge + reset_entry_edges;
       in_reset = core_in_reset(next_edge);
       closed = in_reset || ports_closed;
       request_sent = 1'b0;
@@ -667,8 +667,9 @@ module tufa_crt_tb;
       payload_last = payload;
       drive_scan_in = 16'(payload_rand());
 
-      // Discard everything once the core reset has acted
-      if (reset_release_edge < 0 && !reset_discarded && next_edge >= reset_fall_edge + reset_entry_edges) begin
+      // Discard everything once the core reset has acted. A reset of fewer
+      // edges than reset_entry_edges is released before that, and acts all the same.
+      if (!reset_discarded && next_edge >= reset_fall_edge + reset_entry_edges) begin
         scoreboard_reset();
         reset_discarded = 1'b1;
       end
@@ -683,7 +684,9 @@ module tufa_crt_tb;
         fail($sformatf("edge %0d: gnt_valid high while the core is in reset", next_edge));
         closed_reported = 1'b1;
       end
-      if (ready_pending && reset_release_edge >= 0) begin
+      // After a short reset req_ready can still be high from before it at the
+      // release, so only a rise after the ports have closed counts.
+      if (ready_pending && reset_release_edge >= 0 && reset_discarded) begin
         if (req_ready === 1'b1) begin
           ready_pending = 1'b0;
           ready_edge = next_edge;
@@ -1071,9 +1074,13 @@ module tufa_crt_tb;
       while (ready_pending) @(posedge clk);
     endtask
 
-    task automatic core_reset(int low_cycles = 6);
+    // rst_n low for low_cycles clk cycles, or for +core_reset_cycles in a probe
+    int core_reset_cycles = 0;
+
+    task automatic core_reset(int low_cycles = 7);
+      if (core_reset_cycles != 0) low_cycles = core_reset_cycles;
       core_reset_assert();
-      step(low_cycles);
+      step(low_cycles - 1);
       core_reset_release();
       wait_core_ready();
     endtask
@@ -3245,6 +3252,7 @@ module tufa_crt_tb;
     rng_state = rng_state ^ (longint'(seed) * 64'h2545_F491_4F6C_DD1D);
     if (rng_state == 0) rng_state = 1;
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
+    void'($value$plusargs("core_reset_cycles=%d", bench.core_reset_cycles));
     bench.start_up();
     case (test_name)
       "workload": bench.run_workload();
