@@ -310,6 +310,29 @@ check-latency: $(if $(filter $(BENCH_DIR)/verilator/test=latency.log,$(LATENCY_L
 runs/latency_table.rst:
 	@$(MAKE) --no-print-directory check-latency LATENCY_TABLE=$@
 
+# Reset lengths below the rule, outside the sign-off runs. A probe passes when its run gives the
+# verdict listed. A run that fails counts as FAIL only when the listed mismatch is among its
+# messages, so a crash or another failure does not pass for the expected one.
+RESET_PROBES ?= tests/cases/reset_probes.txt
+.PHONY: bench-reset-probes
+bench-reset-probes: $(VERILATOR_BIN)
+	@mkdir -p $(BENCH_DIR)/reset_probes; failed=0; count=0; \
+	[ -s $(RESET_PROBES) ] || { echo "no reset probes in $(RESET_PROBES)"; exit 1; }; \
+	while read -r run expected message; do \
+	    case "$$run" in ''|\#*) continue ;; esac; \
+	    count=$$((count + 1)); \
+	    log=$(BENCH_DIR)/reset_probes/$$run.log; \
+	    $(VERILATOR_BIN) +$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; rc=$$?; \
+	    last=$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -n 1); \
+	    if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=PASS; \
+	    elif grep -qF -- "$$message" <(grep '^MISMATCH' $$log); then verdict=FAIL; \
+	    else verdict=BROKEN; fi; \
+	    [ "$$verdict" = "$$expected" ] && [ -n "$$message" -o "$$expected" = PASS ] && result=ok || { result=UNEXPECTED; failed=$$((failed + 1)); }; \
+	    printf '%-40s expected %-4s got %-6s %s\n' "$$run" "$$expected" "$$verdict" "$$result"; \
+	done < $(RESET_PROBES); \
+	[ $$count -ne 0 ] || { echo "no reset probes in $(RESET_PROBES)"; exit 1; }; \
+	if [ $$failed -ne 0 ]; then echo "$$failed reset probes unexpected, logs in $(BENCH_DIR)/reset_probes"; exit 1; fi
+
 # CI: the steps in .ci/steps.sh, each with its log in build/ci/
 ci:
 	.ci/steps.sh

@@ -8,6 +8,10 @@ module tufa_crt_tb;
   localparam int MAX_MISMATCHES = 20;
   localparam int READY_SLACK = 16;
 
+  // Shortest resets allowed at the pins, in cycles of their own clock
+  localparam int CORE_RESET_MIN_CYCLES = 4;
+  localparam int FABRIC_RESET_MIN_CYCLES = 4;
+
   // Clocks and resets
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -1085,9 +1089,17 @@ module tufa_crt_tb;
       wait_core_ready();
     endtask
 
-    task automatic fabric_reset_assert();
+    // hresetn low for low_cycles hclk cycles, where the shortest one takes
+    // +fabric_reset_cycles in a probe. The drive changes at falling hclk edges
+    // only, to avoid a race with the rising edge that loads the pin. The task
+    // returns before the last edge that sees the pin low, so an access posted
+    // then starts in the first hclk cycle after the release.
+    int fabric_reset_cycles = FABRIC_RESET_MIN_CYCLES;
+
+    task automatic fabric_reset_assert(int low_cycles);
+      @(negedge hclk);
       drive_hresetn = 1'b0;
-      while (hresetn !== 1'b0) @(posedge hclk);
+      repeat (low_cycles) @(negedge hclk);
     endtask
 
     // The fabric releases its reset on a rising hclk edge
@@ -2153,7 +2165,10 @@ module tufa_crt_tb;
         expect_halt("waiting-table error");
         csr_expect(REG_ECC_UNCORRECTABLE, 32'h1, '1, "waiting-table error: ECC_UNCORRECTABLE");
       end
-      core_reset();
+
+      // The shortest rst_n clears the halt, and the halt does not reach the
+      // statistics flags after it
+      core_reset(CORE_RESET_MIN_CYCLES);
       csr_expect(REG_STATUS, 32'h1, 32'h3, "STATUS after rst_n");
       csr_expect(REG_STATS_FLAGS, 32'h0, 32'h1, "STATS_FLAGS after rst_n");
 
@@ -2308,23 +2323,41 @@ module tufa_crt_tb;
       end
       $display("AHB writes across the rst_n edge: %0d OKAY, %0d ERROR", okay_count, error_count);
 
-      // hresetn alone, with the first access in the first hclk cycle after it
+      // the shortest rst_n, with grants from before it in the output
+      // register, the next register and the FIFO of the stalled grant port
+      gnt_ready_low = 1'b1;
+      start_traffic();
+      step(300);
+      stop_traffic();
+      if (answerable < 3 || gnt_valid !== 1'b1) begin
+        fail($sformatf("grant port holds %0d responses before the short reset", answerable));
+      end
+      core_reset(CORE_RESET_MIN_CYCLES);
+      step(20);
+      gnt_ready_low = 1'b0;
+      tag = push_request(keys[1], 2);
+      settle();
+      if (open_requests.exists(tag)) fail("the first request after the short rst_n got no response");
+      csr_expect(REG_STATUS, 32'h1, 32'h3, "STATUS after the short rst_n");
+      drain_traffic(5000);
+
+      // hresetn alone, with the first access in the first hclk cycle after it.
+      // The last variant repeats the first with the shortest hresetn.
       set_vc_limit(6, 32'h0AB);
       stats_start();
       start_traffic();
-      for (int variant = 0; variant < 3; variant++) begin
+      for (int variant = 0; variant < 4; variant++) begin
         csr_write(REG_SCRATCH, 32'h1234_5678);
         step(150);
         csr_read(REG_REQUESTS, count_before);
         requests_before = request_transfers;
         cycles_before = cycle;
-        fabric_reset_assert();
-        repeat (5) @(posedge hclk);
+        fabric_reset_assert(variant == 3 ? fabric_reset_cycles : 7);
 
         // posted while the fabric is in reset, so the master drives it in the
         // first hclk cycle after hresetn rises
         case (variant)
-          0: ahb_post(1'b1, REG_VC_LIMIT + 32'd28, 32'h0CD, 3'd2);
+          0, 3: ahb_post(1'b1, REG_VC_LIMIT + 32'd28, 32'h0CD - 32'(variant), 3'd2);
           1: ahb_post(1'b1, REG_SCRATCH, 32'h0000_0077, 3'd2);
           default: ahb_post(1'b0, REG_VC_LIMIT + 32'd24, 32'h0, 3'd2);
         endcase
@@ -2334,11 +2367,12 @@ module tufa_crt_tb;
         if (ahb_address_waits != 0) fail("hready was low when the first address phase after hresetn ended");
         if (error) fail($sformatf("first access after hresetn (variant %0d) got ERROR", variant));
         if (variant == 2 && rdata[11:0] !== 12'h0AB) fail($sformatf("first read after hresetn returned %08h", rdata));
-        if (variant == 0) begin
-          limit_now[7] = 32'h0CD;
-          model.set_limit(7, 32'h0CD);
-          csr_expect(REG_VC_LIMIT + 32'd28, 32'h0CD, 32'hFFF, "VC_LIMIT 7 written in the first cycle after hresetn");
-          csr_expect(REG_SCRATCH, 32'h0, '1, "SCRATCH after hresetn");
+        if (variant == 0 || variant == 3) begin
+          limit_now[7] = 32'h0CD - 32'(variant);
+          model.set_limit(7, 32'h0CD - 32'(variant));
+          csr_expect(REG_VC_LIMIT + 32'd28, 32'h0CD - 32'(variant), 32'hFFF,
+                     $sformatf("VC_LIMIT 7 written in the first cycle after hresetn (variant %0d)", variant));
+          csr_expect(REG_SCRATCH, 32'h0, '1, $sformatf("SCRATCH after hresetn (variant %0d)", variant));
         end else if (variant == 1) begin
           csr_expect(REG_SCRATCH, 32'h77, '1, "SCRATCH written in the first cycle after hresetn");
         end
@@ -3253,6 +3287,7 @@ module tufa_crt_tb;
     if (rng_state == 0) rng_state = 1;
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
     void'($value$plusargs("core_reset_cycles=%d", bench.core_reset_cycles));
+    void'($value$plusargs("fabric_reset_cycles=%d", bench.fabric_reset_cycles));
     bench.start_up();
     case (test_name)
       "workload": bench.run_workload();
