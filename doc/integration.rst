@@ -83,6 +83,53 @@ period.
 What each reset clears and what goes on through it is listed under Resets in
 ``doc/interface.rst``.
 
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+The logic behind each synchronizer needs its reset low on two rising edges of
+its own clock. The rule of four cycles leaves room for the asynchronous pin,
+because the edge nearest each end of the pulse may sample either level, and
+four cycles always leave at least three clean samples.
+
+* ``rst_n`` needs two ``clk`` edges because the grant port's valid register
+  takes the reset one cycle before the rest of the core. After a single edge
+  it leaves reset while the next register and the FIFO behind it still hold
+  grants, and it loads one of them again. The statistics unit registers its
+  inputs without a reset, so it also needs the second cycle to flush them,
+  for example a halt from before the reset.
+* ``hresetn`` needs two ``hclk`` edges because the AHB-Lite slave enters reset
+  two edges after the pin falls. After a single edge it is still running when
+  the first access after the release arrives. It takes that access, and the
+  reset then drops it.
+
+The testbench drives the shortest legal resets, four cycles of each clock, in
+its ``resets`` run (with grants held in the stalled grant port, and with a
+core register written in the first ``hclk`` cycle after ``hresetn``) and in
+its ``errors`` run (on a halted core). The probes of ``make
+bench-reset-probes``, which are outside the sign-off runs, pass at two cycles
+and fail at one. When the rule is broken, the block behaves as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset seen at
+     - Result
+   * - One ``clk`` edge
+     - The core resets and clears its table, but a grant from before the
+       reset is raised on ``gnt_valid`` during the clear and sent once
+       ``gnt_ready`` is high. Its transfer returns a grant credit that the
+       reset has already restored, and the crossbar then counts more credits
+       than the grant FIFO has entries (the RTL's own assertion stops the
+       probe there). A halt from before the reset leaves
+       ``STATS_FLAGS.DIRTY`` set.
+   * - One ``hclk`` edge
+     - ``SCRATCH`` is cleared, but an access in the first ``hclk`` cycle
+       after the release is answered OKAY and not performed (the probe's
+       write of ``VC_LIMIT`` 7 is lost).
+   * - No edge
+     - The reset is not seen at all.
+
 The payload bus
 ---------------
 

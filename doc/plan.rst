@@ -550,7 +550,9 @@ end. The core reset then splits. The port handshake registers (the ingress
 ready registers and the grant port's valid register) take the synchronizer's
 output, and every other core register takes a copy delayed by one flop
 (``core_rst_n_q``). So the ready and valid outputs are already low when the core
-enters reset, and no port takes a transfer into logic that is in reset. Every register uses a synchronous reset from them, because no ASAP7 scan
+enters reset, and no port takes a transfer into logic that is in reset. The
+split only works if the synchronized reset lasts two cycles, which the
+integration notes turn into the rule for the pin. Every register uses a synchronous reset from them, because no ASAP7 scan
 flop has an asynchronous one. Every clock gate is enabled while its domain's
 reset is asserted, so the reset reaches gated registers.
 
