@@ -264,3 +264,92 @@ reads through the plan cycle by cycle.
      - No change. One count serves both. The plan now states it, with the
        buffer's depth and order.
      - ``test=waiting`` (the wake buffer's overflow assertion)
+
+Review of the eight-bank derivative
+-----------------------------------
+
+The plan of ``tufa_crt8`` (section Eight-bank derivative of the plan, at
+commit ``e8c0969``) was reviewed by reading, together with the RTL where the
+bank count enters, the constraints, the layout settings, the floorplan and
+power grid scripts and the locked limits. The RTL's widths at 8 banks (bank
+select, set, the 13-bit tag, the 12-bit context index, the VC taken from the
+tag, the injection unit and the merge over eight results) were worked through
+and gave no failing case, and the lint passes at both bank counts. Rows 30, 31
+and 32 were then confirmed by short runs of the flow at 8 banks on that commit
+in a build folder of their own, through the power grid and placement. They are
+not run records. Rows 31 (feed points) and 33 rest on reading alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 30
+     - Spare groups are placed on top of each other, so placement stops. At 8
+       banks a grid point beside a pair of back-to-back macro columns (column
+       3 at x = 76.6 um, column 5 at x = 116.6 um) searches into the same
+       bank channel that its neighbour's group already holds, and the spare
+       script does not count placed groups as obstacles. Rows 0 to 2
+       and 9 to 11 give 12 overlapping pairs, and the placement check ends the
+       stage with 96 overlaps (DPL-0033). At 4 banks the channels are about
+       45 um wide and no two groups met. The grid at this outline is 8 x 12
+       with 12 points skipped and 84 groups, not the 9 x 13 that the plan
+       gives.
+     - high
+     - Add each group to the obstacles as it is placed. With that change
+       alone, placement at 8 banks finished with setup +41.8 ps, the spare
+       reach 29.2 um against 30 and the middle band at 63.5% west and 64.4%
+       east. Correct the grid in the plan.
+     - ``make place LEVEL=tufa_crt8`` (fails now), then the spare and
+       floorplan checks on the final layout, not yet run
+   * - 31
+     - The power grid and the drop analysis keep the 4-bank die's bumps. The
+       settings of ``tufa_crt8`` leave the bump offset at 4.104 um, so the M9
+       straps at 8 banks are those of the 4-bank grid continued. The east
+       edge column of banks 5 and 7 (x = 164.7 to 173.1 um) lies 13.6 um
+       from the nearest bump column and has only a VSS strap over it, the
+       case that the 25 um grid gave at 4 banks. The sign-off configuration
+       takes its feed points from the common file, and they end at
+       x = 131.7 um and y = 198.1 um, so the north 61 um and the east 41 um of
+       the die (the upper macros of the four north banks and the east columns
+       of banks 5 and 7) have no feed point. The view check's feed-point test
+       would not see it, because every old feed point still lands on a strap
+       of its net.
+     - high
+     - Centre the bump grid on the derivative: offset 0.162 um in the
+       derivative's settings gives nine columns, one over each edge column and
+       each pair of back-to-back columns. Give the derivative's sign-off
+       configuration its own feed points (for example twelve rows from
+       y = 10.8 um), and add its pattern to the integration notes.
+     - sign-off's ``ir`` check and ``make check-views`` at
+       ``LEVEL=tufa_crt8``, not yet run
+   * - 32
+     - Two targets judge the derivative against the 4-bank outline.
+       ``make check-floorplan LEVEL=tufa_crt8`` reads ``flow/settings.mk``
+       alone and fails ``frozen_outline`` (die 173.124 x 259.200 um against
+       137.808 x 207.360 um), so ``make signoff LEVEL=tufa_crt8`` cannot pass.
+       ``make early`` always runs ``signoff/tufa_crt.toml``. CI runs no stage
+       of the derivative's flow.
+     - medium
+     - Give the check the level's settings files and the early run the
+       level's configuration, and add the derivative's flow through detailed
+       routing to CI until it first routes.
+     - ``make check-floorplan LEVEL=tufa_crt8`` (fails now; passes 18 of 18
+       with both settings files), the early run at 8 banks, not yet run
+   * - 33
+     - Software and the interface specification cannot tell the two sizes
+       apart. ``ID`` reads 0x5443_5201 at both, and the interface
+       specification states 2,048 contexts in 512 sets with a 9-bit index.
+       At 8 banks keys 0x000000 and 0x000201 share a set by the interface (the
+       index fold maps bit 9 onto bit 0) but fall in different sets, so five
+       such keys give no ``SET_FULL``.
+     - medium
+     - A version or size field in ``ID`` (or a read-only register with
+       ``NUM_BANKS``), and the level-dependent figures of the interface
+       specification given for both sizes.
+     - ``test=csr`` and ``test=limits`` at ``LEVEL=tufa_crt8``, with the
+       expected ``ID`` and set-full keys of that size, not yet run
