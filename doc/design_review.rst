@@ -274,10 +274,13 @@ bank count enters, the constraints, the layout settings, the floorplan and
 power grid scripts and the locked limits. The RTL's widths at 8 banks (bank
 select, set, the 13-bit tag, the 12-bit context index, the VC taken from the
 tag, the injection unit and the merge over eight results) were worked through
-and gave no failing case, and the lint passes at both bank counts. Rows 30, 31
-and 32 were then confirmed by short runs of the flow at 8 banks on that commit
-in a build folder of their own, through the power grid and placement. They are
-not run records. Rows 31 (feed points) and 33 rest on reading alone.
+and gave no failing case, and the lint passes at both bank counts. Rows 30 and 32
+and the grid of row 31 were then confirmed by short runs of the flow at 8 banks
+on that commit, in a build folder of their own. With the spare script changed
+as row 30 says, those runs went on through global routing, which left setup at
+-1.5 ps before the routed repair and no gcell edge over its tracks. Detailed
+routing, the drop and the bench were not run, and none of these runs is a run
+record. The feed points of row 31 and all of row 33 rest on reading alone.
 
 .. list-table::
    :header-rows: 1
@@ -295,15 +298,17 @@ not run records. Rows 31 (feed points) and 33 rest on reading alone.
        bank channel that its neighbour's group already holds, and the spare
        script does not count placed groups as obstacles. Rows 0 to 2
        and 9 to 11 give 12 overlapping pairs, and the placement check ends the
-       stage with 96 overlaps (DPL-0033). At 4 banks the channels are about
+       stage on 96 overlapping cell pairs. At 4 banks the channels are about
        45 um wide and no two groups met. The grid at this outline is 8 x 12
        with 12 points skipped and 84 groups, not the 9 x 13 that the plan
        gives.
      - high
      - Add each group to the obstacles as it is placed. With that change
-       alone, placement at 8 banks finished with setup +41.8 ps, the spare
-       reach 29.2 um against 30 and the middle band at 63.5% west and 64.4%
-       east. Correct the grid in the plan.
+       alone, tried on a copy of the script, placement at 8 banks finished at
+       +41.8 ps setup by its own estimate, with the spare reach at 29.2 um
+       against 30 and the middle band at 63.5% west and 64.4% east. The clock
+       tree then gave 22.7 ps of skew and 286.0 ps of insertion (limits 30 and
+       300). Correct the grid in the plan.
      - ``make place LEVEL=tufa_crt8`` (fails now), then the spare and
        floorplan checks on the final layout, not yet run
    * - 31
@@ -353,3 +358,14 @@ not run records. Rows 31 (feed points) and 33 rest on reading alone.
        specification given for both sizes.
      - ``test=csr`` and ``test=limits`` at ``LEVEL=tufa_crt8``, with the
        expected ``ID`` and set-full keys of that size, not yet run
+
+Three smaller points came up that are not faults. The payload bus's hop from
+stage to stage is 252.7 um at this outline, above the 230 um a cycle that the
+plan's hop table uses, and the table leaves it out. It met with +221.9 ps at
+placement, so the two-cycle crossing holds, but the table should list it. The
+outline is 1,603 sites wide, not 1,603 site pairs, so it is an odd number of
+sites, unlike the rule the plan states for ``tufa_crt``. The floorplan's pin
+walls, tracks and macro places passed the floorplan check on it. The middle
+band's east half at 64.4% after placement leaves 0.6 points below the 65%
+limit, before the clock tree and hold buffers, so the scheduler should not be
+held to the band.
