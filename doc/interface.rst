@@ -2,6 +2,9 @@ Tufa-CRT interface
 ==================
 
 Tufa-CRT (``tufa_crt``) tracks receive-side buffer credit for one network port.
+Its eight-bank derivative ``tufa_crt8`` has the same ports, registers and
+behaviour with twice the context table, and the two differ only where this
+document gives both figures.
 A source asks for credit with a reservation request on the request port. The
 tracker answers on the grant port with a grant when the credit is there, queues
 the request in its waiting table when it is not, and rejects it when it has no
@@ -224,8 +227,9 @@ Requests
 Each key has a context, which holds its outstanding credit (0 to 4,095) and a
 list of its waiting requests. A context is live while its outstanding credit or
 its count of waiting requests is not zero. The tracker holds up to 2,048 live
-contexts, four in each of the 512 sets that the key hashes to (the plan gives
-the hash). A request is decided in this order:
+contexts, four in each of the 512 sets that the key hashes to, and
+``tufa_crt8`` 4,096 in 1,024 sets (the plan gives both hashes, so two keys that
+share a set in one may not in the other). A request is decided in this order:
 
 1. An amount of zero is rejected with ``AMOUNT_ZERO``.
 2. An amount above the limit of the request's VC is rejected with ``VC_LIMIT``.
@@ -523,8 +527,8 @@ and back, so it takes wait states (about 6 ``hclk`` cycles).
      - ``ID``
      - fabric
      - RO
-     - 0x5443_5201
-     - Block identifier and version
+     - 0x5443_5201, 0x5443_5301 in ``tufa_crt8``
+     - Block identifier and version; bits 11:8 hold log2 of the bank count
    * - 0x004
      - ``SCRATCH``
      - fabric

@@ -106,7 +106,9 @@ module tufa_crt
   logic         core_ready;
   logic         halted;
 
-  tufa_csr u_csr (
+  tufa_csr #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_csr (
     .hclk           (hclk),
     .hrst_n         (fabric_rst_n),
     .hresetn_clk_n  (fabric_core_rst_n),

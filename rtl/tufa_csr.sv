@@ -5,7 +5,9 @@
 // slave turns into an ERROR response. The address phase is captured by
 // registers without reset, so an access that arrives while the slave is still
 // leaving reset is held with hreadyout low and performed once it is out.
-module tufa_csr (
+module tufa_csr #(
+  parameter int NUM_BANKS = 4
+) (
   input  logic             hclk,
   input  logic             hrst_n,
   input  logic             hresetn_clk_n,
@@ -46,7 +48,8 @@ module tufa_csr (
   input  logic [10*32-1:0] stats_counters
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5443_5201;
+  // ID[11:8] holds log2 of the bank count, so software can tell tufa_crt from tufa_crt8
+  localparam logic [31:0] ID_VALUE = {16'h5443, 4'h5, 4'($clog2(NUM_BANKS)), 8'h01};
 
   // Word addresses (byte offset / 4)
   localparam logic [9:0] WORD_ID          = 10'h000;

@@ -65,7 +65,7 @@ package tufa_ref_pkg;
   localparam logic [31:0] REG_ECC_CORRECTED = 32'h09C;
   localparam logic [31:0] REG_ECC_UNCORRECTABLE = 32'h0A0;
   localparam logic [31:0] REG_RETURN_ERRORS = 32'h0A4;
-  localparam logic [31:0] ID_VALUE = 32'h5443_5201;
+  localparam logic [31:0] ID_VALUE = {16'h5443, 4'h5, 4'($clog2(NUM_BANKS)), 8'h01};
 
   function automatic string status_name(int status);
     case (status)
