@@ -363,8 +363,9 @@ Three smaller points came up that are not faults. The payload bus's hop from
 stage to stage is 252.7 um at this outline, above the 230 um a cycle that the
 plan's hop table uses, and the table leaves it out. It met with +221.9 ps at
 placement, so the two-cycle crossing holds, but the table should list it. The
-outline is 1,603 sites wide, not 1,603 site pairs, so it is an odd number of
-sites, unlike the rule the plan states for ``tufa_crt``. The floorplan's pin
+outline was read as 1,603 sites wide, an odd number, against the plan's rule;
+on checking, the site is 0.054 um wide, so the width is 3,206 sites (1,603
+site pairs) and keeps the rule. The floorplan's pin
 walls, tracks and macro places passed the floorplan check on it. The middle
 band's east half at 64.4% after placement leaves 0.6 points below the 65%
 limit, before the clock tree and hold buffers, so the scheduler should not be

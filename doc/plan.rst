@@ -917,7 +917,7 @@ um\ :sup:`2`, and the 40 macros' 11,236 um\ :sup:`2`), 62% utilization needs
 two sites, then height rounded up to eight rows) gives 173.016 x 261.360 um,
 whose aspect of 1.511 misses the limit of 1.49 to 1.51. We take the smallest
 die on the same grid with that area and an aspect inside the limit: 173.124 x
-259.200 um (1,603 site pairs by 120 row groups), 44,874 um\ :sup:`2`, 61.97%
+259.200 um (3,206 sites, 1,603 pairs, by 960 rows), 44,874 um\ :sup:`2`, 61.97%
 utilization, aspect 1.497. The outline is fixed at these numbers in
 ``flow/tufa_crt8.mk``, and the floorplan check fails on any other.
 
@@ -997,10 +997,17 @@ between register centres, with the merge in the middle of the band:
      - 309 ps, +436 ps
      - up to 120 um
      - about +350 ps
+   * - payload stage to stage
+     - about 200 um
+     - 253 um
+     - +222 ps at the review's trial placement
 
 The expected slacks add 1.5 ps a micrometre of buffered wire at the slow corner
-to the ``tufa_crt`` figures. Every hop is under the architecture's 230 um for
-a cycle, so no stage is added and the margin stays at zero cycles. The
+to the ``tufa_crt`` figures. Every hop of the request's path is under the
+architecture's 230 um for a cycle, so no stage is added and the margin stays at
+zero cycles. The payload bus's hop between its strips is longer, but it is
+plain wire with repeaters from register to register, and its cycle has the
+slack. The
 farthest-bank check finds the bank farthest from the crossbar and reports each
 hop's worst path, on the placed database first and on the final one at
 sign-off.
@@ -1008,8 +1015,8 @@ sign-off.
 Spares and power
 ~~~~~~~~~~~~~~~~
 
-Spare groups follow the ``tufa_crt`` scheme on the same 20 um grid (9 columns
-and 13 rows at this outline, fewer where macros and strips leave no room), with
+Spare groups follow the ``tufa_crt`` scheme on the same 20 um grid (8 columns
+and 12 rows at this outline, 84 groups where macros and strips leave room), with
 the same mix, out of the scan chains and with tied inputs, and
 ``make check-spares`` holds every placed cell within 30 um of each kind.
 

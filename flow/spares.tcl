@@ -147,6 +147,10 @@ for {set row 0} {$row < $grid_rows} {incr row} {
             continue
         }
         lassign $spot x_low y_low
+        # Groups beside back-to-back macro columns search into the next channel, so each placed
+        # group is an obstacle to the ones after it.
+        lappend obstacles [list $x_low $y_low [expr {$x_low + $group_width}] \
+            [expr {$y_low + [llength $spare_rows] * $row_height}]]
         set low [odb::dbNet_create $block ${prefix}_lo]
         set high [odb::dbNet_create $block ${prefix}_hi]
         set r 0
