@@ -283,6 +283,13 @@ head and gets no response. A return of 3 then brings the credit to 5. The head
 is granted (9), then the request for 1 (10), and the request for 2 does not fit
 and waits at the head.
 
+When the request behind the head was queued just before the head's wake took
+effect, the tracker wakes the head once more by itself, shortly after the
+first wake. That retry is decided like any wake. Without a return or a VC limit
+write in between it does not fit either and makes no response, but a limit
+raised in between can let the head be granted without a return, and one
+lowered below its amount rejects it with ``VC_LIMIT``.
+
 The ``waited`` bit of a grant tells the source whether its request was queued.
 A request that is decided on arrival is answered with ``waited`` = 0, whatever
 its status. A request that was queued is answered by its wake with
@@ -371,7 +378,8 @@ cases too.
        and nothing waiting frees a way.
    * - Two wakes of one context
      - Take effect in list order. After a wake that does not fit, no later
-       request of the list takes effect until a return wakes the head again.
+       request of the list takes effect until a return, or the retry above,
+       wakes the head again.
    * - A wake and a return on one context
      - The wake sees every return that took effect before it. A return that takes
        effect after a wake that did not fit wakes the head again.

@@ -206,18 +206,56 @@ bitmap. The scheduler picks an armed slot, the waiting table reads its record,
 and the record goes to the crossbar as a wake.
 
 At the bank a wake addresses its context by index, not by key, and it acts
-only when its slot is the context's ``head``. It is granted when it fits,
-which frees its slot, moves ``head`` to the record's next slot, lowers
-``pending`` and, when requests still wait, arms the new head. A wake that does not fit leaves the list alone and is not
-re-armed, so the next return arms it. The wake's limit comes from the VC bits
-of the stored tag. An amount above it is rejected, and the wake leaves the
-list as a granted one does, arming the new head too. A wake whose slot is not
-the head changes nothing and makes no response. Such a
-wake comes from the list walk below, behind a wake that did not fit.
+only when its slot is the context's ``head``. A wake whose slot is not the head
+changes nothing and makes no response. Such a wake comes from the list walk
+below, behind a wake that did not fit. A wake that meets an uncorrectable
+error is rejected with ``ECC`` ahead of all this (see Errors). At the head the
+bank takes the first of these cases that applies:
 
-A wake can carry a next field that was read before its successor was linked
-(next-valid low while ``pending`` is 2 or more). The bank then leaves the entry
-alone and re-arms the same slot, and the second read sees the link.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Order
+     - Case
+     - Outcome
+   * - 1
+     - next-valid low while ``pending`` is 2 or more, or a VC bit of the stored
+       tag changed by correction
+     - entry unchanged, the same slot re-armed, no response
+   * - 2
+     - amount above the limit of the VC in the stored tag
+     - rejected with ``VC_LIMIT``, and the wake leaves the list as a granted
+       one does
+   * - 3
+     - credit plus amount within that limit
+     - granted, which frees the slot, moves ``head`` to the record's next
+       slot, lowers ``pending`` and, when requests still wait, arms the new
+       head
+   * - 4
+     - none of the above (the wake does not fit)
+     - entry unchanged, not re-armed, no response, and the walk of the
+       context is stopped
+
+The first case covers a next field that was read before its successor was
+linked. The read came before the link write, or met it on the same edge, so
+the bank cannot follow it. The second read of the record sees the link. The
+bank looks at this before the limit and the fit, so a wake that does not fit
+is also re-armed when its next field was not readable. Its retry is decided
+like any other wake, against the credit and the limit of its own time. Only a
+wake of case 4 waits for the next return.
+
+For example, take a context with a VC limit of 4, a credit of 4 and one
+request for 2 units waiting in slot 5. A return of 1 unit lowers the credit to
+3 and arms slot 5, and the waiting table reads its record. A request for 1
+unit of the same context reaches the bank between that read and the wake, so it
+is queued in slot 6 and its link from slot 5 is written after the read. The
+wake of slot 5 then arrives with a null next and a ``pending`` of 2. It would
+not fit (3 + 2 > 4), but case 1 comes first and slot 5 is re-armed. The second
+read gives next slot 6, and the second wake does not fit either (case 4). It
+stops the walk, the walked wake of slot 6 is discarded behind it, and slot 5
+waits for the next return. Had the limit been raised to 5 between the two
+wakes, the second one would have been granted without a return.
 
 Each slot has a busy bit in the scheduler. A pick or a walk claim sets it,
 and the wake's own result clears it. An arm of a busy slot is dropped, but a
@@ -261,10 +299,13 @@ and its slot drives the read address of its macro in the following cycle, so
 a walk step takes two cycles. A pick and a walk can share the read port in
 alternate cycles.
 
-A wake that does not fit also ends its context's walk. Its result reaches the
-waiting table with the other results, and the walk stops at the next record of
-that context that it reads. Without the stop, one returned unit would send the
-rest of a long list through the bank for nothing.
+A wake that does not fit also ends its context's walk (case 4 above). Its
+result reaches the waiting table with the other results, and the walk stops at
+the next record of that context that it reads. Without the stop, one returned
+unit would send the rest of a long list through the bank for nothing. A
+re-armed wake sends no stop. After a null next the walk has already ended
+there, and behind a wake re-armed for its VC bits the walked wakes find the
+same head and are discarded.
 
 Order within a context is kept by the head check at the bank. The walk sends a
 context's wakes in list order, lane A keeps that order, and a wake acts only
@@ -449,9 +490,12 @@ stranded list, at the smallest sizes at which requests collide. They found no
 fault in the rules above. Writing them settled these points, which the design
 follows:
 
-* A wake is checked against the VC limit first and then for fit. Only a wake
-  that would leave the list is re-armed on a null next with ``pending`` of 2 or
-  more. A wake that does not fit is never re-armed.
+* A wake looks at its next field before the VC limit and the fit, and a null
+  next with ``pending`` of 2 or more re-arms it whatever the limit and the fit
+  would give. What the order must give is that no wake leaves the list on a
+  next field that it could not read, and the models fail on a bank that grants
+  a wake that fits before it looks at the next field. Whether a wake that does
+  not fit is re-armed as well is free, and the bank re-arms it.
 * An arm that reaches the scheduler's bitmaps on the edge at which its slot's
   pick is applied is dropped, so a slot is never picked again behind its own
   wake.
