@@ -497,9 +497,11 @@ begin
 
     cover "wake does not fit" !leave;
     cover "walked wake does not fit" !leave & op.walked;
-    if leave & isundefined(op.next) & ways[w].pending >= 2 then
+    -- The bank looks at the null next before the limit and the fit, so a
+    -- wake that does not fit is re-armed too.
+    if isundefined(op.next) & ways[w].pending >= 2 then
       cover "wake re-armed on a null next" true;
-      -- link not yet readable
+      cover "wake that does not fit re-armed" !leave;
       PushEvent(true, s);
     elsif leave then
       cover "walked wake granted" op.walked & status = GRANT;

@@ -307,14 +307,16 @@ begin
     endif;
     assert e.key = op.key "wake key from the merge is stale";
     assert TokenKey(op.token) = e.key "wake record belongs to another key";
-    if e.credit + op.amount > LIMIT then
+    -- The null next comes before the fit, as in the bank, so a wake that
+    -- does not fit is re-armed too and sends no walk stop.
+    if isundefined(op.next) & e.pending >= 2 then
+      cover "wake re-armed on a null next" true;
+      cover "wake that does not fit re-armed" e.credit + op.amount > LIMIT;
+      u.arm := op.slot;
+    elsif e.credit + op.amount > LIMIT then
       cover "wake does not fit" true;
       cover "walked wake does not fit" op.walked;
       u.stall := w;
-    elsif isundefined(op.next) & e.pending >= 2 then
-      -- link not yet readable
-      cover "wake re-armed on a null next" true;
-      u.arm := op.slot;
     else
       e.credit := e.credit + op.amount;
       e.pending := e.pending - 1;

@@ -310,6 +310,8 @@ Records
   blocked M5 track at the pin walls, the placement density and hold margin of
   release 1.2.1 (run 016), the waited change on it (run 017), and the release
   runs 018 and 019.
+* ``010-wake-order-in-the-models.rst``: the protocol models in the bank's
+  order of the wake checks, both orders' runs and the broken variant.
 * ``latency_table.rst`` and ``farthest_bank.rst``: the per-bank latency table
   and the farthest-bank timing excerpt of the release run, written by
   ``make runs/latency_table.rst RUN=...`` and ``make runs/farthest_bank.rst
