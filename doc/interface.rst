@@ -284,7 +284,7 @@ is granted (9), then the request for 1 (10), and the request for 2 does not fit
 and waits at the head.
 
 When the request behind the head was queued just before the head's wake took
-effect, the tracker wakes the head once more by itself, shortly after the
+effect, the tracker can wake the head once more by itself, shortly after the
 first wake. That retry is decided like any wake. Without a return or a VC limit
 write in between it does not fit either and makes no response, but a limit
 raised in between can let the head be granted without a return, and one
