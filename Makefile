@@ -282,8 +282,10 @@ check-utilization:
 RUN ?=
 FARTHEST_BANK_EXCERPT ?=
 LAYOUT_TREE ?= $(CURDIR)
+CHECK_IDEAL_CLOCKS ?=
 check-farthest-bank:
 	$(call own_check,checks/farthest_bank.tcl,check_farthest_bank,CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC) \
+	    CHECK_IDEAL_CLOCKS=$(CHECK_IDEAL_CLOCKS) \
 	    CHECK_REPORT=$(OUT_DIR)/farthest_bank.txt FARTHEST_BANK_EXCERPT=$(FARTHEST_BANK_EXCERPT) LAYOUT_TREE=$(LAYOUT_TREE) \
 	    RUN=$(RUN))
 

@@ -73,7 +73,8 @@ if {[info exists ::env(FARTHEST_BANK_EXCERPT)] && $::env(FARTHEST_BANK_EXCERPT) 
 read_db $::env(CHECK_DB)
 source $::env(FLOW_DIR)/corners.tcl
 set_thread_count $::env(NUM_CORES)
-set ::clock_tree_built 1
+# A placed database has no clock tree yet: CHECK_IDEAL_CLOCKS=1 times it with ideal clocks.
+set ::clock_tree_built [expr {!([info exists ::env(CHECK_IDEAL_CLOCKS)] && $::env(CHECK_IDEAL_CLOCKS) eq "1")}]
 read_sdc $::env(CHECK_SDC)
 source [file join [file dirname [info script]] parasitics.tcl]
 
