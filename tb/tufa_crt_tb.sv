@@ -261,10 +261,12 @@ module tufa_crt_tb;
     int last_ecc_tag = -1;
     bit last_ecc_waited;
 
-    // Wake responses seen for each key, the edge of each, and the requests
-    // that the model queued and that may not have taken lane A yet
+    // Wake responses seen for each key, the edge of each, the last response
+    // with waited set for each key, and the requests that the model queued
+    // and that may not have taken lane A yet
     int woken_seen[int];
     int woken_edge[longint];
+    int waited_answer_edge[int];
     int before_lane[$];
 
     // Transfer and response edges by tag, kept only while a case asks
@@ -354,6 +356,7 @@ module tufa_crt_tb;
       answer_waited.delete();
       woken_seen.delete();
       woken_edge.delete();
+      waited_answer_edge.delete();
       before_lane.delete();
       answerable = 0;
       model.clear();
@@ -557,6 +560,16 @@ module tufa_crt_tb;
           entry.waited_free = 1'b1;
         end
       end
+      // The same holds for a request that the design queued where the model,
+      // at a free order, decided it on arrival. Later requests of its context
+      // may then queue behind it, and the port shows this only by its waited
+      // response. Responses of one context leave in order of effect, so every
+      // such response seen by now took effect before this request.
+      if (entry.expected == ST_GRANT && !entry.woken && waited_answer_edge.exists(key) &&
+          waited_answer_edge[key] > entry.edge_number + GRANT_LATENCY) begin
+        entry.waited_free = 1'b1;
+      end
+      if (grant_waited(word)) waited_answer_edge[key] = edge_number;
       // After a halt an ECC may come from arrival or from a wake
       if (entry.waited_free || halt_tolerant && status == ST_ECC) begin
         waited_free_count++;
