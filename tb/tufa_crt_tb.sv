@@ -2241,6 +2241,61 @@ module tufa_crt_tb;
       drain_and_probe(keys, "backpressure");
     endtask
 
+    // A return held in its skid buffer behind a return to a busy bank, and a
+    // request of its context transferred a few cycles later. Requests and
+    // returns meet on the busy bank every cycle, so both buffers fill and
+    // their heads take turns. The context is at its limit, so the request is
+    // granted on arrival only if the return took effect first, as it must.
+    task automatic run_return_order();
+      localparam int BURST = 24;
+      localparam int PLACES = 8;
+      logic [22:0] busy_keys[$];
+      logic [22:0] keys[$];
+      logic [22:0] key;
+      int tag;
+      int passed;
+      int tried;
+      int start;
+
+      watchdog_cycles = 60000;
+      set_vc_limit(1, 16);
+      key = key_at(1, 40, 1, 1);
+      for (int n = 0; n < 4; n++) busy_keys.push_back(key_at(2, 50 + n, 0, 60 + n));
+      keys = busy_keys;
+      keys.push_back(key);
+      foreach (keys[n]) void'(push_request(keys[n], 16));
+      settle();
+
+      track_edges = 1'b1;
+      passed = 0;
+      tried = 0;
+      for (int place = 0; place < PLACES; place++) begin
+        start = cycle + 2;
+        for (int n = 0; n < BURST; n++) begin
+          void'(push_request(busy_keys[n % 4], 1, start));
+          push_return(busy_keys[n % 4], 1, start);
+          if (n == place) begin
+            tag = push_request(key, 16, start);
+            push_return(key, 16, start);
+          end
+        end
+        settle();
+        if (sent_edge[tag] > last_return_edge[int'(key)]) begin
+          tried++;
+          if (!answer_waited.exists(tag) || answer_waited[tag]) passed++;
+        end
+      end
+      $display("return order: the request passed its earlier return in %0d of %0d cases", passed, tried);
+      if (tried == 0) fail("return order: no request was sent after its return");
+      if (passed != 0) fail($sformatf("return order: %0d requests took effect before an earlier return", passed));
+      track_edges = 1'b0;
+      sent_edge.delete();
+      answer_edge.delete();
+      answer_status.delete();
+      answer_waited.delete();
+      drain_and_probe(keys, "return order");
+    endtask
+
     // Each reset alone in mid-traffic, and an access in the first cycle after it
     task automatic run_resets();
       logic [22:0] keys[$];
@@ -3267,6 +3322,7 @@ module tufa_crt_tb;
       "limits": bench.run_limits();
       "errors": bench.run_errors();
       "backpressure": bench.run_backpressure();
+      "return_order": bench.run_return_order();
       "resets": bench.run_resets();
       "csr": bench.run_csr();
       "random": bench.run_random();
