@@ -2055,7 +2055,7 @@ module tufa_crt_tb;
       int deadline;
       logic [31:0] corrected;
 
-      watchdog_cycles = 60000;
+      watchdog_cycles = 60000 + NUM_BANKS * 40000;
       stats_start();
 
       // a return for an unknown context, and one above the outstanding credit
@@ -2114,6 +2114,29 @@ module tufa_crt_tb;
 
       stats_stop();
       stats_check("corrected context errors", 1'b1, 4, 0);
+
+      // a flip of each of the 64 bits in every way of every bank, corrected
+      // by a return that reads the word back from memory
+      stats_start();
+      keys.delete();
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          keys.push_back(key_at(bank, 100, 0, 870 + way));
+          void'(push_request(keys[keys.size() - 1], 1));
+        end
+      end
+      settle();
+      foreach (keys[n]) begin
+        for (int bit_number = 0; bit_number < 64; bit_number++) begin
+          csr_write(REG_ECC_INJECT, inject_word(1'b0, key_bank(keys[n]), bit_number, 1'b1, 0, 1'b0, 1'b1));
+          void'(push_request(keys[n], 1));
+          push_return(keys[n], 1, cycle + 16);
+          settle();
+        end
+      end
+      drain_and_probe(keys, "single flips");
+      stats_stop();
+      stats_check("single flips", 1'b1, NUM_BANKS * WAYS * 64, 0);
 
       // a corrected error in a waiting record of each macro in turn, counted
       // by the wake of the record in the flipped macro only
@@ -2179,23 +2202,33 @@ module tufa_crt_tb;
       else if (last_ecc_waited) fail("context-table error: the ECC of the request had waited set");
       core_reset();
 
-      // an uncorrectable context error met by a wake. The return that wakes
-      // the head writes the flipped word, and the wake reads it back from
-      // memory well after the six-cycle forwarding window.
-      set_vc_limit(2, 4);
-      key = key_at(2 % NUM_BANKS, 52, 2, 852);
-      void'(push_request(key, 4));
-      settle();
-      tag = push_request(key, 4);
-      settle();
-      csr_write(REG_ECC_INJECT, inject_word(1'b0, key_bank(key), 3, 1'b1, 40, 1'b1, 1'b1));
-      halt_tolerant = 1'b1;
-      ecc_responses = 0;
-      push_return(key, 4);
-      expect_halt("context error at a wake");
-      if (open_requests.exists(tag) || last_ecc_tag != tag) fail("the wake that met the uncorrectable context error was not answered ECC");
-      else if (!last_ecc_waited) fail("context error at a wake: the ECC of the wake had waited clear");
-      core_reset();
+      // an uncorrectable context error met by a wake, in every way of every
+      // bank. The return that wakes the head writes the flipped word, and the
+      // wake reads it back from memory well after the six-cycle forwarding
+      // window. Contexts of another VC fill the ways below the woken one.
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          set_vc_limit(2, 4);
+          for (int n = 0; n < way; n++) void'(push_request(key_at(bank, 52, 0, 860 + n), 1));
+          key = key_at(bank, 52, 2, 852);
+          void'(push_request(key, 4));
+          settle();
+          tag = push_request(key, 4);
+          settle();
+          csr_write(REG_ECC_INJECT, inject_word(1'b0, bank, 3, 1'b1, 40, 1'b1, 1'b1));
+          halt_tolerant = 1'b1;
+          ecc_responses = 0;
+          push_return(key, 4);
+          expect_halt($sformatf("context error at a wake in bank %0d way %0d", bank, way));
+          if (open_requests.exists(tag) || last_ecc_tag != tag) begin
+            fail($sformatf("the wake that met the uncorrectable context error in bank %0d way %0d was not answered ECC",
+                           bank, way));
+          end else if (!last_ecc_waited) begin
+            fail($sformatf("context error at a wake in bank %0d way %0d: the ECC of the wake had waited clear", bank, way));
+          end
+          core_reset();
+        end
+      end
 
       // the tracker works again after rst_n
       keys.delete();
