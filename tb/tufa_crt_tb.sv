@@ -1359,8 +1359,9 @@ module tufa_crt_tb;
       localparam int WINDOW = 2000;
       // 64 cycles behind wakes, and one behind a return that came first
       localparam int PATIENCE_BOUND = GRANT_LATENCY + 64 + 2;
-      // 25 wakes that wait up to 16 cycles each for the lane
-      localparam int FAIR_BOUND = 25 * 16 + 2 * GRANT_LATENCY;
+      // 24 other heads, a full wake buffer and its own wake, each up to
+      // WAKE_PATIENCE cycles on the lane
+      localparam int FAIR_BOUND = (24 + 8 + 1) * WAKE_PATIENCE + WAKE_REACH + 2 * GRANT_LATENCY;
       logic [22:0] keys[$];
       logic [22:0] key;
       int requests_before;
@@ -1371,6 +1372,7 @@ module tufa_crt_tb;
       int operations_before;
       int pending_peak;
       int worst;
+      int fair;
       int patient;
       int tag;
       int base;
@@ -1549,51 +1551,6 @@ module tufa_crt_tb;
       drain_and_probe(keys, "request patience");
       traffic_keys.delete();
 
-      // Fairness among armed slots. The 24 heads of one group of 32 slots are
-      // armed again by a return every 24 cycles and never fit, while requests
-      // to the other banks hold the wakes to about one in 16 cycles. One more
-      // head, queued last and so in the upper slots of the group, fits at its
-      // first wake. The round robin reaches it after at most one wake of each
-      // other head.
-      set_vc_limit(6, 100);
-      keys.delete();
-      for (int n = 0; n < 25; n++) keys.push_back(key_at(n % (NUM_BANKS / 2), 100 + n, 6, 780 + n));
-      foreach (keys[n]) void'(push_request(keys[n], 100));
-      settle();
-      for (int n = 0; n < 24; n++) void'(push_request(keys[n], 50));
-      settle();
-      tag = push_request(keys[24], 1);
-      settle();
-      traffic_keys.delete();
-      for (int n = 0; n < 8; n++) traffic_keys.push_back(key_at(NUM_BANKS / 2 + n % (NUM_BANKS / 2), 110 + n, 0, 810 + n));
-      track_edges = 1'b1;
-      base = -1;
-      for (int n = 0; n < 1000; n++) begin
-        @(posedge clk);
-        if (request_queue.size() < 2) void'(push_request(traffic_keys[n % 8], 1));
-        if (return_queue.size() < 2) begin
-          if (n >= 240 && base < 0) begin
-            push_return(keys[24], 1);
-            base = cycle;
-          end else begin
-            push_return(keys[n % 24], 1);
-          end
-        end
-      end
-      worst = answer_edge.exists(tag) ? answer_edge[tag] - base : cycle - base;
-      $display("FIGURE fair_wake_cycles %0d", worst);
-      if (!answer_edge.exists(tag) || worst > FAIR_BOUND) begin
-        fail($sformatf("a fitting head among 24 armed ones of its slot group was %s %0d cycles after its return, above %0d",
-                       answer_edge.exists(tag) ? "answered" : "still unanswered", worst, FAIR_BOUND));
-      end
-      track_edges = 1'b0;
-      settle();
-      for (int n = 0; n < 24; n++) push_return(keys[n], model.credit_of(keys[n]));
-      settle();
-      foreach (traffic_keys[n]) keys.push_back(traffic_keys[n]);
-      drain_and_probe(keys, "fair wakes");
-      traffic_keys.delete();
-
       // a list of 40 on one context, woken by returns as its grants come back
       key = key_at(5 % NUM_BANKS, 3, 2, 500);
       collect_grants = 1'b1;
@@ -1640,6 +1597,60 @@ module tufa_crt_tb;
       keys.delete();
       keys.push_back(key);
       drain_and_probe(keys, "recovery");
+
+      // Fairness among armed slots. The 24 heads of one group of 32 slots are
+      // armed again by a return every 24 cycles and never fit, while requests
+      // to the other banks hold the wakes to about one in 16 cycles. One more
+      // head fits at its first wake. It is queued in each place among the
+      // others in turn, each time from a core reset, so that the allocator's
+      // order of offers after reset puts all 25 in one group and the extra head
+      // takes each slot of theirs. Armed just after the round robin passed it,
+      // it waits for one wake of each other head and for the wakes already in
+      // the wake buffer.
+      keys.delete();
+      for (int n = 0; n < 25; n++) keys.push_back(key_at(n % (NUM_BANKS / 2), 100 + n, 6, 780 + n));
+      traffic_keys.delete();
+      for (int n = 0; n < 8; n++) traffic_keys.push_back(key_at(NUM_BANKS / 2 + n % (NUM_BANKS / 2), 110 + n, 0, 810 + n));
+      worst = 0;
+      for (int place = 0; place < 25; place++) begin
+        core_reset();
+        sent_edge.delete();
+        answer_edge.delete();
+        set_vc_limit(6, 100);
+        foreach (keys[n]) void'(push_request(keys[n], 100));
+        settle();
+        for (int n = 0; n < 24; n++) begin
+          if (n == place) tag = push_request(keys[24], 1);
+          void'(push_request(keys[n], 50));
+        end
+        if (place == 24) tag = push_request(keys[24], 1);
+        settle();
+        track_edges = 1'b1;
+        base = -1;
+        for (int n = 0; n < 1000 && !answer_edge.exists(tag); n++) begin
+          @(posedge clk);
+          if (request_queue.size() < 2) void'(push_request(traffic_keys[n % 8], 1));
+          if (return_queue.size() < 2) begin
+            if (n >= 240 && base < 0) begin
+              push_return(keys[24], 1);
+              base = cycle;
+            end else begin
+              push_return(keys[n % 24], 1);
+            end
+          end
+        end
+        fair = answer_edge.exists(tag) ? answer_edge[tag] - base : cycle - base;
+        if (fair > worst) worst = fair;
+        if (!answer_edge.exists(tag) || fair > FAIR_BOUND) begin
+          fail($sformatf("a fitting head queued in place %0d among 24 armed ones of its slot group was %s %0d cycles after its return, above %0d",
+                         place, answer_edge.exists(tag) ? "answered" : "still unanswered", fair, FAIR_BOUND));
+        end
+        track_edges = 1'b0;
+        settle();
+      end
+      $display("FIGURE fair_wake_cycles %0d", worst);
+      traffic_keys.delete();
+      core_reset();
     endtask
 
     // Full set, full waiting table, full pending count and the VC limits
