@@ -310,6 +310,9 @@ Records
   blocked M5 track at the pin walls, the placement density and hold margin of
   release 1.2.1 (run 016), the waited change on it (run 017), and the release
   runs 018 and 019.
+* ``011-eight-bank-testbench.rst``: the eight-bank bench, the waited bit
+  after a free order, a request that passes an earlier return, and the
+  mutants answered by new error and fairness cases.
 * ``latency_table.rst`` and ``farthest_bank.rst``: the per-bank latency table
   and the farthest-bank timing excerpt of the release run, written by
   ``make runs/latency_table.rst RUN=...`` and ``make runs/farthest_bank.rst
