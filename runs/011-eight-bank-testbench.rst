@@ -156,3 +156,11 @@ not run. The twelve runs take 10.9 s together at eight banks, with the errors
 run at 151,759 cycles (15,402 before) and the waiting run at 38,532 (18,180).
 ``make sim4`` and ``make bench-sim`` pass at both bank counts, and ``make
 eco-bench`` passes at four.
+
+At four banks, ``signoff run signoff/tufa_crt_waited.toml --only
+design,bench,coverage,mutants -j 3`` on ``4523e03`` (the bench of
+``55a6a9e``) passed too: 98.436% of lines and 98.584% of branches covered,
+30 of 30 mutants caught over all modules and 18 of 20 in control logic. The
+two survivors there are the last-group register and a bank's history reset,
+which the README lists. The four-bank base's own configuration takes release
+1.2.1's bench through ``eco/base.patch`` and was not run.
