@@ -312,6 +312,9 @@ Records
   runs 018 and 019.
 * ``010-wake-order-in-the-models.rst``: the protocol models in the bank's
   order of the wake checks, both orders' runs and the broken variant.
+* ``011-eight-bank-testbench.rst``: the eight-bank bench, the waited bit
+  after a free order, a request that passes an earlier return, and the
+  mutants answered by new error and fairness cases.
 * ``latency_table.rst`` and ``farthest_bank.rst``: the per-bank latency table
   and the farthest-bank timing excerpt of the release run, written by
   ``make runs/latency_table.rst RUN=...`` and ``make runs/farthest_bank.rst

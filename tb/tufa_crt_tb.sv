@@ -265,10 +265,12 @@ module tufa_crt_tb;
     int last_ecc_tag = -1;
     bit last_ecc_waited;
 
-    // Wake responses seen for each key, the edge of each, and the requests
-    // that the model queued and that may not have taken lane A yet
+    // Wake responses seen for each key, the edge of each, the last response
+    // with waited set for each key, and the requests that the model queued
+    // and that may not have taken lane A yet
     int woken_seen[int];
     int woken_edge[longint];
+    int waited_answer_edge[int];
     int before_lane[$];
 
     // Transfer and response edges by tag, kept only while a case asks
@@ -358,6 +360,7 @@ module tufa_crt_tb;
       answer_waited.delete();
       woken_seen.delete();
       woken_edge.delete();
+      waited_answer_edge.delete();
       before_lane.delete();
       answerable = 0;
       model.clear();
@@ -561,6 +564,16 @@ module tufa_crt_tb;
           entry.waited_free = 1'b1;
         end
       end
+      // The same holds for a request that the design queued where the model,
+      // at a free order, decided it on arrival. Later requests of its context
+      // may then queue behind it, and the port shows this only by its waited
+      // response. Responses of one context leave in order of effect, so every
+      // such response seen by now took effect before this request.
+      if (entry.expected == ST_GRANT && !entry.woken && waited_answer_edge.exists(key) &&
+          waited_answer_edge[key] > entry.edge_number + GRANT_LATENCY) begin
+        entry.waited_free = 1'b1;
+      end
+      if (grant_waited(word)) waited_answer_edge[key] = edge_number;
       // After a halt an ECC may come from arrival or from a wake
       if (entry.waited_free || halt_tolerant && status == ST_ECC) begin
         waited_free_count++;
@@ -1365,8 +1378,9 @@ module tufa_crt_tb;
       localparam int WINDOW = 2000;
       // 64 cycles behind wakes, and one behind a return that came first
       localparam int PATIENCE_BOUND = GRANT_LATENCY + 64 + 2;
-      // 25 wakes that wait up to 16 cycles each for the lane
-      localparam int FAIR_BOUND = 25 * 16 + 2 * GRANT_LATENCY;
+      // 24 other heads, a full wake buffer and its own wake, each up to
+      // WAKE_PATIENCE cycles on the lane
+      localparam int FAIR_BOUND = (24 + 8 + 1) * WAKE_PATIENCE + WAKE_REACH + 2 * GRANT_LATENCY;
       logic [22:0] keys[$];
       logic [22:0] key;
       int requests_before;
@@ -1377,6 +1391,7 @@ module tufa_crt_tb;
       int operations_before;
       int pending_peak;
       int worst;
+      int fair;
       int patient;
       int tag;
       int base;
@@ -1555,51 +1570,6 @@ module tufa_crt_tb;
       drain_and_probe(keys, "request patience");
       traffic_keys.delete();
 
-      // Fairness among armed slots. The 24 heads of one group of 32 slots are
-      // armed again by a return every 24 cycles and never fit, while requests
-      // to the other banks hold the wakes to about one in 16 cycles. One more
-      // head, queued last and so in the upper slots of the group, fits at its
-      // first wake. The round robin reaches it after at most one wake of each
-      // other head.
-      set_vc_limit(6, 100);
-      keys.delete();
-      for (int n = 0; n < 25; n++) keys.push_back(key_at(n % (NUM_BANKS / 2), 100 + n, 6, 780 + n));
-      foreach (keys[n]) void'(push_request(keys[n], 100));
-      settle();
-      for (int n = 0; n < 24; n++) void'(push_request(keys[n], 50));
-      settle();
-      tag = push_request(keys[24], 1);
-      settle();
-      traffic_keys.delete();
-      for (int n = 0; n < 8; n++) traffic_keys.push_back(key_at(NUM_BANKS / 2 + n % (NUM_BANKS / 2), 110 + n, 0, 810 + n));
-      track_edges = 1'b1;
-      base = -1;
-      for (int n = 0; n < 1000; n++) begin
-        @(posedge clk);
-        if (request_queue.size() < 2) void'(push_request(traffic_keys[n % 8], 1));
-        if (return_queue.size() < 2) begin
-          if (n >= 240 && base < 0) begin
-            push_return(keys[24], 1);
-            base = cycle;
-          end else begin
-            push_return(keys[n % 24], 1);
-          end
-        end
-      end
-      worst = answer_edge.exists(tag) ? answer_edge[tag] - base : cycle - base;
-      $display("FIGURE fair_wake_cycles %0d", worst);
-      if (!answer_edge.exists(tag) || worst > FAIR_BOUND) begin
-        fail($sformatf("a fitting head among 24 armed ones of its slot group was %s %0d cycles after its return, above %0d",
-                       answer_edge.exists(tag) ? "answered" : "still unanswered", worst, FAIR_BOUND));
-      end
-      track_edges = 1'b0;
-      settle();
-      for (int n = 0; n < 24; n++) push_return(keys[n], model.credit_of(keys[n]));
-      settle();
-      foreach (traffic_keys[n]) keys.push_back(traffic_keys[n]);
-      drain_and_probe(keys, "fair wakes");
-      traffic_keys.delete();
-
       // a list of 40 on one context, woken by returns as its grants come back
       key = key_at(5 % NUM_BANKS, 3, 2, 500);
       collect_grants = 1'b1;
@@ -1646,6 +1616,60 @@ module tufa_crt_tb;
       keys.delete();
       keys.push_back(key);
       drain_and_probe(keys, "recovery");
+
+      // Fairness among armed slots. The 24 heads of one group of 32 slots are
+      // armed again by a return every 24 cycles and never fit, while requests
+      // to the other banks hold the wakes to about one in 16 cycles. One more
+      // head fits at its first wake. It is queued in each place among the
+      // others in turn, each time from a core reset, so that the allocator's
+      // order of offers after reset puts all 25 in one group and the extra head
+      // takes each slot of theirs. Armed just after the round robin passed it,
+      // it waits for one wake of each other head and for the wakes already in
+      // the wake buffer.
+      keys.delete();
+      for (int n = 0; n < 25; n++) keys.push_back(key_at(n % (NUM_BANKS / 2), 100 + n, 6, 780 + n));
+      traffic_keys.delete();
+      for (int n = 0; n < 8; n++) traffic_keys.push_back(key_at(NUM_BANKS / 2 + n % (NUM_BANKS / 2), 110 + n, 0, 810 + n));
+      worst = 0;
+      for (int place = 0; place < 25; place++) begin
+        core_reset();
+        sent_edge.delete();
+        answer_edge.delete();
+        set_vc_limit(6, 100);
+        foreach (keys[n]) void'(push_request(keys[n], 100));
+        settle();
+        for (int n = 0; n < 24; n++) begin
+          if (n == place) tag = push_request(keys[24], 1);
+          void'(push_request(keys[n], 50));
+        end
+        if (place == 24) tag = push_request(keys[24], 1);
+        settle();
+        track_edges = 1'b1;
+        base = -1;
+        for (int n = 0; n < 1000 && !answer_edge.exists(tag); n++) begin
+          @(posedge clk);
+          if (request_queue.size() < 2) void'(push_request(traffic_keys[n % 8], 1));
+          if (return_queue.size() < 2) begin
+            if (n >= 240 && base < 0) begin
+              push_return(keys[24], 1);
+              base = cycle;
+            end else begin
+              push_return(keys[n % 24], 1);
+            end
+          end
+        end
+        fair = answer_edge.exists(tag) ? answer_edge[tag] - base : cycle - base;
+        if (fair > worst) worst = fair;
+        if (!answer_edge.exists(tag) || fair > FAIR_BOUND) begin
+          fail($sformatf("a fitting head queued in place %0d among 24 armed ones of its slot group was %s %0d cycles after its return, above %0d",
+                         place, answer_edge.exists(tag) ? "answered" : "still unanswered", fair, FAIR_BOUND));
+        end
+        track_edges = 1'b0;
+        settle();
+      end
+      $display("FIGURE fair_wake_cycles %0d", worst);
+      traffic_keys.delete();
+      core_reset();
     endtask
 
     // Full set, full waiting table, full pending count and the VC limits
@@ -2061,7 +2085,7 @@ module tufa_crt_tb;
       int deadline;
       logic [31:0] corrected;
 
-      watchdog_cycles = 60000;
+      watchdog_cycles = 60000 + NUM_BANKS * 40000;
       stats_start();
 
       // a return for an unknown context, and one above the outstanding credit
@@ -2120,6 +2144,29 @@ module tufa_crt_tb;
 
       stats_stop();
       stats_check("corrected context errors", 1'b1, 4, 0);
+
+      // a flip of each of the 64 bits in every way of every bank, corrected
+      // by a return that reads the word back from memory
+      stats_start();
+      keys.delete();
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          keys.push_back(key_at(bank, 100, 0, 870 + way));
+          void'(push_request(keys[keys.size() - 1], 1));
+        end
+      end
+      settle();
+      foreach (keys[n]) begin
+        for (int bit_number = 0; bit_number < 64; bit_number++) begin
+          csr_write(REG_ECC_INJECT, inject_word(1'b0, key_bank(keys[n]), bit_number, 1'b1, 0, 1'b0, 1'b1));
+          void'(push_request(keys[n], 1));
+          push_return(keys[n], 1, cycle + 16);
+          settle();
+        end
+      end
+      drain_and_probe(keys, "single flips");
+      stats_stop();
+      stats_check("single flips", 1'b1, NUM_BANKS * WAYS * 64, 0);
 
       // a corrected error in a waiting record of each macro in turn, counted
       // by the wake of the record in the flipped macro only
@@ -2188,23 +2235,33 @@ module tufa_crt_tb;
       else if (last_ecc_waited) fail("context-table error: the ECC of the request had waited set");
       core_reset();
 
-      // an uncorrectable context error met by a wake. The return that wakes
-      // the head writes the flipped word, and the wake reads it back from
-      // memory well after the six-cycle forwarding window.
-      set_vc_limit(2, 4);
-      key = key_at(2 % NUM_BANKS, 52, 2, 852);
-      void'(push_request(key, 4));
-      settle();
-      tag = push_request(key, 4);
-      settle();
-      csr_write(REG_ECC_INJECT, inject_word(1'b0, key_bank(key), 3, 1'b1, 40, 1'b1, 1'b1));
-      halt_tolerant = 1'b1;
-      ecc_responses = 0;
-      push_return(key, 4);
-      expect_halt("context error at a wake");
-      if (open_requests.exists(tag) || last_ecc_tag != tag) fail("the wake that met the uncorrectable context error was not answered ECC");
-      else if (!last_ecc_waited) fail("context error at a wake: the ECC of the wake had waited clear");
-      core_reset();
+      // an uncorrectable context error met by a wake, in every way of every
+      // bank. The return that wakes the head writes the flipped word, and the
+      // wake reads it back from memory well after the six-cycle forwarding
+      // window. Contexts of another VC fill the ways below the woken one.
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          set_vc_limit(2, 4);
+          for (int n = 0; n < way; n++) void'(push_request(key_at(bank, 52, 0, 860 + n), 1));
+          key = key_at(bank, 52, 2, 852);
+          void'(push_request(key, 4));
+          settle();
+          tag = push_request(key, 4);
+          settle();
+          csr_write(REG_ECC_INJECT, inject_word(1'b0, bank, 3, 1'b1, 40, 1'b1, 1'b1));
+          halt_tolerant = 1'b1;
+          ecc_responses = 0;
+          push_return(key, 4);
+          expect_halt($sformatf("context error at a wake in bank %0d way %0d", bank, way));
+          if (open_requests.exists(tag) || last_ecc_tag != tag) begin
+            fail($sformatf("the wake that met the uncorrectable context error in bank %0d way %0d was not answered ECC",
+                           bank, way));
+          end else if (!last_ecc_waited) begin
+            fail($sformatf("context error at a wake in bank %0d way %0d: the ECC of the wake had waited clear", bank, way));
+          end
+          core_reset();
+        end
+      end
 
       // the tracker works again after rst_n
       keys.delete();
@@ -2248,6 +2305,61 @@ module tufa_crt_tb;
       stats_stop();
       stats_check("backpressure", 1'b0);
       drain_and_probe(keys, "backpressure");
+    endtask
+
+    // A return held in its skid buffer behind a return to a busy bank, and a
+    // request of its context transferred a few cycles later. Requests and
+    // returns meet on the busy bank every cycle, so both buffers fill and
+    // their heads take turns. The context is at its limit, so the request is
+    // granted on arrival only if the return took effect first, as it must.
+    task automatic run_return_order();
+      localparam int BURST = 24;
+      localparam int PLACES = 8;
+      logic [22:0] busy_keys[$];
+      logic [22:0] keys[$];
+      logic [22:0] key;
+      int tag;
+      int passed;
+      int tried;
+      int start;
+
+      watchdog_cycles = 60000;
+      set_vc_limit(1, 16);
+      key = key_at(1, 40, 1, 1);
+      for (int n = 0; n < 4; n++) busy_keys.push_back(key_at(2, 50 + n, 0, 60 + n));
+      keys = busy_keys;
+      keys.push_back(key);
+      foreach (keys[n]) void'(push_request(keys[n], 16));
+      settle();
+
+      track_edges = 1'b1;
+      passed = 0;
+      tried = 0;
+      for (int place = 0; place < PLACES; place++) begin
+        start = cycle + 2;
+        for (int n = 0; n < BURST; n++) begin
+          void'(push_request(busy_keys[n % 4], 1, start));
+          push_return(busy_keys[n % 4], 1, start);
+          if (n == place) begin
+            tag = push_request(key, 16, start);
+            push_return(key, 16, start);
+          end
+        end
+        settle();
+        if (sent_edge[tag] > last_return_edge[int'(key)]) begin
+          tried++;
+          if (!answer_waited.exists(tag) || answer_waited[tag]) passed++;
+        end
+      end
+      $display("return order: the request passed its earlier return in %0d of %0d cases", passed, tried);
+      if (tried == 0) fail("return order: no request was sent after its return");
+      if (passed != 0) fail($sformatf("return order: %0d requests took effect before an earlier return", passed));
+      track_edges = 1'b0;
+      sent_edge.delete();
+      answer_edge.delete();
+      answer_status.delete();
+      answer_waited.delete();
+      drain_and_probe(keys, "return order");
     endtask
 
     // Each reset alone in mid-traffic, and an access in the first cycle after it
@@ -3297,6 +3409,7 @@ module tufa_crt_tb;
       "limits": bench.run_limits();
       "errors": bench.run_errors();
       "backpressure": bench.run_backpressure();
+      "return_order": bench.run_return_order();
       "resets": bench.run_resets();
       "csr": bench.run_csr();
       "random": bench.run_random();
