@@ -1,4 +1,4 @@
-# Scan shift of a layout netlist, traced and timed by laypnr and run in poppy
+# Scan shift and capture of a layout netlist, traced and timed by laypnr and run in poppy
 
 SCAN_DIR ?= $(CURDIR)/build/scancheck
 SCAN_STAGE ?= final
@@ -7,7 +7,8 @@ SCAN_NETLIST ?= $(if $(filter final,$(SCAN_STAGE)),$(OUT_DIR)/final.v,$(SCAN_DIR
 SCAN_CHAIN_FILE ?= $(OUT_DIR)/scan_chains.txt
 SCAN_SEED ?= 1
 SCAN_THREADS ?= 4
-SCAN_TIME_LIMIT_S ?= 600
+SCAN_TIME_LIMIT_S ?= 900
+SCAN_PATTERNS ?= 4
 
 # Timed shift at one corner with its minimum delays. The placed stage has no clock tree yet, so
 # it runs without delays (SCAN_CORNER empty), as any stage can.
@@ -17,10 +18,10 @@ SCAN_SPEF ?= $(if $(filter final,$(SCAN_STAGE)),$(OUT_DIR)/final.spef)
 
 SCAN_CELL_MODELS := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 \
     SIMPLE_RVT_TT_201020,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v)
-SCAN_FILES := tb/models/fakeregfile_128x64.sv tb/scan_shift_tb.sv
+SCAN_FILES := tb/models/fakeregfile_128x64.sv tb/scan_tb.sv checks/scan_capture_map.py
 
 SCAN_SIM_DIR = $(SCAN_DIR)/sim
-SCAN_TIMING = $(if $(SCAN_CORNER),-sdf_mtm $(SCAN_SDF_MTM) -sdf scan_shift_tb.dut=$(SCAN_SIM_DIR)/delays.sdf \
+SCAN_TIMING = $(if $(SCAN_CORNER),-sdf_mtm $(SCAN_SDF_MTM) -sdf scan_tb.dut=$(SCAN_SIM_DIR)/delays.sdf \
     -tchk_report $(SCAN_SIM_DIR)/timing_checks.txt,-nospecify)
 
 .PHONY: scan-netlist check-scan
@@ -35,26 +36,33 @@ scan-netlist:
 	    || { tail -5 $(SCAN_DIR)/netlist_$(SCAN_STAGE).log; echo "scan check: FAIL"; exit 1; }
 
 # The chains traced in the database must match the stitching record (SCAN_CHAIN_FILE) flop by
-# flop, and the shift expects the lengths and inversions of that record. Capture is not simulated,
-# only the shift.
+# flop, and the shift expects the lengths and inversions of that record. Each capture pattern
+# is then loaded, clocked once in functional mode and unloaded, and compared with the level's
+# RTL (RTL_FILES) beside it in the same run, into which the loaded state is put by name.
+# The loaded states are random and mostly unreachable, so the RTL's assertions are left out.
 # The platform models the RVT cells only. The LVT and SLVT cells have the same functions, so the
 # netlist and delays that are simulated name their RVT twins.
-check-scan: $(if $(filter $(SCAN_DIR)/$(SCAN_STAGE).v,$(SCAN_NETLIST)),scan-netlist)
+check-scan: $(if $(filter $(SCAN_DIR)/$(SCAN_STAGE).v,$(SCAN_NETLIST)),scan-netlist) $(RTL_FILES)
 	@mkdir -p $(SCAN_SIM_DIR); start=$$(date +%s); \
 	finish() { echo "scan check ($(SCAN_STAGE), $(or $(SCAN_CORNER),no) delays, $$(( $$(date +%s) - start )) s): $$1"; \
 	    [ $$1 = PASS ]; exit $$?; }; \
-	for input in $(SCAN_DB) $(SCAN_NETLIST) $(SCAN_CHAIN_FILE) $(SCAN_SPEF) $(SCAN_CELL_MODELS) $(SCAN_FILES); do \
+	for input in $(SCAN_DB) $(SCAN_NETLIST) $(SCAN_CHAIN_FILE) $(SCAN_SPEF) $(SCAN_CELL_MODELS) $(SCAN_FILES) $(RTL_FILES); do \
 	    [ -f $$input ] || { echo "FAIL inputs: $$input does not exist"; finish FAIL; }; \
 	done; \
 	rm -f $(SCAN_DIR)/expected_chains.txt $(SCAN_SIM_DIR)/netlist.v $(SCAN_SIM_DIR)/delays.sdf \
-	    $(SCAN_SIM_DIR)/timing_checks.txt; \
+	    $(SCAN_SIM_DIR)/timing_checks.txt $(SCAN_SIM_DIR)/scan_capture_map.svh; \
 	\
 	SCAN_DB=$(SCAN_DB) SCAN_CHAIN_FILE=$(SCAN_CHAIN_FILE) SCAN_EXPECT=$(SCAN_DIR)/expected_chains.txt \
 	    timeout 300 $(PNR) checks/scan_chains.tcl > $(SCAN_DIR)/trace.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL)' $(SCAN_DIR)/trace.log; \
 	[ $$status -eq 0 ] && tail -1 $(SCAN_DIR)/trace.log | grep -qx 'scan chain trace: PASS' \
 	    || { tail -1 $(SCAN_DIR)/trace.log; finish FAIL; }; \
-	sed -E 's/^(\s*[A-Za-z0-9]+_ASAP7_75t_)S?L /\1R /' $(SCAN_NETLIST) > $(SCAN_SIM_DIR)/netlist.v || finish FAIL; \
+	sed -E -e 's/^(\s*[A-Za-z0-9]+_ASAP7_75t_)S?L /\1R /' -e 's/^module $(TOP) /module $(TOP)_layout /' \
+	    $(SCAN_NETLIST) > $(SCAN_SIM_DIR)/netlist.v || finish FAIL; \
+	[ "$$(grep -c '^module ' $(SCAN_SIM_DIR)/netlist.v)" = 1 ] && grep -q '^module $(TOP)_layout ' $(SCAN_SIM_DIR)/netlist.v \
+	    || { echo "FAIL inputs: $(SCAN_NETLIST) is not one flat module $(TOP)"; finish FAIL; }; \
+	SCAN_CHAIN_FILE=$(SCAN_CHAIN_FILE) SCAN_NETLIST=$(SCAN_SIM_DIR)/netlist.v SCAN_RTL_FILES="$(RTL_FILES)" \
+	    SCAN_CAPTURE_MAP=$(SCAN_SIM_DIR)/scan_capture_map.svh python3 checks/scan_capture_map.py || finish FAIL; \
 	\
 	if [ -n "$(SCAN_CORNER)" ]; then \
 	    SCAN_DB=$(SCAN_DB) SCAN_SPEF=$(SCAN_SPEF) VIEW_CORNER=$(SCAN_CORNER) SCAN_THREADS=$(SCAN_THREADS) \
@@ -67,14 +75,16 @@ check-scan: $(if $(filter $(SCAN_DIR)/$(SCAN_STAGE).v,$(SCAN_NETLIST)),scan-netl
 	fi; \
 	printf -- '-v %s\n' $(SCAN_CELL_MODELS) > $(SCAN_SIM_DIR)/files.f; \
 	printf '%s\n' $(addprefix +define+,$(RTL_DEFINES)) >> $(SCAN_SIM_DIR)/files.f; \
-	printf '%s\n' $(abspath tb/models/fakeregfile_128x64.sv) $(SCAN_SIM_DIR)/netlist.v \
-	    $(abspath tb/scan_shift_tb.sv) >> $(SCAN_SIM_DIR)/files.f; \
-	timeout $(SCAN_TIME_LIMIT_S) poppy sim -f $(SCAN_SIM_DIR)/files.f --top scan_shift_tb --timescale 1ns/1ps \
-	    $(SCAN_TIMING) --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) --cache $(SCAN_SIM_DIR)/cache \
-	    +chains=$(SCAN_DIR)/expected_chains.txt +seed=$(SCAN_SEED) > $(SCAN_SIM_DIR)/shift.log 2>&1; status=$$?; \
+	printf '%s\n' +incdir+$(SCAN_SIM_DIR) $(abspath tb/models/fakeregfile_128x64.sv $(RTL_FILES)) \
+	    $(SCAN_SIM_DIR)/netlist.v $(abspath tb/scan_tb.sv) >> $(SCAN_SIM_DIR)/files.f; \
+	timeout $(SCAN_TIME_LIMIT_S) poppy sim -f $(SCAN_SIM_DIR)/files.f --top scan_tb --timescale 1ns/1ps \
+	    $(SCAN_TIMING) --no-assert -G CHAINS=$$(( $(SCAN_CHAINS_CLK) + $(SCAN_CHAINS_HCLK) )) -G PATTERNS=$(SCAN_PATTERNS) \
+	    --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) --cache $(SCAN_SIM_DIR)/cache \
+	    +chains=$(SCAN_DIR)/expected_chains.txt +record=$(SCAN_CHAIN_FILE) +seed=$(SCAN_SEED) \
+	    > $(SCAN_SIM_DIR)/scan.log 2>&1; status=$$?; \
 	\
 	if [ -n "$(SCAN_CORNER)" ]; then \
-	    annotation=$$(grep -m 1 '^\[sdf\]' $(SCAN_SIM_DIR)/shift.log); \
+	    annotation=$$(grep -m 1 '^\[sdf\]' $(SCAN_SIM_DIR)/scan.log); \
 	    if echo "$$annotation" | grep -qE 'cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\)' \
 	        && echo "$$annotation" | grep -qE 'IOPATH ([0-9]+) \(\1 applied\)' \
 	        && echo "$$annotation" | grep -q ' 0 unresolved)' \
@@ -83,15 +93,15 @@ check-scan: $(if $(filter $(SCAN_DIR)/$(SCAN_STAGE).v,$(SCAN_NETLIST)),scan-netl
 	    else \
 	        echo "FAIL delays: the SDF was not annotated in full: $${annotation:-no annotation line}"; status=1; \
 	    fi; \
-	    checks=$$(grep -m 1 '^\[tchk\]' $(SCAN_SIM_DIR)/shift.log); \
+	    checks=$$(grep -m 1 '^\[tchk\]' $(SCAN_SIM_DIR)/scan.log); \
 	    if echo "$$checks" | grep -qE ': 0 violation\(s\)'; then \
 	        echo "PASS timing checks: no violation"; \
 	    else \
 	        echo "FAIL timing checks: $${checks:-no summary line}, listed in $(SCAN_SIM_DIR)/timing_checks.txt"; status=1; \
 	    fi; \
 	fi; \
-	grep -E '^(PASS|FAIL|  chain)' $(SCAN_SIM_DIR)/shift.log; \
-	[ $$status -eq 124 ] && echo "FAIL shift: no end after $(SCAN_TIME_LIMIT_S) s"; \
-	[ $$status -eq 0 ] && grep -qx 'scan shift: PASS' $(SCAN_SIM_DIR)/shift.log \
-	    && ! grep -q '^FAIL' $(SCAN_SIM_DIR)/shift.log && finish PASS; \
-	tail -3 $(SCAN_SIM_DIR)/shift.log; finish FAIL
+	grep -E '^(PASS|FAIL|  chain|  flop)' $(SCAN_SIM_DIR)/scan.log; \
+	[ $$status -eq 124 ] && echo "FAIL simulation: no end after $(SCAN_TIME_LIMIT_S) s"; \
+	[ $$status -eq 0 ] && grep -qx 'scan check: PASS' $(SCAN_SIM_DIR)/scan.log \
+	    && ! grep -q '^FAIL' $(SCAN_SIM_DIR)/scan.log && finish PASS; \
+	tail -3 $(SCAN_SIM_DIR)/scan.log; finish FAIL
