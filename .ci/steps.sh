@@ -68,5 +68,9 @@ step records-bad-case fails_with excerpt make check-farthest-bank CASE=tests/cas
 step metal-change make eco-layout
 step metal-change-checks signoff run signoff/tufa_crt_waited.toml --only equiv,rtl,frozen --out build/signoff/ci-metal
 
+# scan shift and capture on the base's final layout, and the capture's bad case
+step scan make check-scan
+step scan-capture-bad-case fails_with capture make check-scan CASE=tests/cases/scan_gate_changed.mk
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -19,7 +19,7 @@ def fail(text):
 # record
 # Synthesis names a flop after its register bit and appends the kind of flop it inferred
 # ($_DFFE_PP_ and the like), which the RTL does not know.
-flop_line = re.compile(r"^chain (\d+) flop (\d+) inverted [01] ((?:[A-Za-z_][\w]*(?:\[\d+\])*\.)*"
+flop_line = re.compile(r"^chain (\d+) flop (\d+) inverted [01] ((?:[A-Za-z_]\w*(?:\[\d+\])*\.)*"
                        r"[A-Za-z_]\w*(?:\[\d+\])*)(\$_[A-Z0-9_]+_)?$")
 header_line = re.compile(r"^chain \d+ clock (clk|hclk) length \d+ tail \S+ at \S+ \S+$")
 flops = []
