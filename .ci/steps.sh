@@ -68,6 +68,10 @@ step records-bad-case fails_with excerpt make check-farthest-bank CASE=tests/cas
 step metal-change make eco-layout
 step metal-change-checks signoff run signoff/tufa_crt_waited.toml --only equiv,rtl,frozen --out build/signoff/ci-metal
 
+# scan shift and capture on the base's final layout, and the capture's bad case
+step scan make check-scan
+step scan-capture-bad-case fails_with capture make check-scan CASE=tests/cases/scan_gate_changed.mk
+
 # the eight-bank derivative: function at 8 banks, the flow through detailed routing and its ECO,
 # the gate, the early sign-off run and the floorplan check with its outline's bad case
 step function8 signoff run signoff/tufa_crt8.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function8 -j 8
