@@ -155,6 +155,7 @@ module tufa_crt
   logic           return_pop;
   logic           request_older;
   logic           return_older;
+  logic           second_return_older;
   logic           request_over_limit;
   logic [95:0]    request_limits;
   logic           ev_request;
@@ -182,6 +183,7 @@ module tufa_crt
     .return_pop         (return_pop),
     .request_older      (request_older),
     .return_older       (return_older),
+    .second_return_older(second_return_older),
     .request_over_limit (request_over_limit),
     .limit              (request_limits),
     .ev_request         (ev_request),
@@ -213,6 +215,7 @@ module tufa_crt
     .return_pop         (return_pop),
     .request_older      (request_older),
     .return_older       (return_older),
+    .second_return_older(second_return_older),
     .request_over_limit (request_over_limit),
     .wake_in            (wake),
     .wake_taken         (wake_taken),

@@ -1,7 +1,8 @@
 // Request and return ports: two-entry skid buffers with registered ready.
 // Each entry is hashed on capture and stamped with its transfer cycle. The
 // crossbar orders a return against a request on one bank by the age flags
-// formed here from the stamps of the next heads.
+// formed here from the stamps of the next heads, and holds the request while
+// the second return in its buffer is older.
 module tufa_ingress
   import tufa_pkg::*;
 #(
@@ -26,6 +27,7 @@ module tufa_ingress
   input  logic           return_pop,
   output logic           request_older,
   output logic           return_older,
+  output logic           second_return_older,
   output logic           request_over_limit,
   output logic [95:0]    limit,
   output logic           ev_request,
@@ -187,6 +189,25 @@ module tufa_ingress
   always_ff @(posedge clk) begin
     request_older <= order_next[1];
     return_older <= order_next[0];
+  end
+
+  // Age of the request head against the second return. A return that
+  // waits behind another one cannot issue with the request, so the request
+  // is held until it moves up. Only a second entry that stays without a pop
+  // counts, since a return captured now is never older than the request
+  // head.
+  logic [5:0] second_stamp;
+  logic [1:0] second_older;
+
+  assign second_stamp = entry_q[RETURN][!read_q[RETURN]].stamp;
+
+  always_comb begin
+    second_older[0] = stamp_order(stamp_held[REQUEST], second_stamp)[0];
+    second_older[1] = stamp_order(stamp_popped[REQUEST], second_stamp)[0];
+  end
+
+  always_ff @(posedge clk) begin
+    second_return_older <= count_q[RETURN] == 2'd2 && !return_pop && second_older[request_pop];
   end
 
   // The VC limits come from the far side of the block and are registered

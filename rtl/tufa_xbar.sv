@@ -1,7 +1,8 @@
 // Crossbar to the banks. Lane A carries requests and wakes, lane B returns,
 // and both issue in one cycle when they go to different banks. On a conflict
 // the older of a request and a return goes first, and otherwise the lanes
-// take turns. Requests are checked against their VC limit here and take a
+// take turns. A request also waits while an older return sits second in its
+// buffer, because that return cannot issue before the next cycle. Requests are checked against their VC limit here and take a
 // free waiting slot from the allocator's offer. Lane A needs a grant FIFO
 // credit, and a request also a credit of the waiting table's link buffer.
 module tufa_xbar
@@ -17,6 +18,7 @@ module tufa_xbar
   output logic                 return_pop,
   input  logic                 request_older,
   input  logic                 return_older,
+  input  logic                 second_return_older,
   input  logic                 request_over_limit,
   input  wake_t                wake_in,
   output logic                 wake_taken,
@@ -160,7 +162,7 @@ module tufa_xbar
 
   always_comb begin
     active = ready_q & !halted_q;
-    request_go = active && request_head.valid && grant_ok_q && link_ok_q;
+    request_go = active && request_head.valid && grant_ok_q && link_ok_q && !second_return_older;
     wake_go = active && wake_ready_q && grant_ok_q;
     wake_first = wake_go && wake_patient_q;
     same_bank = wake_head.context_index[9 +: BANK_BITS] == request_head.index[BANK_BITS-1:0];

@@ -2312,7 +2312,7 @@ module tufa_crt_tb;
     // returns meet on the busy bank every cycle, so both buffers fill and
     // their heads take turns. The context is at its limit, so the request is
     // granted on arrival only if the return took effect first, as it must.
-    task automatic run_return_order();
+    task automatic case_return_order();
       localparam int BURST = 24;
       localparam int PLACES = 8;
       logic [22:0] busy_keys[$];
@@ -2323,7 +2323,6 @@ module tufa_crt_tb;
       int tried;
       int start;
 
-      watchdog_cycles = 60000;
       set_vc_limit(1, 16);
       key = key_at(1, 40, 1, 1);
       for (int n = 0; n < 4; n++) busy_keys.push_back(key_at(2, 50 + n, 0, 60 + n));
@@ -2360,6 +2359,11 @@ module tufa_crt_tb;
       answer_status.delete();
       answer_waited.delete();
       drain_and_probe(keys, "return order");
+    endtask
+
+    task automatic run_return_order();
+      watchdog_cycles = 60000;
+      case_return_order();
     endtask
 
     // Each reset alone in mid-traffic, and an access in the first cycle after it
@@ -3326,6 +3330,7 @@ module tufa_crt_tb;
       case_wake_key(1'b1);
       case_hit_first();
       case_clear_before_arm();
+      case_return_order();
       stats_stop();
       stats_check("hazards", 1'b0, 0, 0);
 
