@@ -424,8 +424,9 @@ Throughput and latency, with ``gnt_ready`` high:
   edge and the grant transfers on the tenth, for every bank.
 
 A request can be held at the crossbar by a return to the same bank that is
-older or came in the same cycle (one cycle), by missing grant credits or a full
-next-write buffer, and by wakes. Wakes use the request lane in cycles with no
+older or came in the same cycle (one cycle), by an older return to any bank
+that waits behind another return (up to two cycles), by missing grant credits
+or a full next-write buffer, and by wakes. Wakes use the request lane in cycles with no
 request, and a wake that has waited 16 cycles goes first, so requests to other
 banks keep at least 15 cycles in 16. A wake also goes ahead of a request to its
 own bank, until wakes have been chosen over that request in 63 cycles.

@@ -192,9 +192,10 @@ Operations
 
 Two lanes carry operations to the banks. Lane A carries requests and wakes,
 and lane B carries returns. Each bank takes one operation a cycle, so when both
-lanes want one bank, one lane waits a cycle, with the priority alternating. A
-bank is a single in-order pipeline, and all the rules below follow from the
-order in which operations reach it.
+lanes want one bank, one lane waits a cycle. The older of a request and a
+return goes first, and otherwise the priority alternates. A bank is a single
+in-order pipeline, and all the rules below follow from the order in which
+operations reach it.
 
 A request that finds its context with nothing waiting and enough credit is
 granted. One that must wait is written into the slot that the crossbar gave it,
@@ -461,6 +462,27 @@ bound keeps requests to a bank moving while other contexts of that bank wake
 without pause. The scheduler and the walk take wakes only while the wake
 buffer has room for the reads in flight.
 
+Requests and returns keep their transfer order across the lanes. The ingress
+stamps each entry with a six-bit count of cycles and tells the crossbar, one
+cycle ahead and from registers, which of the two buffer heads is older. When
+both heads want one bank, the older goes first. A return can also wait second
+in its skid buffer, behind a return that lost its bank to lane A, and it cannot
+issue before the next cycle. The crossbar then holds every request that is
+younger than that return, whatever its bank, until the return reaches the head.
+Without the hold a request transferred a cycle after the return could reach
+their bank first. We do not compare banks for this hold, so the flag
+needs no hash of the request pins and is formed from registers alone. A
+request waits a cycle or two for it, and only while returns back up. The
+stamps wrap at 64, so a request held 32 cycles or more can look younger than it
+is, which only lets a return go first.
+
+For example, returns R1 (bank 2) and R2 (bank 1) are transferred in
+consecutive cycles, and a request Q of R2's context in the next. R1 has lost
+bank 2 to older requests in lane A, so when Q reaches the request head, R1 is
+still at the head of the return buffer with R2 behind it. R1 now goes in lane
+B, and Q would go in lane A to bank 1 beside it, a cycle ahead of R2. Q is held
+instead, R2 goes to bank 1 in the next cycle, and Q follows.
+
 The grant port keeps ``gnt_ready`` off any FIFO logic. It only enables the
 output register and a next register that is loaded ahead from the FIFO, and
 chooses among pointer and count values worked out in advance. That way the
@@ -514,6 +536,10 @@ follows:
 * A claimed slot always has its predecessor still in the list, so no arm can
   meet the claim on its edge at the models' sizes. The scheduler drops such an
   arm all the same.
+* The bank takes the head of either lane in the models, so the order of a
+  return and a later request of its context is free there and is not checked.
+  The crossbar keeps it (see Crossbar, credits and admission), and the
+  testbench's return order cases check it.
 
 Each of the models' counterexample traces, found on deliberately broken
 variants (``tests/cases/model/``), is also a testbench case.

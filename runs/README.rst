@@ -315,6 +315,9 @@ Records
 * ``011-eight-bank-testbench.rst``: the eight-bank bench, the waited bit
   after a free order, a request that passes an earlier return, and the
   mutants answered by new error and fairness cases.
+* ``012-return-order.rst``: a request held while an older return waits second
+  in the return buffer, the return order cases in the hazards run, and the
+  cost in synthesis.
 * ``latency_table.rst`` and ``farthest_bank.rst``: the per-bank latency table
   and the farthest-bank timing excerpt of the release run, written by
   ``make runs/latency_table.rst RUN=...`` and ``make runs/farthest_bank.rst
