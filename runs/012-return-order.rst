@@ -40,7 +40,9 @@ Results
 
 Bench runs with ``make bench`` and ``make bench LEVEL=tufa_crt8`` on
 ``a62f17d`` (before) and ``8369c92`` (after). The twelve runs passed at both
-bank counts after the fix, and ``make eco-bench`` passed as well.
+bank counts after the fix, and ``make eco-bench`` and the four-state reset
+run (``make sim4``, at both bank counts) passed as well. ``make bench-sim``
+was not run.
 
 .. list-table::
    :header-rows: 1
