@@ -7,18 +7,19 @@ export FLOW_HOME ?= /opt/orfs/flow
 MAIN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # Levels
-# tufa_crt: the 4-bank tracker. Its layers are release 1.2.1's base, built from the sources of that
-# release (BASE_SOURCES, which eco/base.patch gives from this tree), and release 1.3 is the
-# metal-only change on them (make eco-signoff), proved against this tree's RTL.
-# tufa_crt8: the eight-bank derivative, this tree's RTL with TUFA_CRT8 defined.
+# tufa_crt: the 4-bank tracker, this tree's RTL at 4 banks, in build/flow.
+# tufa_crt8: the eight-bank derivative, this tree's RTL with TUFA_CRT8 defined, in build/flow8.
+# Release 1.3 of tufa_crt is release 1.2.1's layers with a metal-only change: make release-1.3
+# builds those layers from release 1.2.1's sources in build/base/flow and proves the change
+# against release 1.3's sources. eco/sources.sh gives both sets of sources from this tree.
 LEVEL ?= tufa_crt
-BASE_SOURCES := build/base/src
+SOURCES_DIR := build/sources
 ifeq ($(LEVEL),tufa_crt)
 OUT ?= build/flow
 NUM_BANKS := 4
 TOP := tufa_crt
 RTL_DEFINES :=
-RTL_FILES ?= $(addprefix $(BASE_SOURCES)/,$(MAIN_RTL_FILES))
+RTL_FILES ?= $(MAIN_RTL_FILES)
 LEVEL_SETTINGS :=
 SIGNOFF_CONFIG ?= signoff/tufa_crt.toml
 else ifeq ($(LEVEL),tufa_crt8)
@@ -127,25 +128,27 @@ drt_inputs = $(OUT_DIR)/grt.odb flow/drt.tcl flow/corners.tcl flow/reports.tcl c
 eco_inputs = $(OUT_DIR)/drt.odb flow/eco.tcl flow/clock_leaf.tcl flow/corners.tcl $(ECO_REPAIR_SCRIPT) $(ECO_CLOCK_SCRIPT) constraints/func.sdc
 final_inputs = $(OUT_DIR)/eco.odb flow/final.tcl flow/outputs.tcl flow/corners.tcl flow/reports.tcl constraints/func.sdc
 
-# Release 1.2.1's sources: a copy of rtl/, tb/ and design.json taken back by eco/base.patch and
-# checked file by file against eco/base.sha256
-$(BASE_SOURCES)/design.json: eco/base.patch eco/base.sha256 design.json $(MAIN_RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv)
-	rm -rf $(BASE_SOURCES)
-	mkdir -p $(BASE_SOURCES)
-	cp -r rtl tb design.json $(BASE_SOURCES)/
-	patch -s -p1 -d $(BASE_SOURCES) < eco/base.patch
-	cd $(BASE_SOURCES) && sha256sum --check --quiet $(CURDIR)/eco/base.sha256
-	cd $(BASE_SOURCES) && find rtl tb design.json -type f | sort | diff - <(cut -c67- $(CURDIR)/eco/base.sha256 | sort)
+# An earlier release's sources: a copy of rtl/, tb/ and design.json taken back by eco/NAME.patch
+# and checked file by file against eco/NAME.sha256
+$(SOURCES_DIR)/%/design.json: eco/%.patch eco/%.sha256 design.json $(MAIN_RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv)
+	rm -rf $(SOURCES_DIR)/$*
+	mkdir -p $(SOURCES_DIR)/$*
+	cp -r rtl tb design.json $(SOURCES_DIR)/$*/
+	patch -s -p1 -d $(SOURCES_DIR)/$* < eco/$*.patch
+	cd $(SOURCES_DIR)/$* && sha256sum --check --quiet $(CURDIR)/eco/$*.sha256
+	cd $(SOURCES_DIR)/$* && find rtl tb design.json -type f | sort | diff - <(cut -c67- $(CURDIR)/eco/$*.sha256 | sort)
 	python3 -c 'import json; \
-	    path = "$(BASE_SOURCES)/design.json"; d = json.load(open(path)); \
-	    moved = lambda names: ["$(BASE_SOURCES)/" + name for name in names]; \
+	    path = "$(SOURCES_DIR)/$*/design.json"; d = json.load(open(path)); \
+	    moved = lambda names: ["$(SOURCES_DIR)/$*/" + name for name in names]; \
 	    d["files"] = moved(d["files"]); d["bench"]["files"] = moved(d["bench"]["files"]); \
-	    d["model"] = "$(BASE_SOURCES)/" + d["model"]; \
+	    d["model"] = "$(SOURCES_DIR)/$*/" + d["model"]; \
 	    json.dump(d, open(path, "w"), indent=2)'
 
-$(addprefix $(BASE_SOURCES)/,$(MAIN_RTL_FILES)): $(BASE_SOURCES)/design.json ;
+$(SOURCES_DIR)/base/rtl/%.sv: $(SOURCES_DIR)/base/design.json ;
+$(SOURCES_DIR)/release-1.3/rtl/%.sv: $(SOURCES_DIR)/release-1.3/design.json ;
+.PRECIOUS: $(SOURCES_DIR)/%/design.json
 
-base-sources: $(BASE_SOURCES)/design.json
+sources: $(SOURCES_DIR)/base/design.json $(SOURCES_DIR)/release-1.3/design.json
 
 $(NETLIST): $(RTL_FILES) FORCE
 	$(call run_stage,synth,$(synth_inputs),$(synth_command),$@)
@@ -354,35 +357,42 @@ signoff: views
 	echo "make signoff: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
-# Metal-only change
-# The change is in this tree's RTL and testbench; the 4-bank layers are built from the sources
-# before it. Its layout is this flow's final layout with spare cells wired in by eco/NAME.tcl, its
-# netlist for the proofs is this tree's RTL synthesized at 4 banks, and it has its own sign-off
-# configuration. The own checks run on this tree's bench and the change's layout; the floorplan
-# check stays with the base layout, whose placement the change keeps.
+# Release 1.3: a metal-only change on release 1.2.1's layers
+# The base layers are this flow run on release 1.2.1's sources in build/base/flow. The change's
+# layout is their final layout with spare cells wired in by eco/NAME.tcl, and its netlist for the
+# proofs is release 1.3's RTL synthesized at 4 banks. Its own checks run on release 1.3's bench
+# and the change's layout; the floorplan check stays with the base layout, whose placement the
+# change keeps.
 ECO ?= waited
 ECO_DIR := build/eco/$(ECO)
 ECO_FLOW := $(ECO_DIR)/flow
 ECO_CONFIG := signoff/tufa_crt_$(ECO).toml
-ECO_MAKE = $(MAKE) --no-print-directory LEVEL=tufa_crt OUT=$(ECO_FLOW) METAL_BASE=$(OUT_DIR)/final.odb \
-    METAL_EDITS=eco/$(ECO).tcl RTL_FILES="$(MAIN_RTL_FILES)" BENCH_DIR=$(ECO_DIR)/bench SIGNOFF_CONFIG=$(ECO_CONFIG) \
-    SIGNOFF_OUT=build/signoff/$(ECO) CHECK_RECORD=$(OUT_DIR)/floorplan.txt SCAN_CHAIN_FILE=$(OUT_DIR)/scan_chains.txt
-.PHONY: base-sources eco-synth eco-layout eco-views eco-signoff eco-bench release-1.3
+BASE_OUT := build/base/flow
+sources_files = $(addprefix $(SOURCES_DIR)/$(1)/,$(MAIN_RTL_FILES))
+BASE_MAKE = $(MAKE) --no-print-directory LEVEL=tufa_crt OUT=$(BASE_OUT) RTL_FILES="$(call sources_files,base)"
+ECO_MAKE = $(MAKE) --no-print-directory LEVEL=tufa_crt OUT=$(ECO_FLOW) METAL_BASE=$(CURDIR)/$(BASE_OUT)/final.odb \
+    METAL_EDITS=eco/$(ECO).tcl RTL_FILES="$(call sources_files,release-1.3)" BENCH_DIR=$(ECO_DIR)/bench \
+    BENCH_RTL="$(call sources_files,release-1.3)" \
+    BENCH_TB="$(SOURCES_DIR)/release-1.3/tb/tufa_ref_pkg.sv $(SOURCES_DIR)/release-1.3/tb/tufa_crt_tb.sv" \
+    SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=build/signoff/$(ECO) CHECK_RECORD=$(CURDIR)/$(BASE_OUT)/floorplan.txt \
+    SCAN_CHAIN_FILE=$(CURDIR)/$(BASE_OUT)/scan_chains.txt
+.PHONY: sources base-final eco-synth eco-layout eco-views eco-signoff eco-bench release-1.3
 
-eco-synth:
+base-final: sources
+	$(BASE_MAKE) final
+eco-synth: sources
 	$(ECO_MAKE) synth
-eco-layout: eco-synth final
+eco-layout: eco-synth base-final
 	$(ECO_MAKE) gds
-eco-views: eco-synth final
+eco-views: eco-synth base-final
 	$(ECO_MAKE) views
-eco-bench:
+eco-bench: sources
 	$(ECO_MAKE) bench
-eco-signoff: eco-synth final
+eco-signoff: eco-synth base-final
 	$(ECO_MAKE) signoff OWN_CHECKS="sim4 check-latency check-scan check-views checks"
 
 # Release 1.3 from a clean tree: release 1.2.1's base layers, the metal-only change and its sign-off
-release-1.3:
-	$(MAKE) --no-print-directory LEVEL=tufa_crt eco-signoff
+release-1.3: eco-signoff
 
 # Assumed bump feed points of the level for sign-off's power check, written from its settings
 .PHONY: bumps

@@ -32,7 +32,7 @@ fails_with() {
 }
 
 # function: lock, design, bench, mutants and coverage
-step function signoff run signoff/tufa_crt_waited.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j 8
+step function signoff run signoff/tufa_crt.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j 8
 
 # own simulation checks
 step four-state make sim4

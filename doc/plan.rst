@@ -1095,20 +1095,26 @@ M6, the M8 and M9 mesh on the assumed 21.6 um bumps centred on the block), with
 16 more macros at 1.5 mW. Its straps are set from the drop map of the first
 routed build against the 3% limit on each rail.
 
-Release 1.3 from the same tree
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Releases from the same tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rtl/`` holds the product's function, the ``waited`` bit included, at both bank
-counts. Release 1.3 of ``tufa_crt`` is release 1.2.1's layers with the waited
-bit added in metal, so its base must be built from the sources before the
-change. ``eco/base.patch`` takes a copy of ``rtl/``, ``tb/`` and
-``design.json`` back to release 1.2.1's sources, and ``eco/base.sha256`` checks
-every file of the copy, so the base layers are those of release 1.2.1 byte for
-byte (the rebuilt netlist and final DEF equal run 016's). We chose this over a
-second copy of the old sources, which would double the RTL in the tree, and over
-reading them from the history, which a tree exported without it could not
-build. ``eco/base_patch.sh`` writes both files again after any change to
-``rtl/`` or ``tb/``. The metal-only stage and sign-off's frozen check then run
-against that base, and sign-off's equivalence proves the changed netlist
-against ``rtl/`` at 4 banks. An RTL change for the derivative must therefore
-leave the 4-bank logic unchanged, which that proof shows.
+``rtl/`` holds the product's function at both bank counts: the ``waited`` bit,
+and since the eight-bank bench found it (``runs/012-return-order.rst``) the
+hold of a request behind an older second return. That fix changes the 4-bank
+logic, so release 1.3, which is release 1.2.1's layers with the waited bit in
+metal, cannot be proved against ``rtl/`` any more, and ``tufa_crt`` from this
+tree is a new all-layer release of its own.
+
+Release 1.3 is still built from this tree. ``eco/sources.sh`` writes, for each
+earlier release that a build needs, a patch that takes a copy of ``rtl/``,
+``tb/`` and ``design.json`` back to that release's sources and the checksums of
+every file of the copy: ``base`` for release 1.2.1 (commit ``abb96e3``) and
+``release-1.3`` for the RTL and bench that the metal change is proved against
+(commit ``a62f17d``). ``make release-1.3`` builds the base layers from the
+first in ``build/base/flow``, byte for byte those of release 1.2.1 (the
+rebuilt netlist and final DEF equal run 016's), wires the spares on them, and
+runs sign-off's frozen check against them and its equivalence against the
+second. We chose patches and checksums over copies of the old sources, which
+would put the RTL in the tree three times, and over reading them from the
+history, which a tree exported without it could not build. The script is run
+again after any change to ``rtl/`` or ``tb/``.

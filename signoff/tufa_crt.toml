@@ -1,6 +1,7 @@
-# Sign-off configuration of tufa_crt: the locked limits, and what follows the implementation
+# Sign-off configuration of tufa_crt from this tree's RTL: the locked limits, and what follows the
+# implementation
 include = ["signoff/tufa_crt.limits.toml", "signoff/tufa_crt.common.toml", "signoff/tufa_crt.bumps.toml"]
-design = "build/base/src/design.json"
+design = "design.json"
 patience = 3
 
 [files]
@@ -11,8 +12,8 @@ gds = "build/flow/final.gds"
 [[allow]]
 what = "constant_output"
 names = [
-    "gnt_data[54]", "gnt_data[55]", "gnt_data[56]", "gnt_data[57]", "gnt_data[58]", "gnt_data[59]",
-    "gnt_data[60]", "gnt_data[61]", "gnt_data[62]", "gnt_data[63]"
+    "gnt_data[55]", "gnt_data[56]", "gnt_data[57]", "gnt_data[58]", "gnt_data[59]", "gnt_data[60]",
+    "gnt_data[61]", "gnt_data[62]", "gnt_data[63]"
 ]
 reason = "reserved grant bits, zero by the interface specification"
 

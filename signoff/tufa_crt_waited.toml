@@ -1,6 +1,6 @@
 # Sign-off configuration of the waited-bit change: release 1.2.1's layout with spare cells wired in metal
 include = ["signoff/tufa_crt.limits.toml", "signoff/tufa_crt.common.toml", "signoff/tufa_crt.bumps.toml"]
-design = "design.json"
+design = "build/sources/release-1.3/design.json"
 patience = 3
 
 [files]
@@ -20,7 +20,7 @@ reason = "reserved grant bits, zero by the interface specification"
 # and rewires only spare cells and the nets that reach them. The spare flops it uses become
 # sinks of the clock tree, whose cells and places stay as they were.
 [frozen]
-start = "build/flow/final.def"
+start = "build/base/flow/final.def"
 keep = ["base_layers", "pins", "outline", "clock_tree"]
 except = ["spare_*"]
 reason = "a metal-only change on the base layers of release 1.2.1; the spare flops that it uses join clock leaves"
