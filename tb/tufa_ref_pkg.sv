@@ -80,6 +80,19 @@ package tufa_ref_pkg;
     endcase
   endfunction
 
+  // Wake order between slot groups of 32: the first group with an armed
+  // slot above the group chosen last, else the lowest. The last group stays
+  // while no slot is armed.
+  function automatic int group_turn(logic [31:0] armed, int last);
+    for (int group = last + 1; group < 32; group++) begin
+      if (armed[group]) return group;
+    end
+    for (int group = 0; group <= last; group++) begin
+      if (armed[group]) return group;
+    end
+    return -1;
+  endfunction
+
   typedef logic [TAG_BITS-1:0] key_tag_t;
 
   // Key hash
