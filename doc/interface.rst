@@ -372,6 +372,10 @@ cases too.
    * - Two wakes of one context
      - Take effect in list order. After a wake that does not fit, no later
        request of the list takes effect until a return wakes the head again.
+   * - Wakes of different contexts
+     - Served in round robin over their waiting slots (see Wake order). In a
+       quiet tracker this fixes the order of heads woken in one cycle.
+       Otherwise the order is free, and only ways and slots depend on it.
    * - A wake and a return on one context
      - The wake sees every return that took effect before it. A return that takes
        effect after a wake that did not fit wakes the head again.
@@ -425,6 +429,28 @@ return's transfer, and each further wake of a list walk 2 cycles after the one
 before it. A wake that is ready in the cycle that a request of its own bank
 wants goes first. The testbench holds requests that meet a wake near a full
 list or table to this order.
+
+Wake order
+~~~~~~~~~~
+
+Waiting sources are served in round robin over their waiting slots. The 1,024
+slots form 32 groups of 32 (slot 45 is in group 1), and the tracker turns from
+group to group in increasing order, wrapping around, starting after the group
+that it turned to last. That group is kept while no head is woken, so the first
+wakes after a quiet spell do not start the turn again at group 0. Within a
+group the slots are taken in turn in the same way.
+
+In a quiet tracker the rule fixes the order of heads that are woken in the same
+cycle. Such a pair is the head of a return that takes the return lane in the
+cycle that a granted wake of another bank takes the request lane, and the next
+request of that wake's list, when the list walk has not already sent it. A
+queued request takes the slot that the allocator offers it, and right after a
+core reset requests that wait take slots 1, 2 and so on in the order in which
+they are queued, give or take eight slots.
+
+For example, the last wake came from slot 297 (group 9), and heads in slots 45
+(group 1) and 587 (group 18) are woken in one cycle. The wake of slot 587 goes
+first. Had the last wake come from group 20, slot 45 would go first.
 
 Errors
 ------
