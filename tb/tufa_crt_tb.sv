@@ -1364,6 +1364,7 @@ module tufa_crt_tb;
       credit_t credit;
 
       watchdog_cycles = 80000;
+      case_group_turn();
       set_vc_limit(1, 16);
       set_vc_limit(2, 100);
       set_vc_limit(3, 16);
@@ -2940,6 +2941,79 @@ module tufa_crt_tb;
       $display("clear before arm: head granted %0d cycles after the return, later at %0d of %0d offsets",
                fastest, reread, OFFSETS);
       if (reread == 0) fail("clear before arm: no offset made the head's wake read a null next");
+    endtask
+
+    // Round robin between slot groups after an idle scheduler. Right after a
+    // core reset the waiting requests take slots in about the order in which
+    // they queue, give or take one turn of the allocator over the macros, so
+    // the fillers put x2 in slot group 1, y1 in group 9 and w1 in group 18.
+    // A return to X wakes x1, and one to Y two cycles later takes the read
+    // port from the walk to x2, so x1's grant arms x2 (Tufa-CRT plan, Walking
+    // a list). The return to W is timed to take lane B in the cycle that x1's
+    // wake takes lane A, so both heads are armed on one edge with nothing else
+    // armed, and the last group chosen was y1's. This checks the rule that the
+    // group chosen last is kept while no slot is armed (Tufa-CRT plan,
+    // Picking a wake), so w1 goes ahead of x2.
+    task automatic case_group_turn();
+      localparam int VC = 7;
+      localparam int LIMIT = 4;
+      localparam int GROUP_SLOTS = 32;
+      int queued_at[4] = '{0, 40, 300, 590};
+      int groups[4];
+      logic [22:0] keys[4];
+      logic [22:0] filler;
+      int tags[4];
+      int order[$];
+      int base;
+
+      core_reset();
+      set_vc_limit(VC, LIMIT);
+      keys[0] = key_at(0, 40, VC, 1300);
+      keys[1] = keys[0];
+      keys[2] = key_at(1, 41, VC, 1301);
+      keys[3] = key_at(2, 42, VC, 1302);
+      filler = key_at(3, 43, VC, 1303);
+      foreach (keys[n]) if (n != 1) void'(push_request(keys[n], LIMIT));
+      void'(push_request(filler, LIMIT));
+      settle();
+
+      // x1, x2, y1 and w1 among fillers
+      for (int q = 0, n = 0; n < 4; q++) begin
+        if (q == queued_at[n]) begin
+          tags[n] = push_request(keys[n], 1);
+          groups[n] = q / GROUP_SLOTS;
+          n++;
+        end else begin
+          void'(push_request(filler, 1));
+        end
+      end
+      settle();
+
+      track_edges = 1'b1;
+      base = cycle + 4;
+      push_return(keys[0], 2, base);
+      push_return(keys[2], 1, base + 2);
+      push_return(keys[3], 1, base + WAKE_REACH - 1);
+      settle();
+      if (last_return_edge[int'(keys[2])] != base + 3 || last_return_edge[int'(keys[3])] != base + WAKE_REACH) begin
+        fail("group turn: returns not transferred at the planned edges");
+      end
+
+      order = group_turn(32'(1) << groups[1] | 32'(1) << groups[3], groups[2]) == groups[3] ? '{0, 2, 3, 1} : '{0, 2, 1, 3};
+      for (int n = 1; n < 4; n++) begin
+        if (!answer_edge.exists(tags[order[n - 1]]) || !answer_edge.exists(tags[order[n]])) begin
+          fail("group turn: a wake was not answered");
+        end else if (answer_edge[tags[order[n - 1]]] >= answer_edge[tags[order[n]]]) begin
+          fail($sformatf("group turn: the wake of slot group %0d answered at edge %0d, ahead of that of group %0d at edge %0d",
+                         groups[order[n]], answer_edge[tags[order[n]]], groups[order[n - 1]],
+                         answer_edge[tags[order[n - 1]]]));
+        end
+      end
+      $display("group turn: wakes of slot groups %0d, %0d, %0d and %0d answered at edges %0d, %0d, %0d and %0d",
+               groups[order[0]], groups[order[1]], groups[order[2]], groups[order[3]], answer_edge[tags[order[0]]],
+               answer_edge[tags[order[1]]], answer_edge[tags[order[2]]], answer_edge[tags[order[3]]]);
+      track_edges = 1'b0;
+      core_reset();
     endtask
 
     // Slot offers from two macros. Right after a core reset the allocator
