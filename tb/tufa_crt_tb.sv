@@ -1364,7 +1364,6 @@ module tufa_crt_tb;
       credit_t credit;
 
       watchdog_cycles = 80000;
-      case_group_turn();
       set_vc_limit(1, 16);
       set_vc_limit(2, 100);
       set_vc_limit(3, 16);
@@ -1628,6 +1627,8 @@ module tufa_crt_tb;
       keys.delete();
       keys.push_back(key);
       drain_and_probe(keys, "recovery");
+
+      case_group_turn();
     endtask
 
     // Full set, full waiting table, full pending count and the VC limits
