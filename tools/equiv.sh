@@ -13,17 +13,8 @@ work=$(realpath "$work")
 rm -rf "$work/in"
 mkdir -p "$work/in"
 
-libs=()
-for vt in R L SL; do
-    for group in AO INVBUF OA SIMPLE; do
-        date=211120
-        [ $group = INVBUF ] && date=220122
-        libs+=("$PLATFORM_DIR/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_${date}.lib.gz")
-    done
-    libs+=("$PLATFORM_DIR/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib")
-done
-# The register file's view comes last, since the first file sets the units.
-libs+=("$PLATFORM_DIR/lib/NLDM/fakeregfile_128x64.lib")
+source "$(dirname "$0")/slow_libs.sh"
+libs=("${slow_libs[@]}")
 lib_args=()
 for lib in "${libs[@]}"; do
     zcat -f "$lib" > "$work/in/$(basename "${lib%.gz}")"
