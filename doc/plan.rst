@@ -236,7 +236,8 @@ the tracker meets the requirement of round-robin grant selection between
 waiting sources. The 1,024 slots form 32 groups of 32, and a slot's group is
 ``slot[9:5]``. In every cycle in which a slot is armed, the first level
 chooses the first group above the last chosen group that has an armed slot,
-and wraps around to the lowest one when there is none above. A cycle with no
+and wraps around to the lowest such group, which may be the last chosen group
+itself, when there is none above. A cycle with no
 armed slot leaves the last chosen group as it was, so after an idle spell the
 turn goes on from the group that was served last. In the next cycle the
 second level picks, from the chosen group, the first armed slot above the
@@ -251,9 +252,9 @@ them from cycle to cycle.
 For example, suppose the last wake came from slot 297 (group 9) and the
 scheduler has been idle since. A wake granted in bank 0, whose walk ended
 early, arms its next request in slot 45 (group 1), and a return in bank 2 arms
-its head in slot 587 (group 18), on the same edge. The first level chooses group 18, the first
-above 9, and the wake of slot 587 goes ahead of that of slot 45. Had the
-last wake come from group 20, slot 45 would go first.
+its head in slot 587 (group 18), on the same edge. The first level chooses
+group 18, the first above 9, and the wake of slot 587 goes ahead of that of
+slot 45. Had the last wake come from group 20, slot 45 would go first.
 
 Walking a list
 ~~~~~~~~~~~~~~
