@@ -310,6 +310,9 @@ Records
   blocked M5 track at the pin walls, the placement density and hold margin of
   release 1.2.1 (run 016), the waited change on it (run 017), and the release
   runs 018 and 019.
+* ``010-control-mutants.rst``: sign-off's mutant runs on this tree, the
+  round-robin case that catches the scheduler's last-group mutant, and the
+  unanswered equivalence proofs of a bank's history reset.
 * ``latency_table.rst`` and ``farthest_bank.rst``: the per-bank latency table
   and the farthest-bank timing excerpt of the release run, written by
   ``make runs/latency_table.rst RUN=...`` and ``make runs/farthest_bank.rst
