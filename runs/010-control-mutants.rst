@@ -120,6 +120,10 @@ mutant-equiv``):
        in both designs
      - 1,800 s
      - no answer, the search for a relation stopped at 508 s
+   * - bank 1 as the merge sees it, with the relation search allowed
+       2,400 s
+     - 2,700 s
+     - no answer, the search stopped at 1,705 s
 
 The committed script, ``make mutant-equiv
 MUTANT=tests/cases/mutants/bank_history_reset.patch
