@@ -318,6 +318,9 @@ Records
 * ``012-return-order.rst``: a request held while an older return waits second
   in the return buffer, the return order cases in the hazards run, and the
   cost in synthesis.
+* ``013-control-mutants.rst``: sign-off's mutant runs on this tree, the
+  round-robin case that catches the scheduler's last-group mutant, and the
+  unanswered equivalence proofs of a bank's history reset.
 * ``latency_table.rst`` and ``farthest_bank.rst``: the per-bank latency table
   and the farthest-bank timing excerpt of the release run, written by
   ``make runs/latency_table.rst RUN=...`` and ``make runs/farthest_bank.rst
