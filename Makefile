@@ -410,6 +410,10 @@ $(OUT_DIR)/%.png: $(OUT_DIR)/%.def flow/picture.tcl
 doc/layout.png: $(OUT_DIR)/final.png
 	cp $< $@
 
+doc/layout8.png:
+	$(MAKE) --no-print-directory LEVEL=tufa_crt8 picture
+	cp build/flow8/final.png $@
+
 clean:
 	rm -rf $(OUT_DIR)
 

@@ -370,3 +370,13 @@ walls, tracks and macro places passed the floorplan check on it. The middle
 band's east half at 64.4% after placement leaves 0.6 points below the 65%
 limit, before the clock tree and hold buffers, so the scheduler should not be
 held to the band.
+
+All four were fixed before the derivative's first layout was kept. Row 30:
+each placed spare group is an obstacle to the later ones (84 groups placed, no
+overlap). Row 31: the derivative's bump offset is 0.162 um and
+``flow/bumps.py`` writes each level's feed points (``signoff/tufa_crt8.bumps.toml``).
+Row 32: the floorplan check reads the level's settings files and the early run
+its configuration, and CI runs the derivative's flow. Row 33: ``ID`` bits
+11:8 hold log2 of the bank count, and the interface gives both tables. Run 021
+(``runs/014-eight-bank-derivative.rst``) then passed the floorplan check, the
+spare check, sign-off's ir check and the csr run at 8 banks.

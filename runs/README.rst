@@ -283,6 +283,26 @@ deck judged.
      - 0 (0)
      - 13,206
      - PASS (``--release``)
+   * - 020
+     - ``97cbee2``, ``tufa_crt8``, trial synthesis
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 14,621 (synthesis)
+     - not run
+   * - 021
+     - ``fad3207``, ``tufa_crt8``
+     - GDS
+     - +15 (sign-off)
+     - 0
+     - +11 (sign-off)
+     - 0
+     - 0 (0)
+     - 18,875
+     - FAIL: record only (no row yet)
 
 Records
 -------
@@ -321,6 +341,9 @@ Records
 * ``013-control-mutants.rst``: sign-off's mutant runs on this tree, the
   round-robin case that catches the scheduler's last-group mutant, and the
   unanswered equivalence proofs of a bank's history reset.
+* ``014-eight-bank-derivative.rst``: the derivative's outline from its trial
+  synthesis (run 020), the scheduler's place, the farthest bank at placement
+  and after routing, and its first layout and sign-off (run 021).
 * ``latency_table.rst`` and ``farthest_bank.rst``: the per-bank latency table
   and the farthest-bank timing excerpt of the release run, written by
   ``make runs/latency_table.rst RUN=...`` and ``make runs/farthest_bank.rst
