@@ -1052,8 +1052,9 @@ The units that stand there need 5,840 um\ :sup:`2` before buffers: the
 scheduler 2,151, the waiting table's logic 913, the slot allocator 865, the
 grant output 544, the crossbar 451, statistics 309, ingress 269, the CSR block
 216 and the merge 122. So unlike ``tufa_crt``, the band may hold the scheduler.
-Placement runs decide between the scheduler left free (as in ``tufa_crt``) and
-held to the band, by setup slack, the densest region and routing overflow.
+Left free, as in ``tufa_crt``, the placer puts the scheduler in one block across
+the north half of the band, which then reaches 64.2% (run 021). A fence there
+would leave it less room than that, so the scheduler stays free.
 
 What ``tufa_crt`` taught is kept: the 2 um pin-wall strips kept free for hold
 buffers, the M5 track over every macro pin wall blocked for the router, global
@@ -1108,7 +1109,9 @@ plain wire with repeaters from register to register, and its cycle has the
 slack. The
 farthest-bank check finds the bank farthest from the crossbar and reports each
 hop's worst path, on the placed database first and on the final one at
-sign-off.
+sign-off. In run 021 that is bank 7, 239 um from the crossbar, with +125.3 ps
+to the bank, +139.5 ps back to the merge and +97.9 ps to the grant output
+(``runs/014-eight-bank-derivative.rst``).
 
 Spares and power
 ~~~~~~~~~~~~~~~~
