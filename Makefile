@@ -315,6 +315,13 @@ check-latency: $(if $(filter $(BENCH_DIR)/verilator/test=latency.log,$(LATENCY_L
 runs/latency_table.rst:
 	@$(MAKE) --no-print-directory check-latency LATENCY_TABLE=$@
 
+# The derivative's records
+.PHONY: runs/latency_table8.rst runs/farthest_bank8.rst
+runs/latency_table8.rst:
+	@$(MAKE) --no-print-directory LEVEL=tufa_crt8 check-latency LATENCY_TABLE=$(CURDIR)/$@
+runs/farthest_bank8.rst:
+	@$(MAKE) --no-print-directory LEVEL=tufa_crt8 check-farthest-bank FARTHEST_BANK_EXCERPT=$(CURDIR)/$@
+
 # Reset lengths below the rule, outside the sign-off runs. A probe passes when its run gives the
 # verdict listed. A run that fails counts as FAIL only when the listed mismatch is among its
 # messages, so a crash or another failure does not pass for the expected one.

@@ -262,7 +262,7 @@ if {$excerpt ne ""} {
         set report_name [file tail $::env(CHECK_REPORT)]
     }
     set out [open $excerpt w]
-    puts $out ".. Written by the farthest-bank check (make runs/farthest_bank.rst RUN=$run). Do not edit."
+    puts $out ".. Written by the farthest-bank check (make runs/[file tail $::env(FARTHEST_BANK_EXCERPT)] RUN=$run). Do not edit."
     puts $out ""
     puts $out "Farthest-bank paths"
     puts $out "==================="

@@ -127,7 +127,7 @@ set test [string trim [lindex $lines 0]]
 set written [clock format [file mtime $path] -format "%Y-%m-%d %H:%M UTC" -gmt 1]
 
 set out [open $table w]
-puts $out ".. Written by the latency table check (make runs/latency_table.rst RUN=$run). Do not edit."
+puts $out ".. Written by the latency table check (make runs/[file tail $table] RUN=$run). Do not edit."
 puts $out ""
 puts $out "Request-to-grant latency"
 puts $out "========================"
