@@ -98,7 +98,7 @@ proc clock_port {net} {
         set master [[$driver getMaster] getName]
         if {[string match ICG* $master]} {
             set next [$driver findITerm CLK]
-        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
             set next [$driver findITerm A]
         } else {
             break
@@ -164,7 +164,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set net [[$inst findITerm SI] getNet]
         } elseif {[regexp {^(BUF|HB)} $master]} {
             set net [[$inst findITerm A] getNet]
-        } elseif {[string match INV* $master]} {
+        } elseif {[regexp {^(CK)?INV} $master]} {
+            # Repair may put a clock inverter (CKINVDC) on a chain; it inverts as INV does.
             incr inversions
             set net [[$inst findITerm A] getNet]
         } else {
