@@ -111,3 +111,67 @@ the layout was built again in the same tree; it routed with no violation and
 passed the gate at +33.4 ps setup and +12.1 ps hold by the flow's own
 timing. The release run of the derivative is a clean-checkout ``make signoff
 LEVEL=tufa_crt8`` with ``--record``.
+
+Run 022: the release candidate
+------------------------------
+
+Run 022 was ``make signoff LEVEL=tufa_crt8 SIGNOFF_JOBS=4 SIGNOFF_ARGS=--record``
+on a clean checkout of ``984b1ce`` (this tree's RTL with the return-order fix)
+with an empty build folder and an empty ``HOME``. It took 68.8 minutes.
+
+::
+
+    PASS  drc          3 of 3 items passed, 3305 s
+    PASS  mutants      2 of 2 items passed, 3599 s
+    N/A   record       34 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tufa_crt8: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    FAIL skew: 31.4 ps (limit 30), u_stats.g_counter[0].count_q[25]$_SDFFE_PP0P_/CLK at 250.3 to u_sched.g_group[18].ready_bits_q[10]$_SDFF_PP0_/CLK at 281.8
+    FAIL insertion: 303.1 ps late arrival at most (limit 300)
+    FAIL trace of chain 0: broken after 1261 flops: it passes through rebuffer10702 (CKINVDCx20_ASAP7_75t_SL, pin Y)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 021
+     - Run 022
+   * - setup, hold (sign-off)
+     - +15.1 ps, +10.6 ps
+     - +38.6 ps, +12.8 ps
+   * - placed cells
+     - 129,998
+     - 133,466
+   * - skew, insertion (own check)
+     - 27.7 ps, 299.7 ps
+     - 31.4 ps, 303.1 ps
+   * - densest region
+     - 64.2%
+     - 64.3%
+   * - SLVT
+     - 10.3%
+     - 8.6%
+   * - drop
+     - 1.46%
+     - 1.46%
+
+The scan failure was the check's: timing repair had put a clock inverter
+(CKINVDCx20) on chain 0, and the tracer knew only INV, BUF and HB cells. With
+``8d9b78e`` it counts CKINVDC as an inverter, and on run 022's layout all
+23,637 flops trace onto the 16 chains and the shift and four capture patterns
+pass (596 s).
+
+The clock tree failure is real and open. The earliest sinks are ungated
+statistics and allocator flops at about 250 ps and the latest the gated
+scheduler groups and bank pipelines at about 282 ps (303 ps late), on a tree
+that is about 40 ps deeper than ``tufa_crt``'s. Run 021 met the limits by
+2.3 and 0.3 ps, so the return-order fix's one register and the changed
+placement were enough to tip them. Trial AE (stronger trunk buffers, BUFx12f
+and BUFx16f with a BUFx24 root, from run 022's placement in the working tree)
+gave 32.7 ps and 307.0 ps and was dropped. The next step is to lower the gated
+branches' latency, not the trunk's.
+
+The records ``runs/latency_table8.rst`` and ``runs/farthest_bank8.rst`` come
+from run 022, written in a clean tree of ``1c83990`` with the layout read from
+run 022's tree: 10 cycles in every bank, and bank 7, 207 um from the crossbar
+by the centres of its registers, meets every hop (crossbar to bank input
++132.4 ps, merge to grant output +125.5 ps).

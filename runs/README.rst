@@ -303,6 +303,16 @@ deck judged.
      - 0 (0)
      - 18,875
      - FAIL: record only (no row yet)
+   * - 022
+     - ``984b1ce``, ``tufa_crt8``, clean checkout
+     - GDS
+     - +39 (sign-off)
+     - 0
+     - +13 (sign-off)
+     - 0
+     - 0 (0)
+     - 19,331
+     - PASS (recorded); own clock tree check FAIL
 
 Records
 -------
@@ -343,7 +353,8 @@ Records
   unanswered equivalence proofs of a bank's history reset.
 * ``014-eight-bank-derivative.rst``: the derivative's outline from its trial
   synthesis (run 020), the scheduler's place, the farthest bank at placement
-  and after routing, and its first layout and sign-off (run 021).
+  and after routing, its first layout and sign-off (run 021), and the clean-checkout release
+  candidate (run 022).
 * ``latency_table.rst`` and ``farthest_bank.rst``: the per-bank latency table
   and the farthest-bank timing excerpt of the release run, written by
   ``make runs/latency_table.rst RUN=...`` and ``make runs/farthest_bank.rst
