@@ -313,6 +313,26 @@ deck judged.
      - 0 (0)
      - 19,331
      - PASS (recorded); own clock tree check FAIL
+   * - 023
+     - ``e1e38a6``, ``make release-1.3``, clean checkout
+     - sign-off (stopped)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - none: the disk filled up
+   * - 024
+     - ``35026f4``, ``tufa_crt`` from this tree, clean checkout
+     - sign-off (stopped)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - none: the disk filled up
 
 Records
 -------
