@@ -1126,6 +1126,27 @@ M6, the M8 and M9 mesh on the assumed 21.6 um bumps centred on the block), with
 16 more macros at 1.5 mW. Its straps are set from the drop map of the first
 routed build against the 3% limit on each rail.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built as for ``tufa_crt``, with one addition: a clock gate whose
+registers spread wide is copied before the tree is built. At 8 banks a
+scheduler group's 69 registers lie anywhere over about 100 by 75 um, or 25 by
+150 um, of the band's north half, since each bit stands near the bank that sets
+it, and a bank pipeline's 1,654 registers run 100 um along its channel. The
+tree behind such a gate needed three levels of its own, and those registers
+were the latest of the tree: in run 022 our clock tree check read 31.4 ps of
+skew and 303.1 ps of insertion against 30 and 300. The flow now halves each
+gate's registers along the longer side of their box until no side is longer
+than 40 um (``CTS_GATE_SPAN``, set in ``flow/tufa_crt8.mk``; at least 8
+registers a patch), and gives each patch a copy of the gate, with the gate's
+own clock, enable and test enable, at the centre of its registers. The tree
+then reaches each copy as it reaches a register. ``tufa_crt`` keeps
+``CTS_GATE_SPAN`` at 0, which copies nothing, so its flow is unchanged. The
+copies cost setup on the routed layout, so the derivative's ECO stage repairs
+to a 20 ps margin (``ECO_SETUP_MARGIN``) in place of 5. The trials are in
+``runs/015-clock-gate-copies-at-eight-banks.rst``.
+
 Releases from the same tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -60,6 +60,72 @@ foreach inst [$block getInsts] {
         $inst swapMaster $clock_gate
     }
 }
+
+# clock gates copied by place
+# A gate whose registers lie far apart, as the scheduler's groups do across the die's north half
+# at 8 banks, needs tree levels of its own behind it, and its registers came out the latest of the
+# tree. Such a gate is copied, one copy for each patch of its registers, so that the tree reaches
+# each copy as it reaches a register and only the last level runs behind the gate. The copies take
+# the gate's inputs, so they pass the same clock. The patches are halved along their longer side
+# until no side is longer than CTS_GATE_SPAN microns; 0 copies nothing.
+proc sink_patches {sinks span} {
+    set xs [lmap item $sinks { lindex $item 1 }]
+    set ys [lmap item $sinks { lindex $item 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $span || [llength $sinks] < 2 * $::env(CTS_GATE_MIN_SINKS)} {
+        return [list $sinks]
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index [lsort -index 0 $sinks]]
+    set half [expr {[llength $sinks] / 2}]
+    concat [sink_patches [lrange $sorted 0 [expr {$half - 1}]] $span] \
+        [sink_patches [lrange $sorted $half end] $span]
+}
+set copies 0
+if {$::env(CTS_GATE_SPAN) > 0} {
+    set span [expr {round($::env(CTS_GATE_SPAN) * $dbu)}]
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set clock_iterm [$inst findITerm CLK]
+        if {[$clock_iterm getNet] ne $clock_net} continue
+        set gated [[$inst findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$gated getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y $iterm]
+        }
+        if {![llength $sinks]} continue
+        set patches [sink_patches $sinks $span]
+        set number 0
+        foreach patch $patches {
+            set x [expr {round([tcl::mathop::+ {*}[lmap item $patch { lindex $item 1 }]] / double([llength $patch]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap item $patch { lindex $item 2 }]] / double([llength $patch]))}]
+            if {$number == 0} {
+                set gate $inst
+            } else {
+                set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$number"]
+                foreach pin {CLK ENA SE} {
+                    [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+                }
+                set net [odb::dbNet_create $block "[$gated getName]_copy$number"]
+                $net setSigType [$gated getSigType]
+                [$gate findITerm GCLK] connect $net
+                foreach item $patch {
+                    set iterm [lindex $item 3]
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                incr copies
+            }
+            $gate setLocation $x [expr {$y - $y % round(0.27 * $dbu)}]
+            $gate setPlacementStatus PLACED
+            incr number
+        }
+    }
+}
+puts "clock tree: $copies clock gate copies by place"
 detailed_placement
 
 # regions opened

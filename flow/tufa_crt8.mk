@@ -7,3 +7,13 @@ export DIE_WIDTH = 173.124
 export DIE_HEIGHT = 259.200
 # bump columns centred on the wider die
 export BUMP_OFFSET = 0.162
+
+# clock tree
+# The scheduler's groups, the bank pipelines and the grant buffer spread their registers over 100 um
+# and more here, and the levels behind their gates made them the tree's latest sinks (run 022: 31.4
+# ps of skew and 303.1 ps of insertion by the own check). Their gates are copied by place.
+export CTS_GATE_SPAN = 40
+# The copies' enable wires and the earlier tree left the routed layout 1.9 ps short of setup, and
+# the ECO stage stops at its margin: at 5 ps the layout kept only 5.9 ps, at 20 ps it kept 20.8
+# (trials AF and AG, run record 015).
+export ECO_SETUP_MARGIN = 20
