@@ -333,6 +333,16 @@ deck judged.
      - not run
      - not run
      - none: the disk filled up
+   * - 025
+     - ``7f5d943``, ``tufa_crt`` from this tree, clean checkout
+     - GDS
+     - +16 (sign-off)
+     - 0
+     - +12 (sign-off)
+     - 0
+     - 0 (0)
+     - 12,976
+     - PASS (recorded); every own check PASS
 
 Records
 -------
@@ -375,6 +385,9 @@ Records
   synthesis (run 020), the scheduler's place, the farthest bank at placement
   and after routing, its first layout and sign-off (run 021), and the clean-checkout release
   candidate (run 022).
+* ``015-clock-gate-copies-at-eight-banks.rst``: the derivative's clock tree,
+  the clock gates copied by place (trials AF to AI), and the sign-off of
+  ``tufa_crt`` from this tree (run 025).
 * ``latency_table.rst`` and ``farthest_bank.rst``: the per-bank latency table
   and the farthest-bank timing excerpt of the release run, written by
   ``make runs/latency_table.rst RUN=...`` and ``make runs/farthest_bank.rst

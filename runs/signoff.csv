@@ -1,7 +1,7 @@
 name,figure,value
 tufa_crt,bench_ctx_ops_per_kcycle,1000
 tufa_crt,bench_cycles,3654
-tufa_crt,bench_fair_wake_cycles,244
+tufa_crt,bench_fair_wake_cycles,540
 tufa_crt,bench_gnt_per_kcycle,1000
 tufa_crt,bench_latency_max_cycles,10
 tufa_crt,bench_patience_latency_max_cycles,74
@@ -11,27 +11,27 @@ tufa_crt,bench_recovery_ops_per_kcycle,1000
 tufa_crt,bench_recovery_pending_peak,2
 tufa_crt,bench_req_per_kcycle,1000
 tufa_crt,bench_ret_per_kcycle,1000
-tufa_crt,bench_wait_gnt_per_kcycle,870
-tufa_crt,bench_wait_queued_per_kcycle,6
-tufa_crt,bench_wait_req_per_kcycle,870
-tufa_crt,bench_wait_ret_per_kcycle,870
-tufa_crt,bench_wake_bank_req_per_kcycle,247
-tufa_crt,bench_wake_bank_wakes_per_kcycle,236
+tufa_crt,bench_wait_gnt_per_kcycle,869
+tufa_crt,bench_wait_queued_per_kcycle,2
+tufa_crt,bench_wait_req_per_kcycle,869
+tufa_crt,bench_wait_ret_per_kcycle,869
+tufa_crt,bench_wake_bank_req_per_kcycle,244
+tufa_crt,bench_wake_bank_wakes_per_kcycle,235
 tufa_crt,bench_wake_share_req_per_kcycle,937
 tufa_crt,bench_wake_share_wakes_per_kcycle,62
-tufa_crt,cell_area_um2,13206.4
+tufa_crt,cell_area_um2,12976.4
 tufa_crt,core_area_um2,28575.9
 tufa_crt,die_area_um2,28575.9
 tufa_crt,excepted_endpoints,272
 tufa_crt,exceptions,14
-tufa_crt,hold_slack_ns,0.012641
+tufa_crt,hold_slack_ns,0.012039
 tufa_crt,max_delays_ns,5.833
 tufa_crt,period_ns,0.833
-tufa_crt,power_mw,101.577
-tufa_crt,setup_slack_ns,0.034779
-tufa_crt,synth_cells,72899
-tufa_crt,timed_endpoints,67258
-tufa_crt,wire_length_um,825237
+tufa_crt,power_mw,101.47
+tufa_crt,setup_slack_ns,0.01647
+tufa_crt,synth_cells,71544
+tufa_crt,timed_endpoints,67328
+tufa_crt,wire_length_um,818573
 tufa_crt8,bench_ctx_ops_per_kcycle,1000
 tufa_crt8,bench_cycles,3720
 tufa_crt8,bench_fair_wake_cycles,534
