@@ -91,13 +91,22 @@ Checks on the copies
 --------------------
 
 On AG's layout, ``signoff run --only equiv,rtl,structure,crossings,slack,clocks,electrical``
-passed ``structure``, ``equiv``, ``crossings``, ``electrical``, ``slack`` and
-``rtl``. On AI's, the scan check (shift of the 16 chains and four capture
-patterns against the RTL) passed in 576 s.
+passed all seven (``clocks`` after 42 minutes). On AI's, the scan check
+(shift of the 16 chains and four capture patterns against the RTL) passed in
+576 s.
 
 Run 004 had shown that our own equivalence job could not follow copied gates
-at 4 banks. CI does not run that job on the derivative, and sign-off's
-``equiv`` and ``rtl`` checks are the proofs that the release rests on.
+at 4 banks, and it cannot at 8 either. On AI's ECO netlist it ended without an
+answer after 18.5 minutes:
+
+.. code-block:: text
+
+   diagnosis: 12834 registers have no partner
+   Verdict: INCONCLUSIVE (exit 2)
+
+It was not run on the derivative's layout without copies. CI does not run that
+job on the derivative, and sign-off's ``equiv`` and ``rtl`` checks are the
+proofs that the release rests on.
 
 Run 025: ``tufa_crt`` from this tree
 ------------------------------------
@@ -121,3 +130,75 @@ passed. Every own check passed in the same ``make signoff``: clock tree 19.0
 ps of skew and 236.2 ps of insertion, SLVT 7.8%, latency 10 cycles in every
 bank, the farthest bank, the views, the spares and the scan check with
 capture (307 s).
+
+Run 026: the derivative from ``21ad870``
+----------------------------------------
+
+Run 026 is ``make signoff LEVEL=tufa_crt8 SIGNOFF_ARGS=--record`` on a clean
+checkout of ``21ad870`` with an empty build folder and an empty ``HOME`` (69.3
+minutes, beside run 027). Its final DEF is byte for byte AI's.
+
+.. code-block:: text
+
+   SIGNOFF PASS tufa_crt8: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS skew: 29.6 ps (limit 30), u_gnt_out.storage_q[10][47]$_DFFE_PP_/CLK at 235.9 to u_sched.g_group[7].ready_bits_q[20]$_SDFF_PP0_/CLK at 265.6
+   PASS insertion: 287.1 ps late arrival at most (limit 300)
+   make signoff: PASS
+
+Against run 022:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 022
+     - Run 026
+   * - Setup, hold at sign-off (ps)
+     - +38.6, +12.8
+     - +19.9, +14.6
+   * - Own clock check, skew and insertion (ps)
+     - 31.4, 303.1
+     - 29.6, 287.1
+   * - Sign-off's ``clk`` skew (ps)
+     - 31.0
+     - 31.9
+   * - Placed cells
+     - 133,466
+     - 133,383
+   * - Wire length (m)
+     - 1.25
+     - 1.38
+   * - Power (mW)
+     - 145.6
+     - 148.4
+   * - SLVT share
+     - 8.6%
+     - 7.3%
+
+Every own check passed: the scan check with capture (677 s), the views, the
+latency table (10 cycles in every bank), the farthest bank, the SLVT share,
+utilization, spares (29.3 um at most) and the floorplan check (18 items,
+the middle band's west half at 64.3%). The mutant run caught 29 of 30 (two of
+them hung) and 20 of 20 control mutants; survivor 23 of run record 012 is
+still alive. The records ``runs/latency_table8.rst`` and
+``runs/farthest_bank8.rst`` were written in a clean tree of ``21ad870`` from
+run 026's layout.
+
+Run 027: release 1.3 from ``21ad870``
+-------------------------------------
+
+Run 027 is ``make release-1.3`` on another clean checkout of ``21ad870``. Every
+check passed but ``record``:
+
+.. code-block:: text
+
+   FAIL  record       34 of 35 items passed, 0 s
+         fail bench_fair_wake_cycles: 540, recorded as 244 (within 4.88)
+
+Every layout figure equals release 1.3's record. The fairness figure differs
+because the rebuilt release runs the bench of its sources (``a62f17d``), whose
+fairness case puts the fitting head in each of 25 places, each from a core
+reset (run record 011), while release 1.3's record of run 017 came from the
+older case with one place. ``make release-1.3 SIGNOFF_ARGS=--record`` on the
+same build then passed with the new figure recorded, and every own check
+passed again (our clock check 23.5 ps and 268.2 ps, as run 017).

@@ -343,6 +343,27 @@ deck judged.
      - 0 (0)
      - 12,976
      - PASS (recorded); every own check PASS
+   * - 026
+     - ``21ad870``, ``tufa_crt8``, clean checkout
+     - GDS
+     - +20 (sign-off)
+     - 0
+     - +15 (sign-off)
+     - 0
+     - 0 (0)
+     - 19,372
+     - PASS (recorded); every own check PASS
+   * - 027
+     - ``21ad870``, ``make release-1.3``, clean checkout
+     - GDS (metal change)
+     - +35 (sign-off)
+     - 0
+     - +13 (sign-off)
+     - 0
+     - 0 (0)
+     - 13,206
+     - FAIL: record (the fairness figure); every own check PASS. Recorded
+       again on the same build: PASS
 
 Records
 -------

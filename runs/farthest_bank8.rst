@@ -1,13 +1,13 @@
-.. Written by the farthest-bank check (make runs/farthest_bank8.rst RUN=022). Do not edit.
+.. Written by the farthest-bank check (make runs/farthest_bank8.rst RUN=026). Do not edit.
 
 Farthest-bank paths
 ===================
 
-Run 022: the layout ``build/flow8/final.odb`` (written 2026-12-23 18:02 UTC) of commit ``984b1ce``,
-checked at commit ``1c83990`` in another tree; neither tree had uncommitted changes.
+Run 026: the layout ``build/flow8/final.odb`` (written 2026-12-23 22:50 UTC) of commit ``21ad870``,
+checked at commit ``21ad870`` in another tree; neither tree had uncommitted changes.
 Its timing was read with parasitics extracted afresh, the OCV derates and the constraints of
 ``func.sdc``. The farthest bank from the crossbar is ``g_bank[7].u_bank``,
-207 um away (between the centres of their registers).
+205 um away (between the centres of their registers).
 
 Worst setup path of each stage at the slow corner (ps). Wire is the sum of net delays and
 cell the sum of arc delays from the launching clock pin or input port.
@@ -23,92 +23,92 @@ cell the sum of arc delays from the launching clock pin or input port.
      - Startpoint
      - Endpoint
    * - request port to ingress
-     - 36.7
-     - 361.2
-     - 20.7 (6%)
-     - 340.5 (94%)
+     - 22.2
+     - 388.6
+     - 25.4 (7%)
+     - 363.2 (93%)
      - ``req_valid``
-     - ``u_ingress.entry_q[0][83]$_DFFE_PP_/D``
+     - ``u_ingress.entry_q[0][85]$_DFFE_PP_/D``
    * - ingress to crossbar, lane A
-     - 162.2
-     - 610.3
-     - 20.5 (3%)
-     - 589.8 (97%)
+     - 119.9
+     - 632.0
+     - 23.4 (4%)
+     - 608.6 (96%)
      - ``u_ingress.read_q[0]$_SDFF_PP0_/QN``
-     - ``u_xbar.lane_a[29]$_DFF_P_/D``
+     - ``u_xbar.lane_a[27]$_DFF_P_/D``
    * - crossbar to bank input, lane A
-     - 132.4
-     - 613.4
-     - 24.4 (4%)
-     - 589.0 (96%)
-     - ``u_xbar.lane_a[70]$_DFF_P_/QN``
-     - ``g_bank[7].u_bank.op2_q[70]$_DFF_P_/D``
+     - 155.3
+     - 578.8
+     - 56.8 (10%)
+     - 522.0 (90%)
+     - ``u_xbar.lane_a[62]$_DFF_P_/QN``
+     - ``g_bank[7].u_bank.op2_q[62]$_DFF_P_/D``
    * - bank input to macros
-     - 328.6
-     - 397.8
-     - 28.9 (7%)
-     - 368.9 (93%)
+     - 323.0
+     - 396.6
+     - 21.1 (5%)
+     - 375.5 (95%)
      - ``g_bank[7].u_bank.op2_q[91]$_SDFF_PP0_/QN``
      - ``g_bank[7].u_bank.g_way[3].u_ram.u_macro/ren_in``
    * - bank result to merge, lane A
-     - 174.6
-     - 558.8
-     - 27.3 (5%)
-     - 531.5 (95%)
-     - ``g_bank[7].u_bank.update_q[110]$_SDFF_PP0_/QN``
-     - ``u_merge.lane_a_q[48]$_DFF_P_/D``
+     - 163.0
+     - 569.6
+     - 26.1 (5%)
+     - 543.5 (95%)
+     - ``g_bank[7].u_bank.update_q[109]$_DFF_P_/QN``
+     - ``u_merge.lane_a_q[30]$_DFF_P_/D``
    * - merge to scheduler
-     - 307.4
-     - 426.8
-     - 36.9 (9%)
-     - 389.9 (91%)
+     - 295.2
+     - 453.1
+     - 27.7 (6%)
+     - 425.4 (94%)
      - ``u_merge.lane_a_q[49]$_DFF_P_/QN``
      - ``u_sched.clear_q[5]$_DFF_P_/D``
    * - merge to grant output
-     - 125.5
-     - 605.8
-     - 22.7 (4%)
-     - 583.1 (96%)
-     - ``u_merge.lane_a_q[75]$_DFF_P_/QN``
-     - ``u_gnt_out.storage_q[6][31]$_DFFE_PP_/D``
+     - 108.8
+     - 624.8
+     - 58.1 (9%)
+     - 566.7 (91%)
+     - ``u_merge.lane_a_q[110]$_DFF_P_/QN``
+     - ``u_gnt_out.storage_q[10][41]$_DFFE_PP_/D``
    * - grant output to port
-     - 128.7
-     - 275.2
-     - 12.8 (5%)
-     - 262.4 (95%)
-     - ``u_gnt_out.out_data_q[49]$_DFFE_PP_/QN``
-     - ``gnt_data[49]``
+     - 118.4
+     - 282.4
+     - 10.7 (4%)
+     - 271.7 (96%)
+     - ``u_gnt_out.out_data_q[2]$_DFFE_PP_/QN``
+     - ``gnt_data[2]``
    * - return port to ingress
-     - 33.4
-     - 282.5
-     - 10.9 (4%)
-     - 271.6 (96%)
-     - ``ret_valid``
-     - ``u_ingress.entry_q[1][28]$_DFFE_PP_/D``
+     - 22.6
+     - 292.2
+     - 17.0 (6%)
+     - 275.2 (94%)
+     - ``ret_data[12]``
+     - ``u_ingress.head_bank_q[1][2]$_DFFE_PP_/D``
    * - ingress to crossbar, lane B
-     - 203.5
-     - 561.4
-     - 7.9 (1%)
-     - 553.5 (99%)
+     - 178.0
+     - 591.0
+     - 17.6 (3%)
+     - 573.4 (97%)
      - ``u_ingress.count_q[0][1]$_SDFF_PP0_/QN``
-     - ``u_xbar.lane_b_bank[2]$_SDFF_PP0_/D``
+     - ``u_xbar.lane_b_bank[6]$_SDFF_PP0_/D``
    * - crossbar to bank input, lane B
-     - 162.6
-     - 577.0
-     - 26.8 (5%)
-     - 550.2 (95%)
-     - ``u_xbar.lane_b[75]$_DFF_P_/QN``
-     - ``g_bank[7].u_bank.op2_q[75]$_DFF_P_/D``
+     - 133.0
+     - 618.9
+     - 44.6 (7%)
+     - 574.3 (93%)
+     - ``u_xbar.lane_b[77]$_DFF_P_/QN``
+     - ``g_bank[7].u_bank.op2_q[77]$_DFF_P_/D``
    * - bank result to merge, lane B
-     - 309.4
-     - 453.8
-     - 13.1 (3%)
-     - 440.7 (97%)
+     - 253.0
+     - 507.5
+     - 25.1 (5%)
+     - 482.4 (95%)
      - ``g_bank[7].u_bank.update_q[109]$_DFF_P_/QN``
-     - ``u_merge.lane_b_q[110]$_DFF_P_/D``
+     - ``u_merge.lane_b_q[1]$_DFF_P_/D``
 
-The least hold slack at the slow corner is 55.1 ps (return port to ingress).
-The least hold slack at the fast corner is 19.0 ps (ingress to crossbar, lane B).
+The least hold slack at the slow corner is 56.6 ps (ingress to crossbar, lane B).
+The least hold slack at the fast corner is 17.9 ps (ingress to crossbar, lane B).
 
 Check result: PASS. The full report is
 ``build/flow8/farthest_bank.txt``.

@@ -52,23 +52,23 @@ tufa_crt8,bench_wake_bank_req_per_kcycle,228
 tufa_crt8,bench_wake_bank_wakes_per_kcycle,235
 tufa_crt8,bench_wake_share_req_per_kcycle,937
 tufa_crt8,bench_wake_share_wakes_per_kcycle,62
-tufa_crt8,cell_area_um2,19330.6
+tufa_crt8,cell_area_um2,19372.5
 tufa_crt8,core_area_um2,44873.7
 tufa_crt8,die_area_um2,44873.7
 tufa_crt8,die_aspect_ns_over_ew,1.49719
 tufa_crt8,excepted_endpoints,272
 tufa_crt8,exceptions,14
-tufa_crt8,hold_slack_ns,0.012833
+tufa_crt8,hold_slack_ns,0.014555
 tufa_crt8,max_delays_ns,5.833
 tufa_crt8,period_ns,0.833
-tufa_crt8,power_mw,145.618
-tufa_crt8,setup_slack_ns,0.038573
+tufa_crt8,power_mw,148.402
+tufa_crt8,setup_slack_ns,0.019893
 tufa_crt8,synth_cells,105162
-tufa_crt8,timed_endpoints,97484
-tufa_crt8,wire_length_um,1.25176e+06
+tufa_crt8,timed_endpoints,97808
+tufa_crt8,wire_length_um,1.3758e+06
 tufa_crt_waited,bench_ctx_ops_per_kcycle,1000
 tufa_crt_waited,bench_cycles,3654
-tufa_crt_waited,bench_fair_wake_cycles,244
+tufa_crt_waited,bench_fair_wake_cycles,540
 tufa_crt_waited,bench_gnt_per_kcycle,1000
 tufa_crt_waited,bench_latency_max_cycles,10
 tufa_crt_waited,bench_patience_latency_max_cycles,74
