@@ -1671,6 +1671,7 @@ module tufa_crt_tb;
       traffic_keys.delete();
       core_reset();
       case_group_turn();
+      case_high_arms();
     endtask
 
     // Full set, full waiting table, full pending count and the VC limits
@@ -3170,6 +3171,88 @@ module tufa_crt_tb;
                groups[order[0]], groups[order[1]], groups[order[2]], groups[order[3]], answer_edge[tags[order[0]]],
                answer_edge[tags[order[1]]], answer_edge[tags[order[2]]], answer_edge[tags[order[3]]]);
       track_edges = 1'b0;
+      core_reset();
+    endtask
+
+    // Arms from lane A in slot group 29 (slots 928 to 959), which few other
+    // cases reach. Right after a core reset the waiting requests take slots
+    // in about the order in which they queue, give or take eight, so the
+    // first requests of the X contexts go to slot groups 0 and 1, the heads
+    // of the Y contexts to groups 6 and 7, and the second requests of the X
+    // contexts, queued last behind fillers, cover group 29. For each pair a
+    // return to X wakes its first request, and one to Y two cycles later
+    // takes the read port from the walk to the second, so X's grant arms the
+    // second from lane A (Tufa-CRT plan, Walking a list). The two heads must
+    // be in different groups, or Y's pick comes a cycle early and the walk
+    // goes on. A walked second request would be answered two cycles behind
+    // the first. A lost arm leaves it unanswered, and the case stops there,
+    // because every later settle would wait out its limit.
+    task automatic case_high_arms();
+      localparam int VC = 7;
+      localparam int LIMIT = 4;
+      localparam int PAIRS = 48;
+      localparam int Y_PLACE = 200;
+      localparam int SECOND_PLACE = 920;
+      logic [22:0] x_keys[$];
+      logic [22:0] y_keys[$];
+      logic [22:0] filler;
+      int firsts[$];
+      int seconds[$];
+      int base;
+      int lag;
+      int armed;
+
+      core_reset();
+      set_vc_limit(VC, LIMIT);
+      for (int n = 0; n < PAIRS; n++) begin
+        x_keys.push_back(key_at(0, 20 + n, VC, 1400 + n));
+        y_keys.push_back(key_at(1, 20 + n, VC, 1500 + n));
+      end
+      filler = key_at(3, 43, VC, 1303);
+      foreach (x_keys[n]) begin
+        void'(push_request(x_keys[n], LIMIT));
+        void'(push_request(y_keys[n], LIMIT));
+      end
+      void'(push_request(filler, LIMIT));
+      settle();
+
+      foreach (x_keys[n]) firsts.push_back(push_request(x_keys[n], 1));
+      for (int place = PAIRS; place < Y_PLACE; place++) void'(push_request(filler, 1));
+      foreach (y_keys[n]) void'(push_request(y_keys[n], 1));
+      for (int place = Y_PLACE + PAIRS; place < SECOND_PLACE; place++) void'(push_request(filler, 1));
+      foreach (x_keys[n]) seconds.push_back(push_request(x_keys[n], 1));
+      settle();
+
+      track_edges = 1'b1;
+      armed = 0;
+      foreach (x_keys[n]) begin
+        base = cycle + 4;
+        push_return(x_keys[n], 2, base);
+        push_return(y_keys[n], 1, base + 2);
+        settle();
+        if (last_return_edge[int'(y_keys[n])] != last_return_edge[int'(x_keys[n])] + 2) begin
+          fail($sformatf("high arms, pair %0d: returns not transferred two cycles apart", n));
+        end
+        if (!answer_edge.exists(seconds[n]) || !answer_edge.exists(firsts[n])) begin
+          fail($sformatf("high arms, pair %0d: the second request of X, queued in place %0d, was not answered",
+                         n, SECOND_PLACE + n));
+          break;
+        end
+        lag = answer_edge[seconds[n]] - answer_edge[firsts[n]];
+        if (lag <= GRANT_LATENCY) begin
+          fail($sformatf("high arms, pair %0d: the second request of X was answered %0d cycles behind the first, so it was walked",
+                         n, lag));
+        end else begin
+          armed++;
+        end
+      end
+      $display("high arms: %0d of %0d second requests, in places %0d to %0d, armed from lane A",
+               armed, PAIRS, SECOND_PLACE, SECOND_PLACE + PAIRS - 1);
+      track_edges = 1'b0;
+      sent_edge.delete();
+      answer_edge.delete();
+      answer_status.delete();
+      answer_waited.delete();
       core_reset();
     endtask
 
