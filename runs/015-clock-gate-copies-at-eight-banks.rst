@@ -202,3 +202,27 @@ reset (run record 011), while release 1.3's record of run 017 came from the
 older case with one place. ``make release-1.3 SIGNOFF_ARGS=--record`` on the
 same build then passed with the new figure recorded, and every own check
 passed again (our clock check 23.5 ps and 268.2 ps, as run 017).
+
+Release runs
+------------
+
+After the records of runs 025 to 027 landed at ``074cca0``, each tree was moved
+to that commit (only ``runs/``, the README and the picture changed) and
+``signoff run --release`` ran on its build, each with ``record`` judged:
+
+.. code-block:: text
+
+   run 028  SIGNOFF PASS tufa_crt8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   run 029  SIGNOFF PASS tufa_crt_waited: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   run 030  SIGNOFF PASS tufa_crt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run 028 took 45.3 minutes on run 026's build and run 029 33.2 minutes on run
+027's. Run 030 ran on a new clean checkout of ``074cca0``, whose ``make views``
+rebuilt ``tufa_crt`` with a final DEF, netlist and views equal byte for byte to
+run 025's and a GDS equal but for its time stamps; it took 28.6 minutes. A
+first start of run 029 on the tree before it had moved, with the record of run
+027 still uncommitted in it, was stopped within seconds and started again.
+
+So release 2.0 is ``tufa_crt8`` (runs 026 and 028) with release 1.3 of
+``tufa_crt`` rebuilt from the same commit (runs 027 and 029), and ``tufa_crt``
+from this tree is release 1.4 (runs 025 and 030).

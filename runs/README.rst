@@ -364,6 +364,36 @@ deck judged.
      - 13,206
      - FAIL: record (the fairness figure); every own check PASS. Recorded
        again on the same build: PASS
+   * - 028
+     - ``074cca0``, the build of run 026, release run
+     - GDS (run 026's)
+     - +20 (sign-off)
+     - 0
+     - +15 (sign-off)
+     - 0
+     - 0 (0)
+     - 19,372
+     - PASS (``--release``)
+   * - 029
+     - ``074cca0``, the build of run 027, release run
+     - GDS (run 027's)
+     - +35 (sign-off)
+     - 0
+     - +13 (sign-off)
+     - 0
+     - 0 (0)
+     - 13,206
+     - PASS (``--release``)
+   * - 030
+     - ``074cca0``, ``tufa_crt``, clean checkout, release run
+     - GDS (equal to run 025's)
+     - +16 (sign-off)
+     - 0
+     - +12 (sign-off)
+     - 0
+     - 0 (0)
+     - 12,976
+     - PASS (``--release``)
 
 Records
 -------
