@@ -226,3 +226,8 @@ first start of run 029 on the tree before it had moved, with the record of run
 So release 2.0 is ``tufa_crt8`` (runs 026 and 028) with release 1.3 of
 ``tufa_crt`` rebuilt from the same commit (runs 027 and 029), and ``tufa_crt``
 from this tree is release 1.4 (runs 025 and 030).
+
+The records ``runs/latency_table.rst`` and ``runs/farthest_bank.rst`` of
+release 1.4 were then written in a clean tree of ``074cca0`` from run 030's
+layout: 10 cycles in every bank, and the farthest bank (bank 2, 201 um from the
+crossbar) meets every hop.
