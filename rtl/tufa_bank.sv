@@ -210,6 +210,8 @@ module tufa_bank
   bank_op_t     op5;
   merge_t       merge;
   update_t      update;
+  merge_t       merge_next;
+  update_t      update_next;
 
   logic         clearing_q;
   logic [6:0]   clear_set_q;
@@ -458,7 +460,6 @@ module tufa_bank
   // equality are formed beside those of the ways and chosen afterwards
   logic [3:0]  forwarded;
   way_entry_t  young_way;
-  merge_t      merge_next;
   way_entry_t  view_next [WAYS];
   logic [13:0] key_tag_next;
   logic        young_target;
@@ -559,7 +560,6 @@ module tufa_bank
   logic         allocated;
   entry_t       new_entry;
   bank_result_t result_next;
-  update_t      update_next;
 
   // The operation ahead wrote at most one way of this set. Its entry and
   // flags replace that way's view here, and its ECC flags no longer apply.
