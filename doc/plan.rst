@@ -221,8 +221,7 @@ bank takes the first of these cases that applies:
      - Case
      - Outcome
    * - 1
-     - next-valid low while ``pending`` is 2 or more, or a VC bit of the stored
-       tag changed by correction
+     - next-valid low while ``pending`` is 2 or more
      - entry unchanged, the same slot re-armed, no response
    * - 2
      - amount above the limit of the VC in the stored tag
@@ -332,9 +331,8 @@ A wake that does not fit also ends its context's walk (case 4 above). Its
 result reaches the waiting table with the other results, and the walk stops at
 the next record of that context that it reads. Without the stop, one returned
 unit would send the rest of a long list through the bank for nothing. A
-re-armed wake sends no stop. After a null next the walk has already ended
-there, and behind a wake re-armed for its VC bits the walked wakes find the
-same head and are discarded.
+re-armed wake sends no stop, because after a null next the walk has already
+ended there.
 
 Order within a context is kept by the head check at the bank. The walk sends a
 context's wakes in list order, lane A keeps that order, and a wake acts only
@@ -373,22 +371,22 @@ Lane A counted in clock edges from the request transfer, for every bank alike:
        pre-assignment, admission
    * - 2
      - bank input register
-     - the hop to the bank; drives the macros' read address
+     - the hop to the bank
    * - 3
+     - read address register
+     - drives the macros' read address
+   * - 4
      - (macro read)
      - address setup to the four way macros
-   * - 4
-     - read data register
-     - macro clock-to-output, 4 x 64 bits; a read that met the write of the
-       operation five ahead is marked
    * - 5
      - corrected register
-     - syndrome and correction of the four ways, merged with the writes of the
-       operations three to five ahead; the wake's headroom against its limit
+     - macro clock-to-output, syndrome and correction of the four ways, merged
+       with the writes of the operations three and four ahead
    * - 6
      - merge register
-     - the write of the operation two ahead merged in, hit and free vectors,
-       key equality with the operation ahead, key rebuild for wakes
+     - the write of the operation two ahead merged in, the wake's limit and
+       headroom, each way's liveness, key equality and compare flags, key
+       equality with the operation ahead, key rebuild for wakes
    * - 7
      - update register
      - the update loop
@@ -403,36 +401,44 @@ Lane A counted in clock edges from the request transfer, for every bank alike:
      - grant transfer with ``gnt_ready`` high
 
 That is 10 cycles from request to grant, the requirement's limit. The plan
-first counted 9 and kept the tenth for the ECC stage. We spend it here on a
-stage of its own for correction (edge 5), because the correction of four 64-bit
-words and the wake's limit select would not both fit the cycle in front of the
-loop.
+first counted 9 and kept the tenth for the ECC stage. Release 2.0 spent it on a
+register for the macros' read data (edge 4) ahead of the correction at edge 5.
+Release 2.1 reads one edge later, from a register that only carries the
+operation (edge 3), and corrects straight from the macros' outputs, which saves
+256 bits of read data in every bank (section Area and power recovery). The
+macros' 218 ps clock-to-output and the decoder then share one cycle, about
+760 ps at synthesis, so the wake's limit moved to the merge stage.
 
-The wake's limit is selected from the VC bits of the stored tag as read, beside
-the decoder, to keep it off the correction path. If correction changes one of
-those bits, the wake is treated as not yet readable and re-armed, and the retry
-reads the corrected word that the first pass wrote back. When the operation
-five ahead wrote the same word on the edge of the read, the bits read are
-undefined, and the limit is taken from that operation's entry in the history
-registers instead.
+The wake's limit follows the VC bits of the stored tag, which do not change
+while the context is live. The merge stage looks it up from the corrected
+entry, with the writes of the operations three and four ahead merged in, and
+from the entry of the operation two ahead, and takes the second when that
+operation wrote the wake's way. Correction therefore never changes the VC
+that the limit came from, and a wake is never re-armed for it.
 
 Forwarding
 ~~~~~~~~~~
 
-An operation reads its set at edge 3 and the operation ahead of it by ``k``
+An operation reads its set at edge 4 and the operation ahead of it by ``k``
 cycles writes at its own edge 8, which is edge ``8 - k`` of the reader. The
-read sees that write only when ``8 - k < 3``. At ``k = 5`` the read and the write
+read sees that write only when ``8 - k < 4``. At ``k = 4`` the read and the write
 fall on one edge, and a 1R1W macro gives undefined bits for that word, so it
 counts as unseen too. Each bank therefore keeps the results of the operations
-up to five ahead:
+up to four ahead:
 
 * ``k = 1`` is still in the loop when the reader is at edge 6. Its result is
   forwarded straight from the update register into the reader's loop.
-* ``k = 2`` to ``5`` are the update register and three history registers, each
+* ``k = 2`` to ``4`` are the update register and one history register, each
   holding the set, the way and the unencoded entry it wrote. The corrected stage
-  (edge 5) replaces a way's value with the youngest of ``k = 3`` to ``5`` that
+  (edge 5) replaces a way's value with the younger of ``k = 3`` and ``4`` that
   wrote it, and the merge stage (edge 6) with ``k = 2``. A forwarded way's ECC
   flags are ignored, so a colliding read never raises a false error.
+
+For example, two returns to one context a cycle apart are ``k = 1`` apart. When
+the second is at edge 6, the first sits in the update register, and the loop
+takes its entry in place of the way's merged one. A request three operations
+behind a return to the same set reads the word while the return is in the
+update register, so the corrected stage merges the return's entry from there.
 
 The loop sees the operation ahead only through fix-ups of four-bit vectors. The
 merge stage hands it a hit vector (live ways whose tag equals the key's), a free
@@ -658,6 +664,14 @@ Clock gates (``tufa_clock_gate``, an ICGx1 with its test enable on
 ``scan_en``) gate each bank's pipeline, the scheduler's bitmaps in 32-bit
 groups, the grant FIFO, the counters outside a run, and the core registers of
 the CSR block between writes. The payload stages are never gated.
+
+In a bank, the pipeline gate clocks only the valid bits, the write flags and
+the table clear. Each stage's data registers from edge 3 to the history have a
+gate of their own, enabled by the valid bit of the stage ahead, so they load
+only when an operation enters them and hold otherwise. These gates need no
+reset term, because the data registers have no reset and nothing reads them
+without a valid bit. The bank input register stays on ``clk``, since its enable
+comes from the crossbar at the end of the hop.
 
 Each register file has a gate on its read clock and one on its write clock,
 inside the SRAM wrapper, enabled by that port's enable. The macro's Liberty
@@ -1007,25 +1021,29 @@ LEVEL=tufa_crt8`` builds it in ``build/flow8`` with the settings of
 Outline
 ~~~~~~~
 
-The trial synthesis at full size (run 020, commit ``97cbee2``) gave 104,097
-cells, 23,636 of them registers, and 14,621 um\ :sup:`2` of standard cells.
-Counted as for ``tufa_crt`` (flops at their scan twin's size, 16,572
-um\ :sup:`2`, and the 40 macros' 11,236 um\ :sup:`2`), 62% utilization needs
-44,852 um\ :sup:`2`. The 4-bank rule (width from the 3:2 area, rounded up to
-two sites, then height rounded up to eight rows) gives 173.016 x 261.360 um,
-whose aspect of 1.511 misses the limit of 1.49 to 1.51. We take the smallest
-die on the same grid with that area and an aspect inside the limit: 173.124 x
-259.200 um (3,206 sites, 1,603 pairs, by 960 rows), 44,874 um\ :sup:`2`, 61.97%
-utilization, aspect 1.497. The outline is fixed at these numbers in
-``flow/tufa_crt8.mk``, and the floorplan check fails on any other.
+Release 2.1 re-derives the outline from the recovered RTL. Its trial
+synthesis at full size (run 031, commit ``cc8d896``) gave 98,342 cells, 18,853
+of them registers, and 13,302 um\ :sup:`2` of standard cells. Counted as run
+020 was (flops at their scan twin's size, 14,677 um\ :sup:`2`, and the 40
+macros' 11,236 um\ :sup:`2`), 62% utilization needs 41,794 um\ :sup:`2`. On
+the grid of two sites (0.108 um) by eight rows (2.16 um), the smallest die
+with that area and an aspect inside 1.49 to 1.51 is 166.860 x 250.560 um
+(3,090 sites by 928 rows), 41,808 um\ :sup:`2`, 62.0% utilization, aspect
+1.502. The outline is fixed at these numbers in ``flow/tufa_crt8.mk``, and the
+floorplan check fails on any other. The bump columns stay centred on the die,
+7.83 um in from each side.
 
-The requirements estimate about 80,000 placed cells at 8 banks. The synthesized
-netlist already has 104,057 cells, 30% more, and ``tufa_crt`` grew by 26% from
-synthesis to its final placement (72,899 to 91,832, with spares, hold buffers
-and the clock tree), which puts ``tufa_crt8`` near 131,000 placed cells, inside
-the sign-off ceiling of 160,000. The banks take 62% of the cell area; each is
-about 1,280 um\ :sup:`2`, as in ``tufa_crt``, against the architecture's
-estimate of 750 to 900.
+Release 2.0's outline came from run 020 (commit ``97cbee2``): 104,097 cells,
+23,636 registers and 16,572 um\ :sup:`2` counted the same way, which gave
+173.124 x 259.200 um.
+
+The requirements estimate about 80,000 placed cells at 8 banks. The
+recovered netlist has 98,342 cells, 23% more, and the layout adds spares,
+hold and repair buffers and the clock tree (release 2.0 grew by 27% from
+synthesis to its final placement, 105,162 to 133,383). A bank is now 1,041
+um\ :sup:`2` at synthesis, counted as above (1,268 in release 2.0), against
+the architecture's estimate of 750 to 900, and the banks take 57% of the cell
+area.
 
 Floorplan
 ~~~~~~~~~
@@ -1146,6 +1164,81 @@ then reaches each copy as it reaches a register. ``tufa_crt`` keeps
 copies cost setup on the routed layout, so the derivative's ECO stage repairs
 to a 20 ps margin (``ECO_SETUP_MARGIN``) in place of 5. The trials are in
 ``runs/015-clock-gate-copies-at-eight-banks.rst``.
+
+Area and power recovery
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 keeps the function of release 2.0 and takes area and power out of
+the banks, which held 62% of the cell area. Run 026 of ``tufa_crt8`` had
+19,372.5 um\ :sup:`2` of standard cells and 148.4 mW, and a bank held 1,862
+registers (``runs/016-area-and-power-by-unit.rst``). Of the 148.4 mW, 60 mW is
+the 1.5 mW that sign-off adds to each of the 40 macros and 36.5 mW the macros'
+own clock and pin power, which the function needs: every request and return
+reads the four ways of its set, and one way is written. The rest, 51.9 mW, is
+in the cells: 13.6 mW in the clock tree, 24.7 mW in registers and 13.7 mW in
+logic. The bank's pipeline gate was open in 88% of the workload's cycles,
+because an operation enters each bank every fourth cycle and the gate stays
+open while any of its seven stages is busy. So every bank register was
+clocked in most cycles, though each stage held an operation in about one in
+four.
+
+The changes, with the registers they remove at 8 banks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Change
+     - Registers
+     - Why the function stays
+   * - Read at edge 4 from a register that carries the operation, and correct
+       straight from the macros' outputs (no ``raw4_q``, ``collided4_q``,
+       ``history_q[2]``)
+     - -2,592
+     - The edge of the write (8) and the latency are unchanged. The read now
+       misses the writes of four operations ahead instead of five, and those
+       four are forwarded (section Forwarding), so no stale word reaches the
+       loop. Every way read is still checked and corrected.
+   * - Keep only each way's entry and flags in ``view_q``, and form the sums in
+       the update stage beside the target choice
+     - -1,408
+     - The flags that steer the loop stay registered, so its decisions keep
+       their timing. The sums are the ones the operation ahead already forms
+       in the loop.
+   * - Look the wake's limit up at the merge stage from the CSR block's limits
+       (no ``limit_q``, ``over_limit5_q``, ``vc_changed5_q``)
+     - -784
+     - The limit comes from the corrected, merged entry (section Pipeline).
+       A limit write reaches a wake's merge stage one cycle earlier than
+       before, and the interface specification leaves free the order of a
+       limit write and the operations that meet it (section Order and
+       timing).
+   * - A clock gate for each stage's data, enabled by the valid bit ahead
+     - +64
+     - The valid bits and write flags stay on the bank's gate, and every read
+       of a stage register goes through a view with its valid bit, so a held
+       data register is never taken for a new operation.
+
+Together they take ``tufa_crt8``'s registers at synthesis from 23,637 to
+18,853 and a bank's from 1,862 to 1,264, and the standard cells at synthesis,
+counted with flops at their scan twin's size, from 16,614 to 14,677
+um\ :sup:`2` (11.7%). The one operation a cycle on one context stays,
+because the loop still forwards the operation ahead in the same cycle, and
+the SEC-DED check still covers every way that an operation reads.
+
+We expect the power to fall most. With an operation every fourth cycle, a
+stage's data registers are clocked in about a quarter of the cycles instead of
+88%, and 4,784 registers are gone. On run 026's figures that is about 13 mW
+of the banks' 17 mW of register power and about 3 mW of the clock tree behind
+the bank gates, against the 14.8 mW that the target of 133.6 mW needs.
+
+The layout adds area of its own: in run 026, 833 um\ :sup:`2` of hold
+buffers, 857 of repair buffers, 322 of spares and 99 of tie cells. Most hold
+buffers sit on the scan paths from each ``QN`` to the next ``SI``, where the
+placement repair's 15 ps hold margin asked for two or three buffers on paths
+that sign-off passes with a few picoseconds. The flow now repairs hold to 5 ps
+before routing and 4 ps after it (``HOLD_SLACK_MARGIN``, ``ECO_HOLD_MARGIN``).
+The spares and taps shrink with the outline (section Outline).
 
 Releases from the same tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,12 +1,12 @@
 # Layout settings of tufa_crt8, the eight-bank derivative, over those of flow/settings.mk
 
 # floorplan
-# outline fixed from the trial synthesis (run 020): the smallest die on the site and row grid with
-# 62% utilization and an aspect between 1.49 and 1.51
-export DIE_WIDTH = 173.124
-export DIE_HEIGHT = 259.200
-# bump columns centred on the wider die
-export BUMP_OFFSET = 0.162
+# outline fixed from the trial synthesis of release 2.1 (run 031): the smallest die on the site and
+# row grid with 62% utilization and an aspect between 1.49 and 1.51
+export DIE_WIDTH = 166.860
+export DIE_HEIGHT = 250.560
+# bump columns centred on the die
+export BUMP_OFFSET = 7.830
 
 # clock tree
 # The scheduler's groups, the bank pipelines and the grant buffer spread their registers over 100 um
