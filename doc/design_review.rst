@@ -380,3 +380,90 @@ its configuration, and CI runs the derivative's flow. Row 33: ``ID`` bits
 11:8 hold log2 of the bank count, and the interface gives both tables. Run 021
 (``runs/014-eight-bank-derivative.rst``) then passed the floorplan check, the
 spare check, sign-off's ir check and the csr run at 8 banks.
+
+Review of the recovery
+----------------------
+
+The plan of release 2.1 (sections Pipeline, Forwarding, Clocks and resets and
+Area and power recovery of the plan, at commit ``e2b88c4``) was reviewed by
+reading, with the requirements and the interface specification only. The
+review worked the cases of a return and a request on one context 1 to 4
+operations apart, an uncorrectable read in a forwarded and in a read way,
+error injection on either side of the read edge, the first operations after
+the table clear, scan shift and capture, and the statistics freeze, and
+recomputed the outline and register counts. It found no fault in the
+forwarding, the wake's limit, the valid views of held data registers, the
+reset and clear, or the freeze. Rows 34 to 36 were serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 34
+     - The corrected stage may not close. The macros' 218 ps clock-to-output,
+       the decoder and the merge of two writes came to about 760 ps at
+       synthesis, with ideal clocks and plain flops. The scan flops' setup, a
+       fan-out of about five on each read data bit, the wire from the pin wall
+       and the OCV derate are not in that figure.
+     - serious
+     - Timed on the placed and routed layout, with scan flops, extracted wires
+       and the derates. If it fails, the raw words and their syndromes are
+       registered at edge 5 and the bits are flipped at the merge stage.
+     - the derivative's layout and sign-off slack (run record 017)
+   * - 35
+     - The derivative's floorplan in the plan is release 2.0's. Four banks of
+       43.28 um are 6.26 um wider than the new die, the middle band is 103.2
+       um and not 111.8, and a bank region sized for 1,268 um\ :sup:`2` of
+       logic would reach into the waiting table's pin walls.
+     - serious
+     - The floorplan script derives the bank width, channels, regions and
+       band from the die and the units' synthesized areas, so the layout
+       follows the new outline. The plan's section Floorplan of the
+       derivative now gives the new figures from the floorplan report.
+     - ``make check-floorplan LEVEL=tufa_crt8``, run record 017
+   * - 36
+     - The interface specification says a flipped word is read from memory
+       only by an operation that starts at least six cycles after the write.
+       With the read at edge 4, an operation five cycles behind the write
+       reads the macro, so a testbench written from the document would expect
+       a grant where the tracker halts.
+     - serious
+     - The interface specification now says five. The locked testbench has
+       no case at exactly four or five cycles, so the boundary is not tested
+       in this release.
+     - open: a testbench case at four and five cycles for the next release
+   * - 37
+     - The pipeline table had no register at edge 4, yet the corrected stage
+       compares the operation's set with the writes ahead.
+     - minor
+     - The table names ``op4_q`` at edge 4. Its gate is enabled by the valid
+       bit of edge 3.
+     - reading
+   * - 38
+     - The ECC decoders are now driven by the macros' outputs, which scan does
+       not control, so their logic is not tested by scan capture.
+     - minor
+     - Listed as a known weakness. A bypass of the macros in scan mode would
+       add a multiplexer to the corrected stage (row 34).
+     - open
+   * - 39
+     - The register counts disagreed between sections, and the clock gates
+       were counted as registers.
+     - minor
+     - The recovery table counts release 2.0 from run 026's netlist, and the
+       outline section says which synthesis each figure comes from. The
+       gates' row adds no register.
+     - reading
+   * - 40
+     - The wake's limits now run from the CSR block at the east pins to the
+       merge stage of the west banks, 150 to 180 um, and the hop table leaves
+       that path out.
+     - minor
+     - The hop table lists it, with its slack from the derivative's layout.
+     - run record 017
+

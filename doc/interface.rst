@@ -488,7 +488,7 @@ tracker:
 The ``ECC_INJECT`` register flips one or two chosen bits of the next word written
 into a chosen bank of the context table or macro of the waiting table, so that
 the testbench can reach both cases from the ports. Note that the flipped word is
-only read from memory by an operation that starts at least six cycles after the
+only read from memory by an operation that starts at least five cycles after the
 write. Closer operations on the same set take the value forwarded inside the bank.
 
 Resets

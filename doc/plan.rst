@@ -376,7 +376,7 @@ Lane A counted in clock edges from the request transfer, for every bank alike:
      - read address register
      - drives the macros' read address
    * - 4
-     - (macro read)
+     - operation register (``op4_q``); macro read
      - address setup to the four way macros
    * - 5
      - corrected register
@@ -1194,7 +1194,7 @@ The changes, with the registers they remove at 8 banks:
    * - Read at edge 4 from a register that carries the operation, and correct
        straight from the macros' outputs (no ``raw4_q``, ``collided4_q``,
        ``history_q[2]``)
-     - -2,592
+     - -2,584
      - The edge of the write (8) and the latency are unchanged. The read now
        misses the writes of four operations ahead instead of five, and those
        four are forwarded (section Forwarding), so no stale word reaches the
@@ -1207,22 +1207,25 @@ The changes, with the registers they remove at 8 banks:
        in the loop.
    * - Look the wake's limit up at the merge stage from the CSR block's limits
        (no ``limit_q``, ``over_limit5_q``, ``vc_changed5_q``)
-     - -784
+     - -792
      - The limit comes from the corrected, merged entry (section Pipeline).
        A limit write reaches a wake's merge stage one cycle earlier than
        before, and the interface specification leaves free the order of a
        limit write and the operations that meet it (section Order and
        timing).
    * - A clock gate for each stage's data, enabled by the valid bit ahead
-     - +64
-     - The valid bits and write flags stay on the bank's gate, and every read
+     - 0
+     - The valid bits and write flags move out of the stage registers onto
+       the bank's gate, six gates a bank are added, and every read
        of a stage register goes through a view with its valid bit, so a held
        data register is never taken for a new operation.
 
 Together they take ``tufa_crt8``'s registers at synthesis from 23,637 to
 18,853 and a bank's from 1,862 to 1,264, and the standard cells at synthesis,
 counted with flops at their scan twin's size, from 16,614 to 14,677
-um\ :sup:`2` (11.7%). The one operation a cycle on one context stays,
+um\ :sup:`2` (11.7%). Both figures of release 2.0 are run 026's netlist
+(commit ``21ad870``); run 020, which set release 2.0's outline, was a little
+smaller. The one operation a cycle on one context stays,
 because the loop still forwards the operation ahead in the same cycle, and
 the SEC-DED check still covers every way that an operation reads.
 
