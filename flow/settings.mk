@@ -66,7 +66,10 @@ export CTS_GATE_MIN_SINKS = 8
 export CTS_REPAIR_SKEW = 15
 export CTS_MACRO_LATE = 4
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired to 5 ps before routing and 4 ps after it. At 15 and 12 ps the repair put two or
+# three buffers on most scan paths from QN to SI, 833 um2 of hold buffers at 8 banks, where
+# sign-off found 14.6 ps of hold to spare (run 026).
+export HOLD_SLACK_MARGIN = 5
 
 # routing
 export MIN_ROUTING_LAYER = M2
@@ -77,7 +80,7 @@ export PIN_WALL_M5_STRIP = 1.0
 export PIN_WALL_M5_ADJUSTMENT = 0.6
 export DETAILED_ROUTE_END_ITERATION = 64
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 12
+export ECO_HOLD_MARGIN = 4
 export ECO_ROUNDS = 3
 export ECO_CLOCK_SKEW = 20
 export ECO_CLOCK_ROUNDS = 4
