@@ -9,7 +9,7 @@ const
   PENDING_LIMIT : 4;
   LIMIT : 2;
   AMOUNT_MAX : 2;
-  HISTORY : 3;
+  HISTORY : 2;
   BUFFER_DEPTH : 2;
   WAKE_DEPTH : 2;
 
@@ -52,6 +52,10 @@ type
     slot : Slot;
     way : Way;
     next : Slot;
+  end;
+
+  AddressStage : record
+    op : Operation;
   end;
 
   ReadStage : record
@@ -105,7 +109,7 @@ type
 
 var
   -- bank; stage N is loaded at edge N of an operation
-  stage3 : ReadStage;
+  stage3 : AddressStage;
   stage4 : ReadStage;
   stage5 : ReadStage;
   stage6 : MergeStage;
@@ -439,6 +443,10 @@ begin
 end;
 
 -- merge: forward the update register and the history, youngest first
+-- The RTL merges the history at edge 5 and the update register at edge 6. We
+-- do both at edge 6, on the macros as they stood before that edge's write,
+-- and the stale flags catch any write that lands between the read and here
+-- without being forwarded.
 
 function Merge(r : ReadStage; ahead : UpdateStage; macro : array [Way] of Entry) : MergeStage;
 var m : MergeStage;
@@ -728,23 +736,23 @@ begin
     endif;
   endif;
   stage6 := merged;
-  if !isundefined(written) then
-    if Valid(stage3.op) then
-      stage3.raw[written].stale := true;
-    endif;
-    if Valid(stage4.op) then
-      stage4.raw[written].stale := true;
-    endif;
+  if !isundefined(written) & Valid(stage4.op) then
+    stage4.raw[written].stale := true;
   endif;
   stage5 := stage4;
-  stage4 := stage3;
+
+  -- read at edge 4 from the address in stage 3
+  undefine stage4;
+  if Valid(stage3.op) then
+    stage4.op := stage3.op;
+    for w : Way do
+      stage4.raw[w].garbage := !isundefined(written) & written = w;
+      stage4.raw[w].stale := false;
+    endfor;
+  endif;
   undefine stage3;
   if Valid(incoming) then
     stage3.op := incoming;
-    for w : Way do
-      stage3.raw[w].garbage := !isundefined(written) & written = w;
-      stage3.raw[w].stale := false;
-    endfor;
   endif;
 
   -- drop history that no read in flight will merge
