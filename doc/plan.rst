@@ -1050,22 +1050,27 @@ Floorplan
 
 The floorplan is the architecture's eight-bank one. From north to south: the
 payload strip (6.48 um, as in ``tufa_crt``), two banks a quadrant, the middle
-band, two banks, the payload strip. A bank is 43.28 um wide and 67.2 um high.
+band, two banks, the payload strip. A bank is 41.72 um wide and 67.2 um high
+(43.28 um in release 2.0).
 Banks 0 and 1 are at the north-west, 2 and 3 at the south-west, 4 and 5 at the
 north-east and 6 and 7 at the south-east, the first of each pair to the west.
-Each bank's flipped column faces its unflipped one across a channel of 26.6 um,
+Each bank's flipped column faces its unflipped one across a channel of 25.0 um,
 and the columns of neighbouring banks stand back to back, so the die edges and
 the centre line each have a column against them. The payload bus runs over the
 two central columns on M5 and M7, as in ``tufa_crt``.
 
 The bank's logic is held to a region in its channel at 67% density. The channel
-leaves 19.6 um of rows between the two 2 um pin-wall strips, so a region of
-1,915 um\ :sup:`2` runs 97.9 um from the bank's far end and reaches 30.7 um into
-the middle band. The middle band is 111.8 um high, and the waiting table's row
-(33.6 um) sits in its middle with 38.6 um left on each side for the bank mouths.
+leaves 18.0 um of rows between the two 2 um pin-wall strips, so a region of
+about 1,550 um\ :sup:`2` (1,027 to 1,046 um\ :sup:`2` of logic at synthesis)
+runs about 86 um from the bank's far end and reaches 18.1 to 19.7 um into the
+middle band. The middle band is 103.2 um high, and the waiting table's row
+(33.6 um) sits in its middle with 34.8 um left on each side, so the mouths
+stop about 15 um short of the row. The floorplan script derives all of these
+from the die and the units' synthesized areas, and ``floorplan.txt`` in the
+build folder lists them.
 
 The band's free area, after the waiting table, its pin walls and the eight
-bank mouths, is about 10,800 um\ :sup:`2`, or 7,000 um\ :sup:`2` of cells at 65%.
+bank mouths, is about 10,700 um\ :sup:`2`, or 6,900 um\ :sup:`2` of cells at 65%.
 The units that stand there need 5,840 um\ :sup:`2` before buffers: the
 scheduler 2,151, the waiting table's logic 913, the slot allocator 865, the
 grant output 544, the crossbar 451, statistics 309, ingress 269, the CSR block
