@@ -78,7 +78,6 @@ module tufa_bank
     logic [1:0]  way;
     logic [13:0] tag;
     logic [11:0] amount;
-    logic [15:0] rtag;
     logic [2:0]  early_status;
     logic        slot_valid;
     logic [9:0]  slot;
@@ -511,7 +510,6 @@ module tufa_bank
     merge_next.way = op5.way;
     merge_next.tag = op5.tag;
     merge_next.amount = op5.amount;
-    merge_next.rtag = op5.rtag;
     merge_next.early_status = op5.early_status;
     merge_next.slot_valid = op5.slot_valid;
     merge_next.slot = op5.slot;
@@ -663,7 +661,8 @@ module tufa_bank
     result_next.status = STATUS_GRANT;
     result_next.key = merge.key;
     result_next.amount = merge.amount;
-    result_next.rtag = merge.rtag;
+    // The merge takes the tag of a request or wake from its own delay line.
+    result_next.rtag = '0;
     result_next.slot = merge.slot;
     result_next.context_index = 12'({BANK_BITS'(BANK), merge.set, 2'b00});
     result_next.link_slot = chosen.entry.tail;

@@ -300,6 +300,7 @@ module tufa_crt
     .clk                  (clk),
     .rst_n                (core_rst_n_q),
     .results              (bank_results),
+    .lane_a_rtag          (lane_a.rtag),
     .clear_done           (clear_done),
     .bank_inject_applied  (bank_inject_applied),
     .waitq_inject_applied (waitq_inject_applied),

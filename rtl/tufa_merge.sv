@@ -10,6 +10,7 @@ module tufa_merge
   input  logic                 clk,
   input  logic                 rst_n,
   input  bank_result_t [NUM_BANKS-1:0] results,
+  input  logic [15:0]          lane_a_rtag,
   input  logic [NUM_BANKS-1:0] clear_done,
   input  logic [NUM_BANKS-1:0] bank_inject_applied,
   input  logic                 waitq_inject_applied,
@@ -51,10 +52,13 @@ module tufa_merge
   output logic                 inject_done
 );
 
+  localparam int RTAG_DELAY = 6;
+
   bank_result_t lane_a_next;
   bank_result_t lane_b_next;
   bank_result_t lane_a_q;
   bank_result_t lane_b_q;
+  logic [15:0]  rtag_q [RTAG_DELAY];
 
   // one result of each lane at most, so the banks are ORed together
   always_comb begin
@@ -70,8 +74,19 @@ module tufa_merge
     end
   end
 
+  // request tags
+  // A lane A result reaches the banks' outputs six edges after the crossbar
+  // sent its operation, so the tag waits here instead of in every bank.
+  always_ff @(posedge clk) begin
+    rtag_q[0] <= lane_a_rtag;
+    for (int i = 1; i < RTAG_DELAY; i++) begin
+      rtag_q[i] <= rtag_q[i - 1];
+    end
+  end
+
   always_ff @(posedge clk) begin
     lane_a_q <= lane_a_next;
+    lane_a_q.rtag <= rtag_q[RTAG_DELAY - 1];
     lane_b_q <= lane_b_next;
     if (!rst_n) begin
       lane_a_q.valid <= 1'b0;
