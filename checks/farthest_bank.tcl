@@ -83,7 +83,7 @@ source [file join [file dirname [info script]] parasitics.tcl]
 # register (op2_q) takes either lane.
 set units {}
 foreach cell [all_registers -cells] {
-    if {![regexp {^(g_bank\[\d+\]\.u_bank|u_ingress|u_xbar|u_merge|u_sched|u_gnt_out)\.(\w+)} \
+    if {![regexp {^(g_bank\[\d+\]\.u_bank|u_ingress|u_xbar|u_merge|u_sched|u_gnt_out|u_csr)\.(\w+)} \
             [get_full_name $cell] -> unit register]} continue
     dict lappend units $unit $cell
     if {$unit eq "u_xbar" && [regexp {^lane_(a|b)} $register -> lane]} {
@@ -96,7 +96,7 @@ foreach cell [all_registers -cells] {
         dict lappend units $unit.input $cell
     }
 }
-foreach unit {u_ingress u_xbar crossbar_a crossbar_b u_merge merge_a merge_b u_sched u_gnt_out} {
+foreach unit {u_ingress u_xbar crossbar_a crossbar_b u_merge merge_a merge_b u_sched u_gnt_out u_csr} {
     if {![dict exists $units $unit]} {
         verdict 0 registers "no registers found in $unit"
         finish
@@ -161,7 +161,8 @@ set stages [list \
     "return port to ingress" $return_ports [dict get $units u_ingress] \
     "ingress to crossbar, lane B" [dict get $units u_ingress] [dict get $units crossbar_b] \
     "crossbar to bank input, lane B" [dict get $units crossbar_b] $bank_input \
-    "bank result to merge, lane B" $bank [dict get $units merge_b]]
+    "bank result to merge, lane B" $bank [dict get $units merge_b] \
+    "VC limits and injection to bank" [dict get $units u_csr] $bank]
 
 # Points of one path of a JSON report: pin, arrival in ps, and whether the pin drives a net. Only
 # a driving pin has a load capacitance in the report.

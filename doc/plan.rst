@@ -1022,27 +1022,27 @@ Outline
 ~~~~~~~
 
 Release 2.1 re-derives the outline from the recovered RTL. Its trial
-synthesis at full size (run 031, commit ``cc8d896``) gave 98,342 cells, 18,853
-of them registers, and 13,302 um\ :sup:`2` of standard cells. Counted as run
-020 was (flops at their scan twin's size, 14,677 um\ :sup:`2`, and the 40
-macros' 11,236 um\ :sup:`2`), 62% utilization needs 41,794 um\ :sup:`2`. On
+synthesis at full size (run 031, commit ``106f9d5``) gave 95,310 cells, 18,165
+of them registers, and 13,000 um\ :sup:`2` of standard cells. Counted as run
+020 was (flops at their scan twin's size, 14,324 um\ :sup:`2`, and the 40
+macros' 11,236 um\ :sup:`2`), 62% utilization needs 41,225 um\ :sup:`2`. On
 the grid of two sites (0.108 um) by eight rows (2.16 um), the smallest die
-with that area and an aspect inside 1.49 to 1.51 is 166.860 x 250.560 um
-(3,090 sites by 928 rows), 41,808 um\ :sup:`2`, 62.0% utilization, aspect
-1.502. The outline is fixed at these numbers in ``flow/tufa_crt8.mk``, and the
+with that area and an aspect inside 1.49 to 1.51 is 165.996 x 248.400 um
+(3,074 sites by 920 rows), 41,233 um\ :sup:`2`, 62.0% utilization, aspect
+1.496. The outline is fixed at these numbers in ``flow/tufa_crt8.mk``, and the
 floorplan check fails on any other. The bump columns stay centred on the die,
-7.83 um in from each side.
+7.40 um in from each side.
 
 Release 2.0's outline came from run 020 (commit ``97cbee2``): 104,097 cells,
 23,636 registers and 16,572 um\ :sup:`2` counted the same way, which gave
 173.124 x 259.200 um.
 
 The requirements estimate about 80,000 placed cells at 8 banks. The
-recovered netlist has 98,342 cells, 23% more, and the layout adds spares,
+recovered netlist has 95,310 cells, 19% more, and the layout adds spares,
 hold and repair buffers and the clock tree (release 2.0 grew by 27% from
-synthesis to its final placement, 105,162 to 133,383). A bank is now 1,041
+synthesis to its final placement, 105,162 to 133,383). A bank is now 987
 um\ :sup:`2` at synthesis, counted as above (1,268 in release 2.0), against
-the architecture's estimate of 750 to 900, and the banks take 57% of the cell
+the architecture's estimate of 750 to 900, and the banks take 55% of the cell
 area.
 
 Floorplan
@@ -1050,27 +1050,27 @@ Floorplan
 
 The floorplan is the architecture's eight-bank one. From north to south: the
 payload strip (6.48 um, as in ``tufa_crt``), two banks a quadrant, the middle
-band, two banks, the payload strip. A bank is 41.72 um wide and 67.2 um high
+band, two banks, the payload strip. A bank is 41.50 um wide and 67.2 um high
 (43.28 um in release 2.0).
 Banks 0 and 1 are at the north-west, 2 and 3 at the south-west, 4 and 5 at the
 north-east and 6 and 7 at the south-east, the first of each pair to the west.
-Each bank's flipped column faces its unflipped one across a channel of 25.0 um,
+Each bank's flipped column faces its unflipped one across a channel of 24.8 um,
 and the columns of neighbouring banks stand back to back, so the die edges and
 the centre line each have a column against them. The payload bus runs over the
 two central columns on M5 and M7, as in ``tufa_crt``.
 
 The bank's logic is held to a region in its channel at 67% density. The channel
-leaves 18.0 um of rows between the two 2 um pin-wall strips, so a region of
-about 1,550 um\ :sup:`2` (1,027 to 1,046 um\ :sup:`2` of logic at synthesis)
-runs about 86 um from the bank's far end and reaches 18.1 to 19.7 um into the
-middle band. The middle band is 103.2 um high, and the waiting table's row
-(33.6 um) sits in its middle with 34.8 um left on each side, so the mouths
-stop about 15 um short of the row. The floorplan script derives all of these
+leaves 17.8 um of rows between the two 2 um pin-wall strips, so a region of
+about 1,490 um\ :sup:`2` (987 to 1,006 um\ :sup:`2` of logic at synthesis)
+runs about 84 um from the bank's far end and reaches 16.0 to 17.6 um into the
+middle band. The middle band is 101.0 um high, and the waiting table's row
+(33.6 um) sits in its middle with 33.7 um left on each side, so the mouths
+stop about 16 um short of the row. The floorplan script derives all of these
 from the die and the units' synthesized areas, and ``floorplan.txt`` in the
 build folder lists them.
 
 The band's free area, after the waiting table, its pin walls and the eight
-bank mouths, is about 10,700 um\ :sup:`2`, or 6,900 um\ :sup:`2` of cells at 65%.
+bank mouths, is about 10,800 um\ :sup:`2`, or 7,000 um\ :sup:`2` of cells at 65%.
 The units that stand there need 5,840 um\ :sup:`2` before buffers: the
 scheduler 2,151, the waiting table's logic 913, the slot allocator 865, the
 grant output 544, the crossbar 451, statistics 309, ingress 269, the CSR block
@@ -1218,6 +1218,12 @@ The changes, with the registers they remove at 8 banks:
        before, and the interface specification leaves free the order of a
        limit write and the operations that meet it (section Order and
        timing).
+   * - Delay a request's or wake's ``rtag`` in the merge instead of carrying
+       it through the six registers of every bank
+     - -672
+     - Every lane A result reaches the merge a fixed six edges after the
+       crossbar sent its operation, since the bank pipeline never stalls.
+       Lane B results (returns) never used the tag.
    * - A clock gate for each stage's data, enabled by the valid bit ahead
      - 0
      - The valid bits and write flags move out of the stage registers onto
@@ -1226,9 +1232,9 @@ The changes, with the registers they remove at 8 banks:
        data register is never taken for a new operation.
 
 Together they take ``tufa_crt8``'s registers at synthesis from 23,637 to
-18,853 and a bank's from 1,862 to 1,264, and the standard cells at synthesis,
-counted with flops at their scan twin's size, from 16,614 to 14,677
-um\ :sup:`2` (11.7%). Both figures of release 2.0 are run 026's netlist
+18,165 and a bank's from 1,862 to 1,168, and the standard cells at synthesis,
+counted with flops at their scan twin's size, from 16,614 to 14,324
+um\ :sup:`2` (13.8%). Both figures of release 2.0 are run 026's netlist
 (commit ``21ad870``); run 020, which set release 2.0's outline, was a little
 smaller. The one operation a cycle on one context stays,
 because the loop still forwards the operation ahead in the same cycle, and
@@ -1236,7 +1242,7 @@ the SEC-DED check still covers every way that an operation reads.
 
 We expect the power to fall most. With an operation every fourth cycle, a
 stage's data registers are clocked in about a quarter of the cycles instead of
-88%, and 4,784 registers are gone. On run 026's figures that is about 13 mW
+88%, and 5,472 registers are gone. On run 026's figures that is about 13 mW
 of the banks' 17 mW of register power and about 3 mW of the clock tree behind
 the bank gates, against the 14.8 mW that the target of 133.6 mW needs.
 
@@ -1246,7 +1252,10 @@ buffers sit on the scan paths from each ``QN`` to the next ``SI``, where the
 placement repair's 15 ps hold margin asked for two or three buffers on paths
 that sign-off passes with a few picoseconds. The flow now repairs hold to 5 ps
 before routing and 4 ps after it (``HOLD_SLACK_MARGIN``, ``ECO_HOLD_MARGIN``).
-The spares and taps shrink with the outline (section Outline).
+The bank macros' write masks are tied high, and the placement repair gave each
+of their 2,048 mask pins a tie cell of its own. The floorplan now gives each
+macro one tie cell for its 64 mask pins, on a net that the repair leaves
+alone. The spares and taps shrink with the outline (section Outline).
 
 Releases from the same tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
