@@ -80,7 +80,7 @@ source [file join [file dirname [info script]] parasitics.tcl]
 
 # registers by unit
 # The lanes are told apart by their registers in the crossbar and the merge, and a bank's input
-# register (op2_q) takes either lane.
+# register (op2_q) takes either lane, and its read address register (op3_q) drives the macros.
 set units {}
 foreach cell [all_registers -cells] {
     if {![regexp {^(g_bank\[\d+\]\.u_bank|u_ingress|u_xbar|u_merge|u_sched|u_gnt_out|u_csr)\.(\w+)} \
@@ -94,6 +94,9 @@ foreach cell [all_registers -cells] {
     }
     if {$register eq "op2_q"} {
         dict lappend units $unit.input $cell
+    }
+    if {$register eq "op3_q"} {
+        dict lappend units $unit.read_address $cell
     }
 }
 foreach unit {u_ingress u_xbar crossbar_a crossbar_b u_merge merge_a merge_b u_sched u_gnt_out u_csr} {
@@ -138,8 +141,8 @@ if {$farthest eq ""} {
     finish
 }
 set macros [get_cells -quiet "$farthest.g_way\[*\].u_ram.u_macro"]
-if {![llength $macros] || ![dict exists $units $farthest.input]} {
-    verdict 0 banks "$farthest has no macros or no input register"
+if {![llength $macros] || ![dict exists $units $farthest.input] || ![dict exists $units $farthest.read_address]} {
+    verdict 0 banks "$farthest has no macros, no input register or no read address register"
     finish
 }
 
@@ -153,7 +156,7 @@ set stages [list \
     "request port to ingress" $request_ports [dict get $units u_ingress] \
     "ingress to crossbar, lane A" [dict get $units u_ingress] [dict get $units crossbar_a] \
     "crossbar to bank input, lane A" [dict get $units crossbar_a] $bank_input \
-    "bank input to macros" $bank_input $macros \
+    "read address to macros" [dict get $units $farthest.read_address] $macros \
     "bank result to merge, lane A" $bank [dict get $units merge_a] \
     "merge to scheduler" [dict get $units u_merge] [dict get $units u_sched] \
     "merge to grant output" [dict get $units u_merge] [dict get $units u_gnt_out] \
