@@ -73,11 +73,13 @@ step scan make check-scan
 step scan-capture-bad-case fails_with capture make check-scan CASE=tests/cases/scan_gate_changed.mk
 
 # the eight-bank derivative: function at 8 banks, the flow through detailed routing and its ECO,
-# the gate, the early sign-off run and the floorplan check with its outline's bad case
+# the gate, the equivalence of the last netlist, the early sign-off run and the floorplan check
+# with its outline's bad case
 step function8 signoff run signoff/tufa_crt8.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function8 -j 8
 step four-state8 make sim4 LEVEL=tufa_crt8
 step flow8 make flow LEVEL=tufa_crt8
 step flow-gate8 make gate LEVEL=tufa_crt8
+step equivalence8 make equiv LEVEL=tufa_crt8
 step early8 make early LEVEL=tufa_crt8
 step floorplan8 make check-floorplan LEVEL=tufa_crt8 CHECK_PENDING=signoff/pending
 step outline-bad-case8 fails_with frozen_outline make check-floorplan LEVEL=tufa_crt8 \
