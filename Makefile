@@ -11,7 +11,9 @@ MAIN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open
 # tufa_crt8: the eight-bank derivative, this tree's RTL with TUFA_CRT8 defined, in build/flow8.
 # Release 1.3 of tufa_crt is release 1.2.1's layers with a metal-only change: make release-1.3
 # builds those layers from release 1.2.1's sources in build/base/flow and proves the change
-# against release 1.3's sources. eco/sources.sh gives both sets of sources from this tree.
+# against release 1.3's sources. eco/sources.sh gives both sets of sources from this tree. Those
+# builds take flow/settings.mk alone, which keeps release 1.2.1's values; each level of this
+# tree adds its own settings file.
 LEVEL ?= tufa_crt
 SOURCES_DIR := build/sources
 ifeq ($(LEVEL),tufa_crt)
@@ -20,7 +22,7 @@ NUM_BANKS := 4
 TOP := tufa_crt
 RTL_DEFINES :=
 RTL_FILES ?= $(MAIN_RTL_FILES)
-LEVEL_SETTINGS :=
+LEVEL_SETTINGS := flow/tufa_crt.mk
 SIGNOFF_CONFIG ?= signoff/tufa_crt.toml
 else ifeq ($(LEVEL),tufa_crt8)
 OUT ?= build/flow8
@@ -376,8 +378,8 @@ ECO_FLOW := $(ECO_DIR)/flow
 ECO_CONFIG := signoff/tufa_crt_$(ECO).toml
 BASE_OUT := build/base/flow
 sources_files = $(addprefix $(SOURCES_DIR)/$(1)/,$(MAIN_RTL_FILES))
-BASE_MAKE = $(MAKE) --no-print-directory LEVEL=tufa_crt OUT=$(BASE_OUT) RTL_FILES="$(call sources_files,base)"
-ECO_MAKE = $(MAKE) --no-print-directory LEVEL=tufa_crt OUT=$(ECO_FLOW) METAL_BASE=$(CURDIR)/$(BASE_OUT)/final.odb \
+BASE_MAKE = $(MAKE) --no-print-directory LEVEL=tufa_crt LEVEL_SETTINGS= OUT=$(BASE_OUT) RTL_FILES="$(call sources_files,base)"
+ECO_MAKE = $(MAKE) --no-print-directory LEVEL=tufa_crt LEVEL_SETTINGS= OUT=$(ECO_FLOW) METAL_BASE=$(CURDIR)/$(BASE_OUT)/final.odb \
     METAL_EDITS=eco/$(ECO).tcl RTL_FILES="$(call sources_files,release-1.3)" BENCH_DIR=$(ECO_DIR)/bench \
     BENCH_RTL="$(call sources_files,release-1.3)" \
     BENCH_TB="$(SOURCES_DIR)/release-1.3/tb/tufa_ref_pkg.sv $(SOURCES_DIR)/release-1.3/tb/tufa_crt_tb.sv" \

@@ -173,23 +173,25 @@ dict for {index inst} $waitq_macros {
 }
 
 # write-mask ties
-# The bank macros always write whole words, so their masks are tied high. One tie cell a macro
-# holds all of its mask pins, on a net kept from the repair, which would put a tie cell beside
-# every pin (2,048 at eight banks).
-set tie_master [$db findMaster TIEHIx1_ASAP7_75t_R]
-dict for {bank ways} $bank_macros {
-    dict for {way inst} $ways {
-        set base [string range [$inst getName] 0 end-[string length u_macro]]
-        set tie [odb::dbInst_create $block $tie_master ${base}wmask_tie]
-        set net [odb::dbNet_create $block ${base}wmask]
-        [$tie findITerm H] connect $net
-        foreach iterm [$inst getITerms] {
-            if {[string match wmask_in* [[$iterm getMTerm] getName]]} {
-                $iterm disconnect
-                $iterm connect $net
+# The bank macros always write whole words, so their masks are tied high. With MASK_TIES, one tie
+# cell a macro holds all of its mask pins, on a net kept from the repair, which would put a tie
+# cell beside every pin (2,048 at eight banks).
+if {$::env(MASK_TIES)} {
+    set tie_master [$db findMaster TIEHIx1_ASAP7_75t_R]
+    dict for {bank ways} $bank_macros {
+        dict for {way inst} $ways {
+            set base [string range [$inst getName] 0 end-[string length u_macro]]
+            set tie [odb::dbInst_create $block $tie_master ${base}wmask_tie]
+            set net [odb::dbNet_create $block ${base}wmask]
+            [$tie findITerm H] connect $net
+            foreach iterm [$inst getITerms] {
+                if {[string match wmask_in* [[$iterm getMTerm] getName]]} {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
             }
+            $net setDoNotTouch 1
         }
-        $net setDoNotTouch 1
     }
 }
 

@@ -25,6 +25,7 @@ export MACRO_PIN_WALL = 2.0
 export MACRO_X_PITCH = 0.048
 export MACRO_X_OFFSET = 0.012
 export TAPCELL_DISTANCE = 25
+export MASK_TIES = 0
 export IO_PLACER_H = M4
 export IO_PLACER_V = M7
 export M5_STRAP_PITCH = 5.4
@@ -66,10 +67,9 @@ export CTS_GATE_MIN_SINKS = 8
 export CTS_REPAIR_SKEW = 15
 export CTS_MACRO_LATE = 4
 export SETUP_SLACK_MARGIN = 10
-# Hold is repaired to 5 ps before routing and 4 ps after it. At 15 and 12 ps the repair put two or
-# three buffers on most scan paths from QN to SI, 833 um2 of hold buffers at 8 banks, where
-# sign-off found 14.6 ps of hold to spare (run 026).
-export HOLD_SLACK_MARGIN = 5
+# The hold margins here are release 1.2.1's, which release 1.3's base layers keep. Both levels of
+# this tree set smaller ones in their own settings.
+export HOLD_SLACK_MARGIN = 15
 
 # routing
 export MIN_ROUTING_LAYER = M2
@@ -80,7 +80,7 @@ export PIN_WALL_M5_STRIP = 1.0
 export PIN_WALL_M5_ADJUSTMENT = 0.6
 export DETAILED_ROUTE_END_ITERATION = 64
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 4
+export ECO_HOLD_MARGIN = 12
 export ECO_ROUNDS = 3
 export ECO_CLOCK_SKEW = 20
 export ECO_CLOCK_ROUNDS = 4
