@@ -1123,9 +1123,15 @@ between register centres, with the merge in the middle of the band:
      - about 200 um
      - 253 um
      - +222 ps at the review's trial placement
+   * - VC limits in the CSR block to a bank's merge stage (release 2.1)
+     - not a hop before release 2.1
+     - up to 170 um
+     - +47.1 ps (bank 6) to +88.7 ps (bank 7) on run 032's routed layout
 
 The expected slacks add 1.5 ps a micrometre of buffered wire at the slow corner
-to the ``tufa_crt`` figures. Every hop of the request's path is under the
+to the ``tufa_crt`` figures. Since release 2.1 the wake's limit comes straight
+from the CSR block's registers into each bank's merge stage, where the path
+ends at a way's fit flag after the limit select and the headroom subtract. Every hop of the request's path is under the
 architecture's 230 um for a cycle, so no stage is added and the margin stays at
 zero cycles. The payload bus's hop between its strips is longer, but it is
 plain wire with repeaters from register to register, and its cycle has the
@@ -1169,6 +1175,19 @@ then reaches each copy as it reaches a register. ``tufa_crt`` keeps
 copies cost setup on the routed layout, so the derivative's ECO stage repairs
 to a 20 ps margin (``ECO_SETUP_MARGIN``) in place of 5. The trials are in
 ``runs/015-clock-gate-copies-at-eight-banks.rst``.
+
+Release 2.1 has six more gates in every bank, one for each stage's data, and
+with them the copies did harm: the tree builder reached 43 ps of skew with
+them, and our check read 23.7 ps on the routed layout without them (trials AJ
+and AK of ``runs/017-area-and-power-recovery.rst``). The derivative therefore
+copies no gate. The scheduler's groups are still the latest sinks, since they
+spread over the band's free rows, but a smaller die and shorter bank trees
+keep them within 22 ps of the earliest registers. At 4 banks the gates stay
+whole too, but each is moved to the centre of its registers before the tree
+is built (``CTS_GATE_SPAN`` at 1,000 um, more than any spread, in
+``flow/tufa_crt.mk``). Left where the placer put it, one scheduler group's
+gate stood 50 um from some of its registers, and the check read 37.0 ps
+(run 033).
 
 Area and power recovery
 ~~~~~~~~~~~~~~~~~~~~~~~

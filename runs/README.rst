@@ -394,6 +394,16 @@ deck judged.
      - 0 (0)
      - 12,976
      - PASS (``--release``)
+   * - 031
+     - ``106f9d5``, ``tufa_crt8``, trial synthesis of the recovered RTL
+     - synthesis
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 14,324 (synthesis, flops at scan size)
+     - not run
 
 Records
 -------
@@ -439,6 +449,11 @@ Records
 * ``015-clock-gate-copies-at-eight-banks.rst``: the derivative's clock tree,
   the clock gates copied by place (trials AF to AI), and the sign-off of
   ``tufa_crt`` from this tree (run 025).
+* ``016-area-and-power-by-unit.rst``: where the cell area and the power of
+  runs 025 and 026 go, by unit and bank stage (``flow/unit_report.py``).
+* ``017-area-and-power-recovery.rst``: release 2.1, the recovered bank
+  pipeline, the derivative's new outline (run 031), trials AJ to AM and the
+  sign-off of both levels from one commit (runs 032 to 035).
 * ``latency_table.rst`` and ``farthest_bank.rst``: the per-bank latency table
   and the farthest-bank timing excerpt of the release run, written by
   ``make runs/latency_table.rst RUN=...`` and ``make runs/farthest_bank.rst
