@@ -1039,8 +1039,9 @@ Release 2.0's outline came from run 020 (commit ``97cbee2``): 104,097 cells,
 
 The requirements estimate about 80,000 placed cells at 8 banks. The
 recovered netlist has 95,310 cells, 19% more, and the layout adds spares,
-hold and repair buffers and the clock tree (release 2.0 grew by 27% from
-synthesis to its final placement, 105,162 to 133,383). A bank is now 987
+hold and repair buffers and the clock tree: release 2.1's final layout has
+116,529 placed cells (run 035), 46% over the estimate and inside the sign-off
+ceiling of 160,000 (release 2.0: 133,383). A bank is now 987
 um\ :sup:`2` at synthesis, counted as above (1,268 in release 2.0), against
 the architecture's estimate of 750 to 900, and the banks take 55% of the cell
 area.
@@ -1145,15 +1146,19 @@ to the bank, +139.5 ps back to the merge and +97.9 ps to the grant output
 Spares and power
 ~~~~~~~~~~~~~~~~
 
-Spare groups follow the ``tufa_crt`` scheme on the same 20 um grid (8 columns
-and 12 rows at this outline, 84 groups where macros and strips leave room), with
-the same mix, out of the scan chains and with tied inputs, and
-``make check-spares`` holds every placed cell within 30 um of each kind.
+Spare groups follow the ``tufa_crt`` scheme on the same 20 um grid, with the
+same mix, out of the scan chains and with tied inputs, and ``make
+check-spares`` holds every placed cell within 30 um of each kind. Release
+2.0's outline held 84 groups where macros and strips leave room. Release
+2.1's holds 88, and every placed cell lies within 23.9 um of each kind (run
+035).
 
 The grid keeps the ``tufa_crt`` structure (rails on M1 and M2, straps on M5 and
 M6, the M8 and M9 mesh on the assumed 21.6 um bumps centred on the block), with
 16 more macros at 1.5 mW. Its straps are set from the drop map of the first
-routed build against the 3% limit on each rail.
+routed build against the 3% limit on each rail. On release 2.1's smaller die
+the same straps, with the bumps and feed points written again for it, give
+1.22% on the worst rail (run 035), against 1.43% in release 2.0.
 
 Clock tree
 ~~~~~~~~~~
