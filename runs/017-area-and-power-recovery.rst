@@ -178,3 +178,219 @@ of insertion margin, against 7.9 for AN, at 2.6 ps of skew margin against 7.2.
 Both levels' smaller hold margins and write-mask ties moved into their level
 files, and ``flow/settings.mk`` holds release 1.2.1's values again, since
 release 1.3's base layers are built from it alone.
+
+Runs 034 and 035
+----------------
+
+Both are ``make signoff SIGNOFF_ARGS=--record`` on clean checkouts of
+``c8737fa`` with empty build folders and an empty ``HOME``, at 8 threads. Each
+gave ``SIGNOFF PASS`` (28 passed, ``lock`` judged) with every own check
+passing. Run 035's final DEF and netlist equal run 032's byte for byte, and
+run 034's layout is trial AO's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off's)
+     - ``tufa_crt8``, run 026
+     - ``tufa_crt8``, run 035
+     - ``tufa_crt``, run 025
+     - ``tufa_crt``, run 034
+   * - Cell area (um\ :sup:`2`)
+     - 19,372.5
+     - 16,392.9 (-15.4%)
+     - 12,976.4
+     - 12,057.9 (-7.1%)
+   * - Power (mW)
+     - 148.4
+     - 125.0 (-15.8%)
+     - 101.5
+     - 93.5 (-7.8%)
+   * - Clock tree, registers, logic (mW)
+     - 13.6, 24.7, 13.7
+     - 8.5, 11.0, 9.0
+     - not split here
+     - 6.3, 10.4, 8.4
+   * - Placed cells
+     - 133,383
+     - 116,529
+     - 89,921
+     - 85,842
+   * - Wire (m)
+     - 1.376
+     - 1.104
+     - 0.819
+     - 0.814
+   * - Skew, own (sign-off), insertion (ps)
+     - 29.6 (31.9), 287.1
+     - 21.7 (22.0), 261.5
+     - 19.0 (21.7), 236.2
+     - 27.4 (27.2), 278.5
+   * - Setup, hold (ps)
+     - +19.9, +14.6
+     - +8.3, +5.9
+     - +16.5, +12.0
+     - +18.1, +10.1
+   * - Drop, worst rail
+     - 1.43%
+     - 1.22%
+     - 1.04%
+     - 1.19%
+
+The 4-bank level keeps its outline, so it gains the recovered banks but not a
+smaller die, and its ECO keeps 15 ps of setup. Its power fell less, because a
+4-bank bank sees an operation in every other cycle of the workload, not every
+fourth.
+
+Where the area and power of run 035 went, from ``flow/unit_report.py`` on its
+final DEF, netlist and sign-off's instance power::
+
+    python3 flow/unit_report.py build/flow8/final.def build/flow8/final.v \
+        build/signoff/tufa_crt8/power/instances.tsv build/signoff/tufa_crt8/report.json unit_035.rst
+
+.. Written by flow/unit_report.py from /work/rel35/build/flow8/final.def.
+
+.. table:: Standard-cell area by unit
+
+   ====================================  =======  =========  ===================  =========
+   Unit                                    Cells  Registers  Area (um\ :sup:`2`)  Share (%)
+   ====================================  =======  =========  ===================  =========
+   u_ingress                               1,566        436                266.7        1.6
+   u_xbar                                  2,735        725                445.4        2.7
+   u_merge                                   873        223                149.5        0.9
+   u_slot_alloc                            6,070      1,069                871.0        5.2
+   u_waitq                                 5,887      1,259                915.6        5.5
+   u_sched                                15,093      2,431              2,145.6       12.9
+   u_gnt_out                               3,243        898                543.2        3.3
+   u_stats                                 2,095        337                293.8        1.8
+   u_csr                                   1,367        316                214.0        1.3
+   u_payload                               2,232      1,120                469.3        2.8
+   banks                                  52,223      9,344              7,966.8       48.0
+   one bank on average                   6,527.9      1,168                995.8        6.0
+   reset synchronizers                        12          6                  2.5        0.0
+   top level                                  10          1                  1.0        0.0
+   timing repair buffers                   9,693          0                709.4        4.3
+   timing repair logic                     1,740          0                183.2        1.1
+   hold buffers                            6,460          0                530.2        3.2
+   slew buffers                              402          0                 36.2        0.2
+   port buffers                            1,382          0                104.6        0.6
+   clock tree buffers                        890          0                207.3        1.2
+   spares                                  2,552        440                337.4        2.0
+   taps                                    7,052          0                205.6        1.2
+   ties                                        4          0                  0.2        0.0
+   added by the layout flow               30,175        440              2,314.1       13.9
+   all                                   123,581     18,605             16,598.5      100.0
+   all less taps (sign-off: 16,392.906)  116,529     18,605           16,392.906
+   ====================================  =======  =========  ===================  =========
+
+.. Written by flow/unit_report.py from /work/rel35/build/flow8/final.def.
+
+.. table:: One bank by pipeline stage, average of 8 banks
+
+   =================  =========  ============================  ===================  =========  ===============
+   Stage              Registers  Register area (um\ :sup:`2`)  Area (um\ :sup:`2`)  Share (%)  Cell power (mW)
+   =================  =========  ============================  ===================  =========  ===============
+   input                     76                          27.7                 36.0        3.6            0.104
+   read                     152                          55.4                 62.2        6.2            0.061
+   check and correct        313                         114.1                341.9       34.3            0.182
+   view                     366                         133.4                254.5       25.6            0.146
+   update                   167                          60.9                209.1       21.0            0.109
+   history                   66                          24.1                 24.7        2.5            0.022
+   limits                     0                           0.0                  0.0        0.0            0.000
+   injection                 20                           7.3                  7.6        0.8            0.023
+   clear                      8                           2.9                  5.0        0.5            0.009
+   clock gates                0                           0.0                  5.3        0.5            0.050
+   macro wrappers             0                           0.0                  6.2        0.6            0.042
+   macro inputs               0                           0.0                 38.6        3.9            0.016
+   bank outputs               0                           0.0                  4.6        0.5            0.005
+   other                      0                           0.0                  0.0        0.0            0.000
+   one bank               1,168                                              995.8      100.0            0.767
+   =================  =========  ============================  ===================  =========  ===============
+
+.. Written by flow/unit_report.py from /work/rel35/build/signoff/tufa_crt8/power/instances.tsv.
+
+.. table:: Power by group
+
+   ===================================  ==========  ==============================  ===============
+   Group                                Power (mW)                   Sign-off (mW)  Difference (mW)
+   ===================================  ==========  ==============================  ===============
+   clock tree                                8.518          8.518 (clock_power_mw)            0.000
+   registers                                11.021    11.021 (sequential_power_mw)            0.000
+   combinational                             8.991  8.991 (combinational_power_mw)            0.000
+   register files, Liberty                  36.492
+   sum of the instance table                65.022
+   register files, fixed (40 x 1.5 mW)      60.000
+   register files, together                 96.492         96.492 (macro_power_mw)            0.000
+   total                                   125.022              125.022 (power_mw)            0.000
+   ===================================  ==========  ==============================  ===============
+
+.. Written by flow/unit_report.py from /work/rel35/build/signoff/tufa_crt8/power/instances.tsv.
+
+.. table:: Power by unit
+
+   ========================  ==========  ===================  ==========================  =============  =========
+   Unit                      Cells (mW)  Register files (mW)  Register files, fixed (mW)  Together (mW)  Share (%)
+   ========================  ==========  ===================  ==========================  =============  =========
+   u_ingress                      0.653                0.000                       0.000          0.653        0.5
+   u_xbar                         0.911                0.000                       0.000          0.911        0.7
+   u_merge                        0.361                0.000                       0.000          0.361        0.3
+   u_slot_alloc                   0.391                0.000                       0.000          0.391        0.3
+   u_waitq                        1.591                1.059                      12.000         14.650       11.7
+   u_sched                        0.542                0.000                       0.000          0.542        0.4
+   u_gnt_out                      0.977                0.000                       0.000          0.977        0.8
+   u_stats                        0.377                0.000                       0.000          0.377        0.3
+   u_csr                          0.158                0.000                       0.000          0.158        0.1
+   u_payload                      3.420                0.000                       0.000          3.420        2.7
+   banks                          6.135               35.433                      48.000         89.568       71.6
+   one bank on average            0.767                4.429                       6.000         11.196        9.0
+   reset synchronizers            0.005                0.000                       0.000          0.005        0.0
+   top level                      0.002                0.000                       0.000          0.002        0.0
+   timing repair buffers          3.037                0.000                       0.000          3.037        2.4
+   timing repair logic            0.150                0.000                       0.000          0.150        0.1
+   hold buffers                   0.985                0.000                       0.000          0.985        0.8
+   slew buffers                   0.481                0.000                       0.000          0.481        0.4
+   port buffers                   0.769                0.000                       0.000          0.769        0.6
+   clock tree buffers             7.581                0.000                       0.000          7.581        6.1
+   spares                         0.003                0.000                       0.000          0.003        0.0
+   taps                           0.000                0.000                       0.000          0.000        0.0
+   ties                           0.000                0.000                       0.000          0.000        0.0
+   added by the layout flow      13.006                0.000                       0.000         13.006       10.4
+   all                           28.530               36.492                      60.000        125.022      100.0
+   ========================  ==========  ===================  ==========================  =============  =========
+
+The same for run 034, area by unit only:
+
+.. Written by flow/unit_report.py from /work/rel34/build/flow/final.def.
+
+.. table:: Standard-cell area by unit
+
+   ====================================  =======  =========  ===================  =========
+   Unit                                    Cells  Registers  Area (um\ :sup:`2`)  Share (%)
+   ====================================  =======  =========  ===================  =========
+   u_ingress                               1,494        430                256.2        2.1
+   u_xbar                                  2,632        709                436.4        3.6
+   u_merge                                   659        223                122.7        1.0
+   u_slot_alloc                            5,582      1,069                887.4        7.3
+   u_waitq                                 5,785      1,258                903.8        7.4
+   u_sched                                15,512      2,431              2,155.1       17.7
+   u_gnt_out                               3,238        898                540.9        4.4
+   u_stats                                 2,149        337                301.2        2.5
+   u_csr                                   1,303        316                213.8        1.8
+   u_payload                               2,172      1,120                454.3        3.7
+   banks                                  26,291      4,672              3,997.7       32.8
+   one bank on average                   6,572.8      1,168                999.4        8.2
+   reset synchronizers                        12          6                  2.5        0.0
+   top level                                  10          1                  1.0        0.0
+   timing repair buffers                   6,497          0                545.8        4.5
+   timing repair logic                     1,690          0                173.2        1.4
+   hold buffers                            6,402          0                530.0        4.3
+   slew buffers                              707          0                 71.5        0.6
+   port buffers                            1,384          0                104.7        0.9
+   clock tree buffers                        581          0                129.6        1.1
+   spares                                  1,740        300                230.1        1.9
+   taps                                    4,705          0                137.2        1.1
+   ties                                        2          0                  0.1        0.0
+   added by the layout flow               23,708        300              1,922.1       15.8
+   all                                    90,547     13,770             12,195.1      100.0
+   all less taps (sign-off: 12,057.893)   85,842     13,770           12,057.893
+   ====================================  =======  =========  ===================  =========

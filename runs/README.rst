@@ -404,6 +404,46 @@ deck judged.
      - not run
      - 14,324 (synthesis, flops at scan size)
      - not run
+   * - 032
+     - ``c5ae499``, ``tufa_crt8``, clean checkout
+     - GDS
+     - +8 (sign-off)
+     - 0
+     - +6 (sign-off)
+     - 0
+     - 0 (0)
+     - 16,393
+     - PASS (recorded); every own check PASS
+   * - 033
+     - ``c5ae499``, ``tufa_crt``, clean checkout
+     - GDS
+     - +9 (sign-off)
+     - 0
+     - +8 (sign-off)
+     - 0
+     - 0 (0)
+     - 12,081
+     - PASS (recorded); own checks FAIL: clock tree (37.0 ps), views (-3.4 ps)
+   * - 034
+     - ``c8737fa``, ``tufa_crt``, clean checkout
+     - GDS
+     - +18 (sign-off)
+     - 0
+     - +10 (sign-off)
+     - 0
+     - 0 (0)
+     - 12,058
+     - PASS (recorded); every own check PASS
+   * - 035
+     - ``c8737fa``, ``tufa_crt8``, clean checkout
+     - GDS (equal to run 032's)
+     - +8 (sign-off)
+     - 0
+     - +6 (sign-off)
+     - 0
+     - 0 (0)
+     - 16,393
+     - PASS (recorded); every own check PASS
 
 Records
 -------

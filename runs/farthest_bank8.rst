@@ -1,13 +1,13 @@
-.. Written by the farthest-bank check (make runs/farthest_bank8.rst RUN=026). Do not edit.
+.. Written by the farthest-bank check (make runs/farthest_bank8.rst RUN=035). Do not edit.
 
 Farthest-bank paths
 ===================
 
-Run 026: the layout ``build/flow8/final.odb`` (written 2026-12-23 22:50 UTC) of commit ``21ad870``,
-checked at commit ``21ad870`` in another tree; neither tree had uncommitted changes.
+Run 035: the layout ``build/flow8/final.odb`` (written 2026-12-24 04:52 UTC) of commit ``c8737fa``,
+checked in the same tree, which had no uncommitted changes.
 Its timing was read with parasitics extracted afresh, the OCV derates and the constraints of
-``func.sdc``. The farthest bank from the crossbar is ``g_bank[7].u_bank``,
-205 um away (between the centres of their registers).
+``func.sdc``. The farthest bank from the crossbar is ``g_bank[5].u_bank``,
+222 um away (between the centres of their registers).
 
 Worst setup path of each stage at the slow corner (ps). Wire is the sum of net delays and
 cell the sum of arc delays from the launching clock pin or input port.
@@ -23,92 +23,99 @@ cell the sum of arc delays from the launching clock pin or input port.
      - Startpoint
      - Endpoint
    * - request port to ingress
-     - 22.2
-     - 388.6
-     - 25.4 (7%)
-     - 363.2 (93%)
-     - ``req_valid``
-     - ``u_ingress.entry_q[0][85]$_DFFE_PP_/D``
+     - 17.5
+     - 387.7
+     - 12.8 (3%)
+     - 374.9 (97%)
+     - ``req_data[23]``
+     - ``u_ingress.over_limit_q[0]$_DFF_P_/D``
    * - ingress to crossbar, lane A
-     - 119.9
-     - 632.0
-     - 23.4 (4%)
-     - 608.6 (96%)
-     - ``u_ingress.read_q[0]$_SDFF_PP0_/QN``
-     - ``u_xbar.lane_a[27]$_DFF_P_/D``
+     - 126.9
+     - 615.0
+     - 7.0 (1%)
+     - 608.0 (99%)
+     - ``u_ingress.second_return_older$_DFF_P_/QN``
+     - ``u_xbar.lane_a_bank[7]$_SDFF_PP0_/D``
    * - crossbar to bank input, lane A
-     - 155.3
-     - 578.8
-     - 56.8 (10%)
-     - 522.0 (90%)
-     - ``u_xbar.lane_a[62]$_DFF_P_/QN``
-     - ``g_bank[7].u_bank.op2_q[62]$_DFF_P_/D``
-   * - bank input to macros
-     - 323.0
-     - 396.6
-     - 21.1 (5%)
-     - 375.5 (95%)
-     - ``g_bank[7].u_bank.op2_q[91]$_SDFF_PP0_/QN``
-     - ``g_bank[7].u_bank.g_way[3].u_ram.u_macro/ren_in``
+     - 159.8
+     - 595.1
+     - 22.0 (4%)
+     - 573.1 (96%)
+     - ``u_xbar.lane_a[24]$_DFF_P_/QN``
+     - ``g_bank[5].u_bank.op2_q[24]$_DFF_P_/D``
+   * - read address to macros
+     - 416.7
+     - 309.5
+     - 16.7 (5%)
+     - 292.8 (95%)
+     - ``g_bank[5].u_bank.op3_q[88]$_DFF_P_/QN``
+     - ``g_bank[5].u_bank.g_way[1].u_ram.u_macro/raddr_in[6]``
    * - bank result to merge, lane A
-     - 163.0
-     - 569.6
-     - 26.1 (5%)
-     - 543.5 (95%)
-     - ``g_bank[7].u_bank.update_q[109]$_DFF_P_/QN``
-     - ``u_merge.lane_a_q[30]$_DFF_P_/D``
+     - 114.8
+     - 628.1
+     - 22.3 (4%)
+     - 605.8 (96%)
+     - ``g_bank[5].u_bank.update_q[78]$_DFF_P_/QN``
+     - ``u_merge.lane_a_q[78]$_DFF_P_/D``
    * - merge to scheduler
-     - 295.2
-     - 453.1
-     - 27.7 (6%)
-     - 425.4 (94%)
-     - ``u_merge.lane_a_q[49]$_DFF_P_/QN``
-     - ``u_sched.clear_q[5]$_DFF_P_/D``
+     - 328.6
+     - 403.1
+     - 24.6 (6%)
+     - 378.5 (94%)
+     - ``u_merge.lane_a_q[48]$_DFF_P_/QN``
+     - ``u_sched.clear_q[4]$_DFF_P_/D``
    * - merge to grant output
-     - 108.8
-     - 624.8
-     - 58.1 (9%)
-     - 566.7 (91%)
-     - ``u_merge.lane_a_q[110]$_DFF_P_/QN``
-     - ``u_gnt_out.storage_q[10][41]$_DFFE_PP_/D``
+     - 126.3
+     - 615.9
+     - 41.1 (7%)
+     - 574.8 (93%)
+     - ``u_merge.lane_a_q[108]$_DFF_P_/QN``
+     - ``u_gnt_out.storage_q[0][12]$_DFFE_PP_/D``
    * - grant output to port
-     - 118.4
-     - 282.4
-     - 10.7 (4%)
-     - 271.7 (96%)
-     - ``u_gnt_out.out_data_q[2]$_DFFE_PP_/QN``
-     - ``gnt_data[2]``
+     - 93.4
+     - 308.9
+     - 11.5 (4%)
+     - 297.4 (96%)
+     - ``u_gnt_out.out_data_q[32]$_DFFE_PP_/QN``
+     - ``gnt_data[32]``
    * - return port to ingress
-     - 22.6
-     - 292.2
-     - 17.0 (6%)
-     - 275.2 (94%)
-     - ``ret_data[12]``
-     - ``u_ingress.head_bank_q[1][2]$_DFFE_PP_/D``
+     - 10.7
+     - 307.9
+     - 1.9 (1%)
+     - 306.0 (99%)
+     - ``ret_data[19]``
+     - ``u_ingress.entry_q[1][58]$_DFFE_PP_/D``
    * - ingress to crossbar, lane B
-     - 178.0
-     - 591.0
-     - 17.6 (3%)
-     - 573.4 (97%)
-     - ``u_ingress.count_q[0][1]$_SDFF_PP0_/QN``
-     - ``u_xbar.lane_b_bank[6]$_SDFF_PP0_/D``
+     - 141.8
+     - 596.1
+     - 7.0 (1%)
+     - 589.1 (99%)
+     - ``u_ingress.second_return_older$_DFF_P_/QN``
+     - ``u_xbar.lane_b_bank[4]$_SDFF_PP0_/D``
    * - crossbar to bank input, lane B
-     - 133.0
-     - 618.9
-     - 44.6 (7%)
-     - 574.3 (93%)
-     - ``u_xbar.lane_b[77]$_DFF_P_/QN``
-     - ``g_bank[7].u_bank.op2_q[77]$_DFF_P_/D``
+     - 150.3
+     - 596.9
+     - 31.2 (5%)
+     - 565.7 (95%)
+     - ``u_xbar.lane_b[58]$_DFF_P_/QN``
+     - ``g_bank[5].u_bank.op2_q[58]$_DFF_P_/D``
    * - bank result to merge, lane B
-     - 253.0
-     - 507.5
-     - 25.1 (5%)
-     - 482.4 (95%)
-     - ``g_bank[7].u_bank.update_q[109]$_DFF_P_/QN``
-     - ``u_merge.lane_b_q[1]$_DFF_P_/D``
+     - 185.7
+     - 553.9
+     - 29.0 (5%)
+     - 524.9 (95%)
+     - ``g_bank[5].u_bank.update_q[38]$_DFF_P_/QN``
+     - ``u_merge.lane_b_q[38]$_DFF_P_/D``
+   * - VC limits and injection to bank
+     - 60.8
+     - 678.7
+     - 22.3 (3%)
+     - 656.4 (97%)
+     - ``u_csr.limit_q[1][0]$_SDFFE_PP1P_/QN``
+     - ``g_bank[5].u_bank.view_q[0][1]$_DFF_P_/D``
 
-The least hold slack at the slow corner is 56.6 ps (ingress to crossbar, lane B).
-The least hold slack at the fast corner is 17.9 ps (ingress to crossbar, lane B).
+The least hold slack at the slow corner is 57.1 ps (request port to ingress).
+The least hold slack at the fast corner is 18.8 ps (ingress to crossbar, lane A).
 
 Check result: PASS. The full report is
 ``build/flow8/farthest_bank.txt``.
