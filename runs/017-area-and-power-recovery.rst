@@ -394,3 +394,23 @@ The same for run 034, area by unit only:
    all                                    90,547     13,770             12,195.1      100.0
    all less taps (sign-off: 12,057.893)   85,842     13,770           12,057.893
    ====================================  =======  =========  ===================  =========
+
+Release runs 036 and 037
+------------------------
+
+Each is ``make views LEVEL=...`` and then ``signoff run signoff/LEVEL.toml
+--release`` on a clean clone of ``0ec8d0c`` with an empty build folder and an
+empty ``HOME`` (``-j 6`` for ``tufa_crt8``, run 036, and ``-j 4`` for
+``tufa_crt``, run 037). The commits after ``c8737fa`` change records,
+pictures and the equivalence notes only. Each figure that ``runs/signoff.csv``
+records for runs 035 and 034 (34 and 33 figures) came out the same in runs
+036 and 037, as did the placed cells, sign-off's skew and the drop (setup
++8.277 and +18.131 ps, hold +5.902 and +10.064 ps, 125.022 and 93.534 mW); the
+DEFs were not compared byte for byte. The verdicts,
+as the runs printed them::
+
+    PASS  record       36 of 36 items passed, 0 s
+    SIGNOFF PASS tufa_crt8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  record       35 of 35 items passed, 0 s
+    SIGNOFF PASS tufa_crt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

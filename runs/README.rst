@@ -444,6 +444,26 @@ deck judged.
      - 0 (0)
      - 16,393
      - PASS (recorded); every own check PASS
+   * - 036
+     - ``0ec8d0c``, ``tufa_crt8``, clean checkout, ``--release``
+     - GDS
+     - +8 (sign-off)
+     - 0
+     - +6 (sign-off)
+     - 0
+     - 0 (0)
+     - 16,393
+     - PASS (release, ``record`` 36 of 36); figures equal run 035's
+   * - 037
+     - ``0ec8d0c``, ``tufa_crt``, clean checkout, ``--release``
+     - GDS
+     - +18 (sign-off)
+     - 0
+     - +10 (sign-off)
+     - 0
+     - 0 (0)
+     - 12,058
+     - PASS (release, ``record`` 35 of 35); figures equal run 034's
 
 Records
 -------
