@@ -97,12 +97,8 @@ passed all seven (``clocks`` after 42 minutes). On AI's, the scan check
 
 Run 004 had shown that our own equivalence job could not follow copied gates
 at 4 banks, and it cannot at 8 either. On AI's ECO netlist it ended without an
-answer after 18.5 minutes:
-
-.. code-block:: text
-
-   diagnosis: 12834 registers have no partner
-   Verdict: INCONCLUSIVE (exit 2)
+answer after 18.5 minutes, with 12,834 registers that it could not pair (the
+tool's lines are in ``tools/README.rst``, section Equivalence).
 
 It was not run on the derivative's layout without copies. CI does not run that
 job on the derivative, and sign-off's ``equiv`` and ``rtl`` checks are the
