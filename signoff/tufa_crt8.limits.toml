@@ -120,8 +120,23 @@ min = 1000
 figure = "bench_latency_max_cycles"
 max = 10
 
-# outline: a 3:2 rectangle, long side north to south; its size is set by the first synthesis
-# at 62% starting utilization and then fixed
+# outline: a 3:2 rectangle, long side north to south, at 62% starting utilization of the
+# trial synthesis of the recovered RTL, fixed from then on
+[[goal]]
+figure = "die_width_um"
+min = 165.99
+max = 166.00
+
+[[goal]]
+figure = "die_height_um"
+min = 248.39
+max = 248.41
+
+[[goal]]
+figure = "die_area_um2"
+min = 41232
+max = 41235
+
 [[goal]]
 figure = "die_aspect_ns_over_ew"
 value = "die_height_um / die_width_um"
