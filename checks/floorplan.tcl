@@ -265,7 +265,7 @@ proc side {bterm} {
 set sides {
     {req_* W} {ret_* W} {clk W} {rst_n W}
     {gnt_* E} {ahb_* E} {hclk E} {hresetn E}
-    {pld_in* N} {pld_out* S} {scan_* S}
+    {pld_in* N} {pld_out* S} {scan_* S} {test_mode S}
 }
 set misplaced {}
 set band_low [expr {([$die dx] - [setting PAYLOAD_PIN_SPREAD] * $dbu) / 2}]
@@ -289,7 +289,7 @@ foreach bterm [$block getBTerms] {
         lappend misplaced "$name on $have (want $want)"
     } elseif {[string match pld_* $name] && ($x_mid < $band_low || $x_mid > $band_high)} {
         lappend misplaced "$name outside the payload pin band"
-    } elseif {[string match scan_* $name] && $x_mid > $payload_west} {
+    } elseif {([string match scan_* $name] || $name eq "test_mode") && $x_mid > $payload_west} {
         lappend misplaced "$name east of the payload band's west edge"
     } elseif {$want in {W E} && ($y_mid < $middle_low || $y_mid > $middle_high)} {
         lappend misplaced "$name outside the middle band"

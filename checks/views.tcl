@@ -337,7 +337,7 @@ verdict [expr {[$master getType] eq "BLOCK"}] lef "class [$master getType], [exp
 set plan {
     {req_* west M4} {ret_* west M4} {clk west M4} {rst_n west M4}
     {gnt_* east M4} {ahb_* east M4} {hclk east M4} {hresetn east M4}
-    {pld_in* north M7} {pld_out* south M7} {scan_* south M7}
+    {pld_in* north M7} {pld_out* south M7} {scan_* south M7} {test_mode south M7}
 }
 proc edges_of {shapes} {
     global width height

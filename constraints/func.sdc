@@ -12,6 +12,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # mode
 # Scan enable is held low so that the scan muxes pass functional data.
 set_case_analysis 0 [get_ports scan_en]
+# Test mode is tied low in function, so the register files' read data reaches the decoders and
+# their scan bypass is never timed.
+set_case_analysis 0 [get_ports test_mode]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -57,8 +60,8 @@ set_output_delay {*}$core_outside -max 417 [get_ports {pld_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {pld_out[*]}]
 
 # clk: reset, scan
-set core_inputs [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
-    scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_inputs [get_ports {rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+    scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
     scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core_outside -max 417 $core_inputs

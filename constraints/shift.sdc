@@ -12,6 +12,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # mode
 # Scan enable is held high, so every flop loads from its scan input and the memories stay idle.
 set_case_analysis 1 [get_ports scan_en]
+# Test mode is high for the whole scan test, so the register files' read data comes from their
+# bypass.
+set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -34,7 +37,7 @@ set fabric_outside [at_mean_arrival hclk]
 
 # clk: every port but the AHB-Lite slave and scan chain 15
 set core_inputs [get_ports {req_valid req_data[*] ret_valid ret_data[*] gnt_ready pld_in[*] rst_n scan_en
-    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+    test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
     scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_outputs [get_ports {req_ready ret_ready gnt_valid gnt_data[*] pld_out[*]
     scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]

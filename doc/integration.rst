@@ -161,8 +161,8 @@ Pins and edges
        about 80 um
      - M7
    * - south
-     - ``pld_out[559:0]`` in the same band, and ``scan_en``, ``scan_in[15:0]``
-       and ``scan_out[15:0]`` west of it
+     - ``pld_out[559:0]`` in the same band, and ``scan_en``, ``test_mode``,
+       ``scan_in[15:0]`` and ``scan_out[15:0]`` west of it
      - M7
    * - west
      - requests and returns, with ``clk`` and ``rst_n`` in the middle
@@ -296,6 +296,18 @@ The chip's tester drives ``scan_en`` high to shift. The chains invert, because
 ASAP7's scan flop has only an inverted output. The register-file macros are not
 tested by scan: with ``scan_en`` high their read and write enables are held
 low.
+
+``test_mode`` must be driven by the chip's test controller, or a test pin, high
+for the whole scan test and tied low in functional mode. It is static, so it
+needs no timing of its own. Both constraint modes hold it by case analysis (0 in
+``func``, 1 in ``shift``), and the Liberty views carry it as an input without
+arcs. With it high, each register file's read data is its masked write data with
+the read and write addresses and enables folded into the low 16 bits. Capture
+then loads the ECC decoders from scan flops, and scan flops observe the logic
+that drives the register files' addresses, write data, write masks and enables.
+The register files' contents are unknown to the tester and never reach a flop
+in test mode. In functional mode ``test_mode`` high would corrupt every read,
+so it must never be left floating.
 
 Spare cells
 -----------

@@ -36,7 +36,9 @@ Clocks and resets
        AHB-Lite expects.
 
 In scan shift mode (``scan_en`` high) both clocks run at 5.0 ns. The memories are
-not tested by scan.
+not tested by scan. Through a whole scan test ``test_mode`` is high, and each
+register file's read data is then replaced by its bypass, so that capture tests
+the ECC decoders behind the memories and the logic in front of them.
 
 Ports
 -----
@@ -107,6 +109,12 @@ combinational path runs from an input to an output.
      - 1
      - 
      - Scan shift enable, low in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - 
+     - Scan test mode. Static: tied low in functional mode, high for the whole
+       scan test, shift and capture alike. It never changes while ``clk`` runs.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16, 16

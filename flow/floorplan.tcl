@@ -221,7 +221,7 @@ foreach inst [$block getInsts] {
 
 # pins
 proc port_names {patterns} {
-    lmap port [get_ports $patterns] { get_full_name $port }
+    lmap port [get_ports -quiet $patterns] { get_full_name $port }
 }
 proc edge_span {edge low high} {
     format "%s:%.3f-%.3f" $edge $low $high
@@ -253,8 +253,9 @@ set_io_pin_constraint -pin_names [port_names {pld_in[*]}] -region [edge_span top
 set_io_pin_constraint -pin_names [port_names {pld_in[*]}] -group -order
 set_io_pin_constraint -pin_names [port_names {pld_out[*]}] -region [edge_span bottom $spread_low $spread_high]
 set_io_pin_constraint -pin_names [port_names {pld_out[*]}] -group -order
-# The scan pins stand west of the payload region, so that the chain tails can be placed by them.
-set_io_pin_constraint -pin_names [port_names {scan_en scan_in[*] scan_out[*]}] \
+# The scan pins and test mode stand west of the payload region, so that the chain tails can be
+# placed by them.
+set_io_pin_constraint -pin_names [port_names {scan_en test_mode scan_in[*] scan_out[*]}] \
     -region [edge_span bottom [expr {max($region_low - 30, 1)}] [expr {$region_low - 2}]]
 
 # Pins stay off the layers of the power grid's straps (M5 and M6), which reach the die's edges

@@ -41,15 +41,21 @@ foreach {pattern name} {pld_in* payload_in pld_out* payload_out} {
     }
 }
 
-# Case analysis holds scan_en in the functional mode, and the timer then neither sees the slew
-# of its tree nor lets repair build one. A root buffer is put in by hand, and the repair builds
-# the tree behind it with the case lifted.
-insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_root -net_name scan_en_tree
+# Case analysis holds scan_en and test_mode in the functional mode, and the timer then neither
+# sees the slew of their trees nor lets repair build them. A root buffer is put in by hand, and
+# the repair builds the tree behind it with the case lifted. Release 1.2.1's sources have no
+# test_mode.
+set static_ports {}
+foreach port {scan_en test_mode} {
+    if {[$block findBTerm $port] eq "NULL"} continue
+    insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_root -net_name ${port}_tree
+    lappend static_ports $port
+}
 
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports $static_ports]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports $static_ports]
 
 # legal placement
 detailed_placement

@@ -10,9 +10,10 @@ proc stage_reports {reports} {
     report_worst_slack -min -digits 3 >> $reports/summary.txt
     report_tns -digits 3 >> $reports/summary.txt
     report_design_area >> $reports/summary.txt
-    # The scan enable tree is behind case analysis, which hides its slew, so the limits are
-    # checked with the case lifted.
-    unset_case_analysis [get_ports scan_en]
+    # The scan enable and test mode trees are behind case analysis, which hides their slew, so
+    # the limits are checked with the case lifted.
+    set static_ports [get_ports -quiet {scan_en test_mode}]
+    unset_case_analysis $static_ports
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
-    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 $static_ports
 }

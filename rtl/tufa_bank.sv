@@ -13,6 +13,7 @@ module tufa_bank
 ) (
   input  logic         clk,
   input  logic         scan_en,
+  input  logic         test_mode,
   input  logic         rst_n,
   input  bank_op_t     lane_a,
   input  logic         lane_a_here,
@@ -366,15 +367,16 @@ module tufa_bank
 
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     tufa_sram_1r1w_128x64 u_ram (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .rd_en   (op3.valid),
-      .rd_addr (op3.set),
-      .rd_data (read_data[w]),
-      .wr_en   (clearing_q | (update.write.wrote & (update.write.way == 2'(w)))),
-      .wr_addr (clearing_q ? clear_set_q : update.write.set),
-      .wr_data (write_data),
-      .wr_mask ('1)
+      .clk       (clk),
+      .scan_en   (scan_en),
+      .test_mode (test_mode),
+      .rd_en     (op3.valid),
+      .rd_addr   (op3.set),
+      .rd_data   (read_data[w]),
+      .wr_en     (clearing_q | (update.write.wrote & (update.write.way == 2'(w)))),
+      .wr_addr   (clearing_q ? clear_set_q : update.write.set),
+      .wr_data   (write_data),
+      .wr_mask   ('1)
     );
   end
 

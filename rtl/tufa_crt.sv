@@ -47,6 +47,7 @@ module tufa_crt
   output logic         ahb_hresp,
 
   input  logic         scan_en,
+  input  logic         test_mode,
   input  logic [15:0]  scan_in,
   output logic [15:0]  scan_out
 );
@@ -246,6 +247,7 @@ module tufa_crt
     ) u_bank (
       .clk            (clk),
       .scan_en        (scan_en),
+      .test_mode      (test_mode),
       .rst_n          (core_rst_n_q),
       .lane_a         (lane_a),
       .lane_a_here    (lane_a_bank[b]),
@@ -376,6 +378,7 @@ module tufa_crt
   tufa_waitq u_waitq (
     .clk            (clk),
     .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .rst_n          (core_rst_n_q),
     .pick_valid     (pick_valid),
     .pick_slot      (pick_slot),

@@ -11,6 +11,7 @@ module tufa_waitq
 (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        rst_n,
   input  logic        pick_valid,
   input  logic [9:0]  pick_slot,
@@ -215,15 +216,16 @@ module tufa_waitq
     assign read_addr = walk ? walk_slot[9:3] : read_q.slot[9:3];
 
     tufa_sram_1r1w_128x64 u_ram (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .rd_en   (read_enable),
-      .rd_addr (read_addr),
-      .rd_data (read_data[m]),
-      .wr_en   (write_q[m].enable),
-      .wr_addr (write_q[m].addr),
-      .wr_data (write_q[m].data),
-      .wr_mask (write_q[m].link_only ? LINK_MASK : '1)
+      .clk       (clk),
+      .scan_en   (scan_en),
+      .test_mode (test_mode),
+      .rd_en     (read_enable),
+      .rd_addr   (read_addr),
+      .rd_data   (read_data[m]),
+      .wr_en     (write_q[m].enable),
+      .wr_addr   (write_q[m].addr),
+      .wr_data   (write_q[m].data),
+      .wr_mask   (write_q[m].link_only ? LINK_MASK : '1)
     );
   end
 

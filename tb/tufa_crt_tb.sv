@@ -47,6 +47,7 @@ module tufa_crt_tb;
   logic ahb_hreadyout;
   logic ahb_hresp;
   logic scan_en = 1'b1;
+  logic test_mode = 1'b0;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
@@ -87,6 +88,7 @@ module tufa_crt_tb;
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
