@@ -9,6 +9,8 @@ SCAN_SEED ?= 1
 SCAN_THREADS ?= 4
 SCAN_TIME_LIMIT_S ?= 900
 SCAN_PATTERNS ?= 4
+# Stuck-at faults forced in the layout netlist for a bad case, one net and its value a line
+SCAN_FAULT_FILE ?=
 
 # Timed shift at one corner with its minimum delays. The placed stage has no clock tree yet, so
 # it runs without delays (SCAN_CORNER empty), as any stage can.
@@ -46,7 +48,8 @@ check-scan: $(if $(filter $(SCAN_DIR)/$(SCAN_STAGE).v,$(SCAN_NETLIST)),scan-netl
 	@mkdir -p $(SCAN_SIM_DIR); start=$$(date +%s); \
 	finish() { echo "scan check ($(SCAN_STAGE), $(or $(SCAN_CORNER),no) delays, $$(( $$(date +%s) - start )) s): $$1"; \
 	    [ $$1 = PASS ]; exit $$?; }; \
-	for input in $(SCAN_DB) $(SCAN_NETLIST) $(SCAN_CHAIN_FILE) $(SCAN_SPEF) $(SCAN_CELL_MODELS) $(SCAN_FILES) $(RTL_FILES); do \
+	for input in $(SCAN_DB) $(SCAN_NETLIST) $(SCAN_CHAIN_FILE) $(SCAN_SPEF) $(SCAN_CELL_MODELS) $(SCAN_FILES) $(RTL_FILES) \
+	    $(SCAN_FAULT_FILE); do \
 	    [ -f $$input ] || { echo "FAIL inputs: $$input does not exist"; finish FAIL; }; \
 	done; \
 	rm -f $(SCAN_DIR)/expected_chains.txt $(SCAN_SIM_DIR)/netlist.v $(SCAN_SIM_DIR)/delays.sdf \
@@ -62,7 +65,7 @@ check-scan: $(if $(filter $(SCAN_DIR)/$(SCAN_STAGE).v,$(SCAN_NETLIST)),scan-netl
 	[ "$$(grep -c '^module ' $(SCAN_SIM_DIR)/netlist.v)" = 1 ] && grep -q '^module $(TOP)_layout ' $(SCAN_SIM_DIR)/netlist.v \
 	    || { echo "FAIL inputs: $(SCAN_NETLIST) is not one flat module $(TOP)"; finish FAIL; }; \
 	SCAN_CHAIN_FILE=$(SCAN_CHAIN_FILE) SCAN_NETLIST=$(SCAN_SIM_DIR)/netlist.v SCAN_RTL_FILES="$(RTL_FILES)" \
-	    SCAN_CAPTURE_MAP=$(SCAN_SIM_DIR)/scan_capture_map.svh python3 checks/scan_capture_map.py || finish FAIL; \
+	    SCAN_FAULT_FILE=$(SCAN_FAULT_FILE) SCAN_CAPTURE_MAP=$(SCAN_SIM_DIR)/scan_capture_map.svh python3 checks/scan_capture_map.py || finish FAIL; \
 	\
 	if [ -n "$(SCAN_CORNER)" ]; then \
 	    SCAN_DB=$(SCAN_DB) SCAN_SPEF=$(SCAN_SPEF) VIEW_CORNER=$(SCAN_CORNER) SCAN_THREADS=$(SCAN_THREADS) \
