@@ -17,6 +17,7 @@ module scan_tb;
   logic rst_n = 1'b0;
   logic hresetn = 1'b0;
   logic scan_en = 1'b1;
+  logic test_mode = 1'b1;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
@@ -270,7 +271,8 @@ module scan_tb;
 
   // Capture cycle: scan_en falls a quarter period before the clk edge and rises a quarter period
   // after the hclk edge, half a period later, so that no shift edge falls inside. The reference
-  // takes the loaded state, the same inputs and read data, and the same two edges.
+  // takes the loaded state, the same inputs and the same two edges. The register files' read
+  // data is unknown in both, and test mode puts each one's bypass in its place.
   task automatic capture(int pattern);
     int cycle;
     int failures_before;
@@ -289,7 +291,7 @@ module scan_tb;
     if (unmapped_flops != 0) begin
       fail($sformatf("capture map: %0d flops have no register bit of their own in the RTL", unmapped_flops));
     end
-    deposit_read_data();
+    unknown_read_data();
     randomize_inputs();
 
     #(PERIOD_NS / 8);
@@ -372,6 +374,7 @@ module scan_tb;
     int longest;
     int shifted;
 
+    apply_faults();
     read_chains();
     if (failures == 0) read_record();
     if (failures != 0) begin
