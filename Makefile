@@ -100,7 +100,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn scan place cts grt drt eco final flow gds views early check-floorplan picture clean FORCE
+.PHONY: synth floorplan pdn scan place cts grt drt eco final flow gds views early check-floorplan picture clean corrected-stage FORCE
 .PHONY: gate check-clock-tree check-slvt check-utilization check-farthest-bank checks ci signoff
 
 synth: $(NETLIST)
@@ -273,6 +273,16 @@ endef
 check-clock-tree:
 	$(call own_check,checks/clock_tree.tcl,check_clock_tree,CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC) \
 	    CHECK_REPORT=$(OUT_DIR)/clock_tree.txt SKEW_LIMIT_PS=30 INSERTION_LIMIT_PS=300)
+
+# Worst setup paths from the register files into the corrected stage, on one stage's database:
+# make corrected-stage STAGE=grt
+STAGE ?= final
+corrected-stage:
+	STAGE=$(STAGE) STAGE_DB=$(OUT_DIR)/$(STAGE).odb CHECK_DIR=$(CURDIR)/checks timeout 900 $(PNR) flow/corrected_stage.tcl \
+	    > $(OUT_DIR)/corrected_stage_$(STAGE).txt 2>&1; status=$$?; \
+	    grep -E '^(g_bank|u_waitq|worst)' $(OUT_DIR)/corrected_stage_$(STAGE).txt; \
+	    [ $$status -eq 0 ] && grep -q '^worst corrected stage' $(OUT_DIR)/corrected_stage_$(STAGE).txt \
+	    || { tail -5 $(OUT_DIR)/corrected_stage_$(STAGE).txt; exit 1; }
 
 check-slvt:
 	$(call own_check,checks/slvt_share.tcl,check_slvt,CHECK_DB=$(CHECK_DB) SLVT_LIMIT_PCT=35)
