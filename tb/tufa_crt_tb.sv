@@ -349,6 +349,14 @@ module tufa_crt_tb;
       return value;
     endfunction
 
+    function automatic void stop_tracking();
+      track_edges = 1'b0;
+      sent_edge.delete();
+      answer_edge.delete();
+      answer_status.delete();
+      answer_waited.delete();
+    endfunction
+
     function automatic void scoreboard_reset();
       open_requests.delete();
       open_per_key.delete();
@@ -1895,11 +1903,7 @@ module tufa_crt_tb;
         end
       end
       set_vc_limit(6, 2);
-      track_edges = 1'b0;
-      sent_edge.delete();
-      answer_edge.delete();
-      answer_status.delete();
-      answer_waited.delete();
+      stop_tracking();
       model.set_timed(1'b0, cycle);
       drain_and_probe(keys, "waited");
     endtask
@@ -1953,11 +1957,7 @@ module tufa_crt_tb;
           outcomes = {outcomes, "Q"};
         end
       end
-      track_edges = 1'b0;
-      sent_edge.delete();
-      answer_edge.delete();
-      answer_status.delete();
-      answer_waited.delete();
+      stop_tracking();
       model.set_timed(1'b0, cycle);
       $display("full list%s: request at return + 0 to %0d: %s", stream ? " behind a stream" : "", OFFSETS - 1, outcomes);
       if (rejected == 0 || rejected == OFFSETS) fail("full list: the sweep did not reach both sides of the wake");
@@ -2010,11 +2010,7 @@ module tufa_crt_tb;
           settle();
         end
       end
-      track_edges = 1'b0;
-      sent_edge.delete();
-      answer_edge.delete();
-      answer_status.delete();
-      answer_waited.delete();
+      stop_tracking();
       model.set_timed(1'b0, cycle);
       $display("full table: request at return + 0 to %0d: %s", OFFSETS - 1, outcomes);
       if (rejected == 0 || rejected == OFFSETS) fail("full table: the sweep did not reach both sides of the wake");
@@ -2074,6 +2070,98 @@ module tufa_crt_tb;
       step(300);
       csr_expect(REG_STATUS, 32'h2, 32'h2, {where, ": STATUS.HALTED"});
       csr_expect(REG_STATS_FLAGS, 32'h1, 32'h1, {where, ": STATS_FLAGS.DIRTY after a halt"});
+    endtask
+
+    // A flipped context word read four and five operations after its write.
+    // The first request of a new context writes the flipped word and the
+    // second reads it: at four it takes the entry forwarded inside the bank
+    // and replaces the word, at five it reads the word from memory, where a
+    // single flip is corrected and counted and a double one is answered ECC
+    // and halts the tracker. Both requests must be answered GRANT_LATENCY
+    // after their transfers, so the gap between the answers is the distance
+    // the bank saw.
+    task automatic case_flip_distance();
+      logic [22:0] keys[$];
+      int tags[2];
+      int measured;
+      int expected;
+      int latency;
+      bit applied;
+      bit double_flip;
+      bit halted;
+      int distance;
+      int bank;
+      int base;
+      string label;
+
+      for (int n = 0; n < 4; n++) begin
+        double_flip = n / 2;
+        distance = READ_AFTER_WRITE - 1 + n % 2;
+        bank = (n + 1) % NUM_BANKS;
+        label = $sformatf("%s flip read %0d after its write", double_flip ? "double" : "single", distance);
+        halted = double_flip && distance >= READ_AFTER_WRITE;
+        keys.delete();
+        keys.push_back(key_at(bank, 30 + n, 0, 1600 + n));
+
+        stats_start();
+        track_edges = 1'b1;
+        csr_write(REG_ECC_INJECT, inject_word(1'b0, bank, 9, 1'b1, 30, double_flip, 1'b1));
+        model.arm_flip(bank, double_flip);
+        base = cycle + 4;
+        tags[0] = push_request(keys[0], 3, base);
+        tags[1] = push_request(keys[0], 2, base + distance);
+        settle();
+        wait_flip_applied(applied);
+        if (!applied) fail({label, ": the flip was not applied by the first request"});
+
+        // the distance the bank saw
+        foreach (tags[t]) begin
+          if (!answer_edge.exists(tags[t])) begin
+            fail({label, ": a request was not answered"});
+            return;
+          end
+          latency = answer_edge[tags[t]] - sent_edge[tags[t]];
+          if (latency != GRANT_LATENCY) begin
+            fail($sformatf("%s: tag %04h answered %0d cycles after its transfer, expected %0d",
+                           label, tags[t], latency, GRANT_LATENCY));
+          end
+        end
+        measured = answer_edge[tags[1]] - answer_edge[tags[0]];
+        if (measured != distance || model.flip_distance != distance) begin
+          fail($sformatf("%s: the bank saw the read %0d operations after the write, the model %0d",
+                         label, measured, model.flip_distance));
+        end
+
+        expected = halted ? ST_ECC : ST_GRANT;
+        if (answer_status[tags[1]] != expected) begin
+          fail($sformatf("%s: the reading request was answered %s, expected %s",
+                         label, status_name(answer_status[tags[1]]), status_name(expected)));
+        end
+        if (model.ecc_corrected != int'(!double_flip && distance >= READ_AFTER_WRITE) ||
+            model.ecc_uncorrectable != int'(halted)) begin
+          fail($sformatf("%s: the model counts %0d corrected and %0d uncorrectable errors", label,
+                         model.ecc_corrected, model.ecc_uncorrectable));
+        end
+        $display("%s: answers %0d cycles apart, %s, %0d corrected, %0d uncorrectable", label, measured,
+                 status_name(answer_status[tags[1]]), model.ecc_corrected, model.ecc_uncorrectable);
+        stop_tracking();
+
+        if (halted) begin
+          step(8);
+          ports_closed = 1'b1;
+          closed_reported = 1'b0;
+          step(40);
+          csr_expect(REG_STATUS, 32'h2, 32'h2, {label, ": STATUS.HALTED"});
+        end else begin
+          // After a forwarded read no flipped word is left, so the probe's
+          // reads count nothing more
+          drain_and_probe(keys, label);
+          csr_expect(REG_STATUS, 32'h1, 32'h3, {label, ": STATUS"});
+        end
+        stats_stop();
+        stats_check(label, 1'b1, model.ecc_corrected, model.ecc_uncorrectable);
+        if (halted) core_reset();
+      end
     endtask
 
     // ECC errors injected into both tables, and return errors
@@ -2241,7 +2329,7 @@ module tufa_crt_tb;
 
       // an uncorrectable context error met by a wake, in every way of every
       // bank. The return that wakes the head writes the flipped word, and the
-      // wake reads it back from memory well after the six-cycle forwarding
+      // wake reads it back from memory well after the bank stops forwarding
       // window. Contexts of another VC fill the ways below the woken one.
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         for (int way = 0; way < WAYS; way++) begin
@@ -2266,6 +2354,8 @@ module tufa_crt_tb;
           core_reset();
         end
       end
+
+      case_flip_distance();
 
       // the tracker works again after rst_n
       keys.delete();
@@ -2357,11 +2447,7 @@ module tufa_crt_tb;
       $display("return order: the request passed its earlier return in %0d of %0d cases", passed, tried);
       if (tried == 0) fail("return order: no request was sent after its return");
       if (passed != 0) fail($sformatf("return order: %0d requests took effect before an earlier return", passed));
-      track_edges = 1'b0;
-      sent_edge.delete();
-      answer_edge.delete();
-      answer_status.delete();
-      answer_waited.delete();
+      stop_tracking();
       drain_and_probe(keys, "return order");
     endtask
 
@@ -3250,11 +3336,7 @@ module tufa_crt_tb;
       end
       $display("high arms: %0d of %0d second requests, in places %0d to %0d, armed from lane A",
                armed, PAIRS, SECOND_PLACE, SECOND_PLACE + PAIRS - 1);
-      track_edges = 1'b0;
-      sent_edge.delete();
-      answer_edge.delete();
-      answer_status.delete();
-      answer_waited.delete();
+      stop_tracking();
       core_reset();
     endtask
 

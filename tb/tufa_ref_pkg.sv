@@ -34,6 +34,10 @@ package tufa_ref_pkg;
   // Requests in flight and the allocator's offers hold at most SLOTS_HELD.
   localparam int SLOT_RECYCLE = 14;
   localparam int SLOTS_HELD = 10;
+  // A bank forwards the writes of the four operations ahead of a read, so an
+  // operation reads a word from memory only when it takes its lane at least
+  // READ_AFTER_WRITE edges after the operation that wrote it.
+  localparam int READ_AFTER_WRITE = 5;
 
   typedef enum int {
     ST_GRANT = 0,
@@ -230,6 +234,13 @@ package tufa_ref_pkg;
   // or ahead of any request once they have waited WAKE_PATIENCE edges. The
   // walked wakes that follow a wake that did not fit are not modelled. They
   // take lane A cycles but change nothing.
+  //
+  // An ECC flip armed for a bank lands on the next write of that bank by a
+  // request or a return, and is met by a later one on the same set that
+  // takes its lane READ_AFTER_WRITE or more edges after the write. Both
+  // take their lane one edge after their transfer, as in a quiet tracker.
+  // Wakes neither take nor meet a flip here, so a case that arms one keeps
+  // wakes out of its bank.
   class tufa_model;
     int limit[8];
     tufa_entry ways[TABLE_SETS][WAYS];
@@ -253,6 +264,18 @@ package tufa_ref_pkg;
     int queued;
     int wakes;
     int return_errors;
+    int ecc_corrected;
+    int ecc_uncorrectable;
+
+    // ECC flip: armed for a bank, then the flipped word in memory
+    bit flip_armed;
+    int flip_bank;
+    bit flip_double;
+    int flip_index;
+    int flip_way;
+    int flip_edge;
+    int flip_distance;
+    bit corrected_read;
 
     function new();
       foreach (ways[index, way]) ways[index][way] = new();
@@ -278,6 +301,10 @@ package tufa_ref_pkg;
       unconfirmed.delete();
       unconfirmed_total = 0;
       alternative = -1;
+      flip_armed = 1'b0;
+      flip_index = -1;
+      flip_distance = -1;
+      corrected_read = 1'b0;
       clear_counts();
     endfunction
 
@@ -289,6 +316,8 @@ package tufa_ref_pkg;
       queued = 0;
       wakes = 0;
       return_errors = 0;
+      ecc_corrected = 0;
+      ecc_uncorrectable = 0;
     endfunction
 
     function void set_limit(int vc, int value);
@@ -373,6 +402,45 @@ package tufa_ref_pkg;
       return held;
     endfunction
 
+    // ECC flips
+
+    function void arm_flip(int bank, bit double_flip);
+      flip_armed = 1'b1;
+      flip_bank = bank;
+      flip_double = double_flip;
+    endfunction
+
+    // What an operation on the set meets at its lane edge: 0 nothing or the
+    // forwarded entry, 1 a corrected error, 2 an uncorrectable one
+    function int flip_read(int index, int lane);
+      if (flip_index != index) return 0;
+      flip_distance = lane - flip_edge;
+      if (flip_distance < READ_AFTER_WRITE) return 0;
+      if (flip_double) begin
+        ecc_uncorrectable++;
+        return 2;
+      end
+      ecc_corrected++;
+      corrected_read = 1'b1;
+      return 1;
+    endfunction
+
+    // The way that an operation wrote at its lane edge, or -1. An operation
+    // that writes nothing writes back the word it corrected. A write replaces
+    // the flipped word of its way and takes an armed flip of its bank.
+    function void wrote(int index, int way, int lane);
+      if (way < 0 && corrected_read) way = flip_way;
+      corrected_read = 1'b0;
+      if (way < 0) return;
+      if (flip_index == index && flip_way == way) flip_index = -1;
+      if (flip_armed && index % NUM_BANKS == flip_bank) begin
+        flip_armed = 1'b0;
+        flip_index = index;
+        flip_way = way;
+        flip_edge = lane;
+      end
+    endfunction
+
     // Request transferred at the given edge, in the order of the
     // interface's decision list
     function void request(logic [22:0] key, int amount, logic [15:0] tag, int edge_number);
@@ -398,12 +466,18 @@ package tufa_ref_pkg;
         return;
       end
 
+      if (flip_read(index, lane) == 2) begin
+        respond(key, amount, tag, ST_ECC, 0);
+        return;
+      end
+
       way = find_way(key);
       if (way < 0) begin
         way = free_way(index);
         if (way < 0) begin
           respond(key, amount, tag, ST_SET_FULL, 0);
           request_slot_edges.push_back(lane);
+          wrote(index, -1, lane);
           return;
         end
         ways[index][way].key = key;
@@ -414,12 +488,14 @@ package tufa_ref_pkg;
         entry.credit += amount;
         respond(key, amount, tag, ST_GRANT, 0);
         request_slot_edges.push_back(lane);
+        wrote(index, way, lane);
         return;
       end
 
       if (entry.waiting.size() >= PENDING_MAX) begin
         respond(key, amount, tag, ST_PENDING_FULL, 0);
         request_slot_edges.push_back(lane);
+        wrote(index, -1, lane);
         return;
       end
 
@@ -432,6 +508,7 @@ package tufa_ref_pkg;
       free_slots = WAIT_SLOTS - slots_used;
       if (free_slots == 0) begin
         respond(key, amount, tag, ST_WAITQ_FULL, 0);
+        wrote(index, -1, lane);
         return;
       end
       if (free_slots <= slots_held(lane)) alternative = ST_WAITQ_FULL;
@@ -442,6 +519,7 @@ package tufa_ref_pkg;
       entry.waiting.push_back(record);
       slots_used++;
       queued++;
+      wrote(index, way, lane);
     endfunction
 
     // A request that the model queued was rejected with its alternative
@@ -465,17 +543,21 @@ package tufa_ref_pkg;
     // Return transferred at the given edge; an unknown key or an excess
     // amount counts as a return error
     function void credit_return(logic [22:0] key, int amount, int edge_number);
+      int index;
       int way;
       tufa_entry entry;
       wake_t wake;
 
       returns++;
+      index = key_index(key);
+      if (flip_read(index, edge_number + 1) == 2) return;
       way = find_way(key);
+      wrote(index, way, edge_number + 1);
       if (way < 0) begin
         return_errors++;
         return;
       end
-      entry = ways[key_index(key)][way];
+      entry = ways[index][way];
       if (amount > entry.credit) begin
         entry.credit = 0;
         return_errors++;
