@@ -3379,6 +3379,54 @@ module tufa_crt_tb;
       core_reset();
     endtask
 
+    // A walk's claim as the only event of its slot group. Two requests wait
+    // on a context at its limit and one return lets both fit, so the head's
+    // pick walks to the second, whose slot group is clocked in the claim's
+    // cycle for the claim alone. The head's grant then arms the second slot,
+    // and that arm must be dropped because the slot is busy. Taken, it sends
+    // a second wake of the slot, which goes ahead of a request to its own
+    // bank. Requests to that bank sent every cycle from just after the walk
+    // must therefore each be answered in exactly GRANT_LATENCY cycles.
+    task automatic case_claim_gate();
+      localparam int VC = 6;
+      localparam int STREAM = 48;
+      localparam int BANK = NUM_BANKS - 1;
+      logic [22:0] key;
+      logic [22:0] keys[$];
+      int tags[2];
+      int base;
+      int gap;
+
+      core_reset();
+      set_vc_limit(VC, 2);
+      key = key_at(BANK, 124, VC, 1700);
+      void'(push_request(key, 2));
+      settle();
+      tags[0] = push_request(key, 1);
+      tags[1] = push_request(key, 1);
+      settle();
+      for (int n = 0; n < STREAM; n++) keys.push_back(key_at(BANK, n, 0, 1710 + n));
+
+      track_edges = 1'b1;
+      base = cycle + 4;
+      push_return(key, 2, base);
+      foreach (keys[n]) void'(push_request(keys[n], 1, base + WAKE_REACH + 6 + n));
+      check_latency = 1'b1;
+      settle();
+      check_latency = 1'b0;
+      if (last_return_edge[int'(key)] != base + 1) fail("claim gate: the return was not transferred at the planned edge");
+      if (!answer_edge.exists(tags[0]) || !answer_edge.exists(tags[1])) begin
+        fail("claim gate: a waiting request was not answered");
+      end else begin
+        gap = answer_edge[tags[1]] - answer_edge[tags[0]];
+        if (gap != WALK_STEP) fail($sformatf("claim gate: the second wake came %0d cycles after the head's, so it was not walked", gap));
+        $display("claim gate: walked wake %0d cycles behind the head, then %0d requests to bank %0d", gap, STREAM, BANK);
+      end
+      stop_tracking();
+      keys.push_back(key);
+      drain_and_probe(keys, "claim gate");
+    endtask
+
     // Hazards of the bank pipeline and the waiting lists
     task automatic run_hazards();
       logic [22:0] keys[$];
@@ -3574,6 +3622,7 @@ module tufa_crt_tb;
       case_return_order();
       stats_stop();
       stats_check("hazards", 1'b0, 0, 0);
+      case_claim_gate();
 
       // the next-field writes of one macro: eight contexts fill the waiting
       // table in turn, the first drains and then queues 128 requests back to
