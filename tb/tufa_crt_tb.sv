@@ -3379,52 +3379,79 @@ module tufa_crt_tb;
       core_reset();
     endtask
 
-    // A walk's claim as the only event of its slot group. Two requests wait
-    // on a context at its limit and one return lets both fit, so the head's
-    // pick walks to the second, whose slot group is clocked in the claim's
-    // cycle for the claim alone. The head's grant then arms the second slot,
-    // and that arm must be dropped because the slot is busy. Taken, it sends
-    // a second wake of the slot, which goes ahead of a request to its own
-    // bank. Requests to that bank sent every cycle from just after the walk
-    // must therefore each be answered in exactly GRANT_LATENCY cycles.
+    // A walk's claim as the only event of its slot group, in every group.
+    // Right after a core reset the waiting requests take slots in about the
+    // order in which they queue, give or take eight, so with fillers between
+    // them the two requests of context X[g] sit in slot group g. They wait on
+    // X[g] at its limit, and one return lets both fit, so the head's pick
+    // walks to the second, whose group is clocked in the claim's cycle for
+    // the claim alone. The head's grant then arms the second slot, and that
+    // arm must be dropped because the slot is busy. Taken, it sends a second
+    // wake of the slot, which goes ahead of a request to its own bank, so
+    // requests to that bank sent every cycle from just after the walk must
+    // each be answered in exactly GRANT_LATENCY cycles.
     task automatic case_claim_gate();
       localparam int VC = 6;
+      localparam int GROUPS = 32;
+      localparam int GROUP_SLOTS = 32;
+      localparam int HEAD_PLACE = 4;
+      localparam int SECOND_PLACE = 20;
       localparam int STREAM = 48;
       localparam int BANK = NUM_BANKS - 1;
-      logic [22:0] key;
-      logic [22:0] keys[$];
-      int tags[2];
+      logic [22:0] x_keys[GROUPS];
+      logic [22:0] stream_keys[$];
+      logic [22:0] filler;
+      int heads[GROUPS];
+      int seconds[GROUPS];
       int base;
       int gap;
+      int walked;
 
       core_reset();
       set_vc_limit(VC, 2);
-      key = key_at(BANK, 124, VC, 1700);
-      void'(push_request(key, 2));
+      foreach (x_keys[g]) x_keys[g] = key_at(BANK, 64 + g, VC, 1700 + g);
+      filler = key_at(0, 64, VC, 1699);
+      foreach (x_keys[g]) void'(push_request(x_keys[g], 2));
+      void'(push_request(filler, 2));
       settle();
-      tags[0] = push_request(key, 1);
-      tags[1] = push_request(key, 1);
-      settle();
-      for (int n = 0; n < STREAM; n++) keys.push_back(key_at(BANK, n, 0, 1710 + n));
+
+      // heads and seconds among fillers
+      for (int place = 0; place < GROUPS * GROUP_SLOTS; place++) begin
+        if (place % GROUP_SLOTS == HEAD_PLACE) begin
+          heads[place / GROUP_SLOTS] = push_request(x_keys[place / GROUP_SLOTS], 1);
+        end else if (place % GROUP_SLOTS == SECOND_PLACE) begin
+          seconds[place / GROUP_SLOTS] = push_request(x_keys[place / GROUP_SLOTS], 1);
+        end else if (place < (GROUPS - 1) * GROUP_SLOTS + SECOND_PLACE) begin
+          void'(push_request(filler, 1));
+        end
+      end
+      settle(4000);
+      for (int n = 0; n < STREAM; n++) stream_keys.push_back(key_at(BANK, n, 0, 1740 + n));
 
       track_edges = 1'b1;
-      base = cycle + 4;
-      push_return(key, 2, base);
-      foreach (keys[n]) void'(push_request(keys[n], 1, base + WAKE_REACH + 6 + n));
-      check_latency = 1'b1;
-      settle();
-      check_latency = 1'b0;
-      if (last_return_edge[int'(key)] != base + 1) fail("claim gate: the return was not transferred at the planned edge");
-      if (!answer_edge.exists(tags[0]) || !answer_edge.exists(tags[1])) begin
-        fail("claim gate: a waiting request was not answered");
-      end else begin
-        gap = answer_edge[tags[1]] - answer_edge[tags[0]];
-        if (gap != WALK_STEP) fail($sformatf("claim gate: the second wake came %0d cycles after the head's, so it was not walked", gap));
-        $display("claim gate: walked wake %0d cycles behind the head, then %0d requests to bank %0d", gap, STREAM, BANK);
+      walked = 0;
+      for (int g = 0; g < GROUPS; g++) begin
+        base = cycle + 4;
+        push_return(x_keys[g], 2, base);
+        foreach (stream_keys[n]) void'(push_request(stream_keys[n], 1, base + WAKE_REACH + 6 + n));
+        check_latency = 1'b1;
+        settle();
+        check_latency = 1'b0;
+        if (last_return_edge[int'(x_keys[g])] != base + 1) begin
+          fail($sformatf("claim gate, group %0d: the return was not transferred at the planned edge", g));
+        end
+        if (!answer_edge.exists(heads[g]) || !answer_edge.exists(seconds[g])) begin
+          fail($sformatf("claim gate, group %0d: a waiting request was not answered", g));
+          break;
+        end
+        gap = answer_edge[seconds[g]] - answer_edge[heads[g]];
+        if (gap == WALK_STEP) walked++;
+        else fail($sformatf("claim gate, group %0d: the second wake came %0d cycles after the head's, so it was not walked", g, gap));
       end
       stop_tracking();
-      keys.push_back(key);
-      drain_and_probe(keys, "claim gate");
+      $display("claim gate: %0d of %0d second requests walked, each followed by %0d requests to bank %0d",
+               walked, GROUPS, STREAM, BANK);
+      core_reset();
     endtask
 
     // Hazards of the bank pipeline and the waiting lists
