@@ -237,10 +237,11 @@ package tufa_ref_pkg;
   //
   // An ECC flip armed for a bank lands on the next write of that bank by a
   // request or a return, and is met by a later one on the same set that
-  // takes its lane READ_AFTER_WRITE or more edges after the write. Both
-  // take their lane one edge after their transfer, as in a quiet tracker.
-  // Wakes neither take nor meet a flip here, so a case that arms one keeps
-  // wakes out of its bank.
+  // takes its lane READ_AFTER_WRITE or more edges after the write. The lane
+  // edge is the request's in a quiet tracker, one edge after the transfer,
+  // and a return is given the same. Only requests have been run against
+  // the design this way. Wakes neither take nor meet a flip here, so a case
+  // that arms one keeps wakes out of its bank.
   class tufa_model;
     int limit[8];
     tufa_entry ways[TABLE_SETS][WAYS];
