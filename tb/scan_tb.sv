@@ -212,6 +212,58 @@ module scan_tb;
     end
   endtask
 
+  // Targeted bits
+  // A random link field almost never decodes clean, and the waiting table's walk flag is set only
+  // by a clean one. As a pattern generator would, every other pattern loads a link code word into
+  // the link field of each waiting-table write register, which test mode passes to the decoders,
+  // and sets each bank's edge-4 valid bit, whose gate clocks the registers behind the decoders.
+  task automatic load_targeted_bits();
+    int macro;
+    int bank;
+    int bit_index;
+    int chain_of[int][$];
+    int flop_of[int][$];
+    int valid_chains[$];
+    int valid_flops[$];
+    string register;
+    logic [15:0] word;
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      foreach (flop_names[chain][index]) begin
+        if ($sscanf(flop_names[chain][index], "g_bank[%d].u_bank.%s", bank, register) == 2
+            && (register == "op4_valid_q" || register.substr(0, 11) == "op4_valid_q$")) begin
+          valid_chains.push_back(chain);
+          valid_flops.push_back(index);
+        end
+        if ($sscanf(flop_names[chain][index], "u_waitq.write_q[%d][%d]", macro, bit_index) != 2) continue;
+        if (bit_index < 47 || bit_index > 62) continue;
+        chain_of[macro * 16 + bit_index - 47].push_back(chain);
+        flop_of[macro * 16 + bit_index - 47].push_back(index);
+      end
+    end
+    if (chain_of.num() == 0) fail("no link field of a waiting-table write register on the chains");
+    if (valid_chains.size() == 0) fail("no edge-4 valid bit of a bank on the chains");
+    for (int pattern = 1; pattern < PATTERNS; pattern += 2) begin
+      foreach (valid_chains[entry]) begin
+        stimulus[capture_cycles[pattern] - 1 - valid_flops[entry]][valid_chains[entry]] =
+          1'b1 ^ inverted_before[valid_chains[entry]][valid_flops[entry]];
+      end
+      for (macro = 0; macro < 8; macro++) begin
+        word = tufa_pkg::link_encode(11'($urandom()));
+        for (int part = 0; part < 16; part++) begin
+          if (!chain_of.exists(macro * 16 + part)) continue;
+          foreach (chain_of[macro * 16 + part][copy]) begin
+            int chain;
+            int index;
+            chain = chain_of[macro * 16 + part][copy];
+            index = flop_of[macro * 16 + part][copy];
+            stimulus[capture_cycles[pattern] - 1 - index][chain] = word[part] ^ inverted_before[chain][index];
+          end
+        end
+      end
+    end
+  endtask
+
   // One clock and its chains. As on a tester, the scan inputs change and the outputs are strobed
   // while the clock is low, half a period away from the rising edges on either side.
   task automatic shift(string clock, real delay_ns);
@@ -398,6 +450,7 @@ module scan_tb;
     stimulus = new[cycles];
     response = new[cycles];
     foreach (stimulus[cycle]) stimulus[cycle] = 16'($urandom());
+    load_targeted_bits();
     fork
       shift("clk", 0.0);
       shift("hclk", PERIOD_NS / 2);
