@@ -8,6 +8,9 @@ export DIE_HEIGHT = 248.400
 # bump columns centred on the die
 export BUMP_OFFSET = 7.398
 export MASK_TIES = 1
+# The scan bypass grew each bank's region into the middle band, which then filled to 65.7% after
+# placement while the banks stood at 58% (run record 018). The bank regions are sized at 70%.
+export BANK_DENSITY = 0.70
 
 # clock tree
 # Release 2.0 copied every clock gate whose registers spread over more than 40 um (CTS_GATE_SPAN)
