@@ -68,13 +68,30 @@ step records-bad-case fails_with excerpt make check-farthest-bank CASE=tests/cas
 step metal-change make eco-layout
 step metal-change-checks signoff run signoff/tufa_crt_waited.toml --only equiv,rtl,frozen --out build/signoff/ci-metal
 
-# scan shift and capture on the base's final layout, and the capture's bad case
+# Both decoder faults of a level side by side: a stuck net in bank 1's decoder and one in the
+# waiting table's link decoder, each of which capture must catch.
+decoder_faults() {
+    local banks=$1
+    shift
+    local status=0
+    fails_with capture make check-scan CASE=tests/cases/scan_fault_bank.mk "$@" > build/ci/fault_bank$banks.log 2>&1 &
+    local bank=$!
+    fails_with capture make check-scan CASE=tests/cases/scan_fault_waitq.mk "$@" > build/ci/fault_waitq$banks.log 2>&1 &
+    local waitq=$!
+    wait $bank || status=1
+    wait $waitq || status=1
+    grep -h -E '^(decoder of|FAIL capture|scan check)' build/ci/fault_bank$banks.log build/ci/fault_waitq$banks.log
+    return $status
+}
+
+# scan shift and capture on the final layout in test mode, the capture's bad case and the decoder faults
 step scan make check-scan
 step scan-capture-bad-case fails_with capture make check-scan CASE=tests/cases/scan_gate_changed.mk
+step scan-decoder-faults decoder_faults 4
 
 # the eight-bank derivative: function at 8 banks, the flow through detailed routing and its ECO,
-# the gate, the equivalence of the last netlist, the early sign-off run and the floorplan check
-# with its outline's bad case
+# the gate, the equivalence of the last netlist, the early sign-off run, the floorplan check
+# with its outline's bad case, and the scan check
 step function8 signoff run signoff/tufa_crt8.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function8 -j 8
 step four-state8 make sim4 LEVEL=tufa_crt8
 step flow8 make flow LEVEL=tufa_crt8
@@ -84,6 +101,12 @@ step early8 make early LEVEL=tufa_crt8
 step floorplan8 make check-floorplan LEVEL=tufa_crt8 CHECK_PENDING=signoff/pending
 step outline-bad-case8 fails_with frozen_outline make check-floorplan LEVEL=tufa_crt8 \
     CHECK_SETTINGS="flow/settings.mk flow/tufa_crt8.mk tests/cases/floorplan8_other_outline.mk"
+
+# scan capture of the derivative in test mode, without delays (make signoff runs it with them),
+# and its decoder faults
+step final8 make final LEVEL=tufa_crt8
+step scan8 make check-scan LEVEL=tufa_crt8 SCAN_CORNER=
+step scan-decoder-faults8 decoder_faults 8 LEVEL=tufa_crt8
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
