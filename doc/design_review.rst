@@ -433,10 +433,14 @@ reset and clear, or the freeze. Rows 34 to 36 were serious.
        reads the macro, so a testbench written from the document would expect
        a grant where the tracker halts.
      - serious
-     - The interface specification now says five. The locked testbench has
-       no case at exactly four or five cycles, so the boundary is not tested
-       in this release.
-     - open: a testbench case at four and five cycles for the next release
+     - The interface specification now says five. The errors run reads a
+       flipped context word four and five operations after its write, in one
+       bank and set. At four the read takes the forwarded entry and counts
+       nothing. At five a single flip is corrected and counted, and a double
+       flip is answered ECC and halts the tracker. The reference model follows
+       the same distance.
+     - ``test=errors`` at both levels; ``signoff run --only
+       mutants,coverage,bench`` at ``5192ec7`` (run record 018)
    * - 37
      - The pipeline table had no register at edge 4, yet the corrected stage
        compares the operation's set with the writes ahead.
@@ -448,9 +452,14 @@ reset and clear, or the freeze. Rows 34 to 36 were serious.
      - The ECC decoders are now driven by the macros' outputs, which scan does
        not control, so their logic is not tested by scan capture.
      - minor
-     - Listed as a known weakness. A bypass of the macros in scan mode would
-       add a multiplexer to the corrected stage (row 34).
-     - open
+     - A bypass in every SRAM wrapper under the static input ``test_mode``
+       (row 41). In test mode the scan check makes the macros' read data
+       unknown, and a stuck net in bank 1's decoder and one in the waiting
+       table's link decoder are caught by capture. On release 2.1's netlist
+       the same faults are not caught.
+     - ``make check-scan`` with ``tests/cases/scan_fault_bank.mk`` and
+       ``scan_fault_waitq.mk`` (CI, both levels), run record 018; not yet on a
+       signed-off layout
    * - 39
      - The register counts disagreed between sections, and the clock gates
        were counted as registers.
@@ -466,4 +475,33 @@ reset and clear, or the freeze. Rows 34 to 36 were serious.
      - minor
      - The hop table lists it, with its slack from the derivative's layout.
      - run record 017
+
+Scan test of the register files
+-------------------------------
+
+The choice between a scan bypass of the macros and capture cycles that write
+and read them (the plan's section Scan test of the register files' paths) was
+reviewed by reading, with the corrected stage's slack from trials AP and AQ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 41
+     - A bypass adds a gate to the corrected stage, which row 34 names as the
+       derivative's most critical, while capture cycles through the macros
+       need read addresses equal to written ones and leave every other word
+       unknown to the tester.
+     - minor
+     - The bypass was chosen. It is one ``AO21`` a bit, and the derivative's
+       corrected stage fell from +40.9 to +22.3 ps after the routed ECO, with
+       the flow's worst path on the ports at +16.0 ps. A stronger gate
+       (trial AR) gained nothing. Launching the reads earlier in the tree was
+       not tried.
+     - run record 018
 

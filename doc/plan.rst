@@ -701,6 +701,42 @@ No chain ends on a synchronizer's first stage. With ``scan_en`` high the SRAM
 wrappers hold read and write enables low, so the macros are not tested by scan
 and their contents are not disturbed by shifting.
 
+Scan test of the register files' paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since release 2.1 the banks correct straight from the macros' read data, so
+the ECC decoders sit between a macro and the edge-5 registers, and the logic in
+front of each macro (addresses, write data, write mask, enables) ends at macro
+pins. A tester neither sets nor sees a macro's contents, so neither is tested
+by scan capture unless the macro is taken out of the path. We considered two
+ways:
+
+* a bypass in each SRAM wrapper under a static input ``test_mode``: with it
+  high, the read data is the masked write data with the read and write
+  addresses and enables folded into the low 16 bits;
+* capture cycles that write a macro and read it back, with the macro's model
+  in the scan check. This needs a sequence of capture edges with the read
+  address equal to an address written before, and every other word of the
+  macro is unknown to the tester.
+
+The bypass costs one gate in the corrected stage, and the second way costs
+nothing there. We took the bypass, because every capture pattern then tests
+all 40 decoders at once and observes the logic in front of the macros without
+a memory model or known contents. Synthesis makes it one ``AO21`` at each
+read data bit, with the macro on the AND input and the bypass word, already
+gated by ``test_mode``, on the OR input. On the derivative (run record 018)
+the corrected stage fell from +36.2 ps to +20.6 ps at global routing and
+from +40.9 ps to +22.3 ps after the routed ECO, against release 2.1's layout
+rebuilt from commit ``c8737fa``. The design's worst path is elsewhere, on
+the request and return ports at +16.0 ps, so the stage keeps 6 ps over it.
+
+``test_mode`` is a port, held by case analysis in both modes (0 in ``func``, 1
+in ``shift``), so the bypass is never timed in function and the decoders are
+never timed from the macros in shift. Its tree is built like the scan
+enable's: a root buffer after placement, and the placement repair with the
+case lifted. The banks' write masks are tied high and have no logic, so their
+tie cells are not observed.
+
 Floorplan
 ---------
 

@@ -514,6 +514,10 @@ Records
 * ``017-area-and-power-recovery.rst``: release 2.1, the recovered bank
   pipeline, the derivative's new outline (run 031), trials AJ to AM and the
   sign-off of both levels from one commit (runs 032 to 035).
+* ``018-scan-bypass.rst``: the scan bypass of the register files under
+  ``test_mode`` (trials AP to AS), the scan check with unknown read data and
+  its decoder faults, on release 2.1's netlist too, and the testbench cases of
+  the injection boundary and the 4-bank control survivor 110.
 * ``latency_table.rst`` and ``farthest_bank.rst``: the per-bank latency table
   and the farthest-bank timing excerpt of the release run, written by
   ``make runs/latency_table.rst RUN=...`` and ``make runs/farthest_bank.rst
