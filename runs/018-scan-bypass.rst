@@ -107,12 +107,19 @@ patterns:
    * - Fault
      - 4 banks (AQ)
      - 8 banks (AR)
+     - 8 banks (AS)
    * - bank 1 decoder
      - caught in patterns 3 and 5
      - caught in patterns 3 and 6
+     - caught in pattern 7
    * - waiting table link decoder
      - caught in patterns 1 and 5
      - caught in pattern 3
+     - caught in patterns 3, 5 and 7
+
+At 8 banks on AS the bank fault is caught only in the last of the eight
+patterns, so the margin is thin: a layout that orders the chains otherwise
+gives other patterns, which CI shows.
 
 On release 2.1's 4-bank netlist (AP, with this tree's scan check of
 ``d17834b`` copied beside it, eight patterns) the same rule found ``g_bank[1].u_bank._01604_`` (``XOR2x2``) and
