@@ -1682,6 +1682,7 @@ module tufa_crt_tb;
       core_reset();
       case_group_turn();
       case_high_arms();
+      case_emptied_macro();
     endtask
 
     // Full set, full waiting table, full pending count and the VC limits
@@ -3337,6 +3338,82 @@ module tufa_crt_tb;
       $display("high arms: %0d of %0d second requests, in places %0d to %0d, armed from lane A",
                armed, PAIRS, SECOND_PLACE, SECOND_PLACE + PAIRS - 1);
       stop_tracking();
+      core_reset();
+    endtask
+
+    // A waiting macro that runs out under a request in every cycle. Right
+    // after a core reset eight contexts at their limit of one unit queue in
+    // turn, so each holds one macro and two slots of every macro stay free.
+    // The list of keys[0] is then drained, on a VC of its own, which frees
+    // its macro. Its refill, a request every cycle, takes the last slots of
+    // the other macros as the search turns over them. Far more slots than
+    // SLOTS_HELD stay free, so every request of the refill must be queued,
+    // and every list must then be granted in order with waited set.
+    task automatic case_emptied_macro();
+      localparam int MACRO_SLOTS = WAIT_SLOTS / WAIT_MACROS;
+      localparam int FILL = WAIT_SLOTS - 2 * WAIT_MACROS;
+      localparam int REFILL = MACRO_SLOTS - SLOTS_HELD;
+      logic [22:0] keys[$];
+      int tags[$];
+      int waiting;
+      int answered;
+      int checked;
+
+      core_reset();
+      set_vc_limit(6, 1);
+      set_vc_limit(7, 1);
+      keys.push_back(key_at(0, 20, 7, 1800));
+      for (int n = 1; n < WAIT_MACROS; n++) keys.push_back(key_at(n % NUM_BANKS, 20 + n, 6, 1800 + n));
+      foreach (keys[n]) void'(push_request(keys[n], 1));
+      settle();
+      for (int n = 0; n < FILL; n++) void'(push_request(keys[n % WAIT_MACROS], 1));
+      settle(4000);
+
+      // drain the first list, then hold it at its limit again
+      set_vc_limit(7, LIMIT_RESET);
+      push_return(keys[0], 0);
+      settle();
+      push_return(keys[0], FILL / WAIT_MACROS + 1);
+      settle();
+      set_vc_limit(7, 1);
+      void'(push_request(keys[0], 1));
+      settle();
+      step(40);
+
+      // refill
+      waiting = model.slots_used;
+      for (int n = 0; n < REFILL; n++) tags.push_back(push_request(keys[0], 1));
+      settle();
+      answered = 0;
+      foreach (tags[n]) begin
+        if (!open_requests.exists(tags[n])) begin
+          if (answered == 0) begin
+            fail($sformatf("emptied macro: request %0d of the refill answered while %0d slots were free",
+                           n, WAIT_SLOTS - waiting - n));
+          end
+          answered++;
+        end
+      end
+      $display("emptied macro: %0d of %0d requests of the refill answered before the drain", answered, REFILL);
+
+      // A request answered here is still queued in the model, so the drain
+      // would only repeat the miss.
+      if (answered != 0) begin
+        core_reset();
+        return;
+      end
+
+      // drain every list
+      checked = waited_checked;
+      set_vc_limit(6, LIMIT_RESET);
+      set_vc_limit(7, LIMIT_RESET);
+      foreach (keys[n]) push_return(keys[n], 0);
+      settle(8000);
+      if (waited_checked - checked != waiting + REFILL) begin
+        fail($sformatf("emptied macro: %0d waited flags checked in the drain, expected %0d",
+                       waited_checked - checked, waiting + REFILL));
+      end
+      drain_and_probe(keys, "emptied macro");
       core_reset();
     endtask
 
