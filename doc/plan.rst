@@ -535,7 +535,12 @@ issues. A request that does not need its slot returns it at the merge. Frees
 come only from lane A (an unused pre-assigned slot, or a wake that left its
 list), so the allocator takes back at most one slot a cycle. It offers one a
 cycle, rotating over the macros, which keeps consecutive enqueues in different
-macros.
+macros. A found slot leaves the free bitmap two edges after its search, so the
+choice of the next macro leaves out the slot found in the cycle before, and
+takes the macro being searched again only when it holds a second free slot.
+Every search then finds a slot while one is free. With the queue of two offers
+holding one in steady state, a single empty search would leave the next
+request that must wait without a slot.
 
 Rules from the protocol models
 ------------------------------

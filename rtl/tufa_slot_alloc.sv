@@ -35,16 +35,29 @@ module tufa_slot_alloc (
   logic [9:0]   offer_q [2];
   logic [1:0]   offer_count_q;
 
-  // macro search
+  logic       found_q;
+  logic [9:0] found_bit_q;
+  logic       search_any;
+  logic       search_spare;
+
+  // The slot found in the cycle before is still in the bitmap, so it is
+  // masked out of has_free. The macro being searched is chosen again only if
+  // it keeps a second free slot, since the one found now is gone by then.
   always_comb begin
     for (int m = 0; m < 8; m++) begin
-      has_free[m] = |free_q[128 * m +: 128];
+      logic [127:0] macro_bits;
+      macro_bits = free_q[128 * m +: 128];
+      if (found_q && found_bit_q[9:7] == 3'(m)) begin
+        macro_bits[found_bit_q[6:0]] = 1'b0;
+      end
+      has_free[m] = |macro_bits;
     end
   end
 
   // next macro with a free slot after the one being searched
   always_comb begin
-    next_valid = |has_free;
+    next_valid = |(has_free & ~search_hot_q)
+                 || (search_enable ? search_spare : search_any);
     next_macro = search_macro_q;
     for (int step = 7; step >= 1; step--) begin
       if (has_free[3'(search_macro_q + 3'(step))]) begin
@@ -52,9 +65,6 @@ module tufa_slot_alloc (
       end
     end
   end
-
-  logic       found_q;
-  logic [9:0] found_bit_q;
 
   // The bitmap clears a found slot one cycle later, so the search leaves out
   // the slot found last. The macro is selected by a one-hot copy of its
@@ -73,19 +83,38 @@ module tufa_slot_alloc (
 
   // lowest free word, by groups of eight
   logic [15:0] word_group_any;
+  logic [15:0] word_group_spare;
   logic [2:0]  word_group_first [16];
 
   always_comb begin
+    logic seen;
+
     for (int g = 0; g < 16; g++) begin
       word_group_any[g] = |search_bits[8 * g +: 8];
+      word_group_spare[g] = 1'b0;
       word_group_first[g] = 3'd0;
       for (int b = 7; b >= 0; b--) begin
         if (search_bits[8 * g + b]) begin
           word_group_first[g] = 3'(b);
         end
       end
+      seen = 1'b0;
+      for (int b = 0; b < 8; b++) begin
+        word_group_spare[g] |= search_bits[8 * g + b] && seen;
+        seen |= search_bits[8 * g + b];
+      end
     end
-    found = search_enable && (|word_group_any);
+
+    // at least two free slots in the searched macro
+    search_any = |word_group_any;
+    search_spare = |word_group_spare;
+    seen = 1'b0;
+    for (int g = 0; g < 16; g++) begin
+      search_spare |= word_group_any[g] && seen;
+      seen |= word_group_any[g];
+    end
+
+    found = search_enable && search_any;
     found_word = '0;
     for (int g = 15; g >= 0; g--) begin
       if (word_group_any[g]) begin
