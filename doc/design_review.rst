@@ -161,9 +161,10 @@ Second review
      - After one credit shortage, a busy context queues every later request and
        wakes cannot keep up, so it never returns to one operation a cycle.
      - medium
-     - Open. Each wake passes the bank, merge, scheduler and record read before
-       the next one is armed. The rate is measured as a figure and held to a
-       goal that is listed as a miss.
+     - Closed by the change of row 22. Each wake passed the bank, merge,
+       scheduler and record read before the next one was armed, so the list
+       walk alone could not keep up. The rate is measured as a figure and
+       meets its goal.
      - ``test=waiting`` (``recovery_ops_per_kcycle``)
    * - 20
      - A read and a write of one word on one edge gave mixed bits, which could

@@ -26,7 +26,8 @@ Clocks and resets
    * - ``clk``
      - Core clock, 1.2 GHz (0.833 ns). Every port except AHB-Lite is timed on it.
    * - ``hclk``
-     - AHB-Lite fabric clock, 400 MHz (2.5 ns), asynchronous to ``clk``.
+     - AHB-Lite fabric clock, 400 MHz (2.5 ns), asynchronous to ``clk``. It
+       may stop between accesses, and the core goes on without it.
    * - ``rst_n``
      - Core reset, active low, asynchronous at the pin. Held low for at least
        four ``clk`` cycles.
@@ -295,12 +296,16 @@ head and gets no response. A return of 3 then brings the credit to 5. The head
 is granted (9), then the request for 1 (10), and the request for 2 does not fit
 and waits at the head.
 
-When the request behind the head was queued just before the head's wake took
-effect, the tracker can wake the head once more by itself, shortly after the
-first wake. That retry is decided like any wake. Without a return or a VC limit
-write in between it does not fit either and makes no response, but a limit
-raised in between can let the head be granted without a return, and one
-lowered below its amount rejects it with ``VC_LIMIT``.
+When the request behind the head took effect at most 13 cycles before the
+head's wake, the tracker can wake the head once more by itself. The window
+grows by the cycles that the wake waited for the request lane and that the
+link to the request waited in the next-write buffer. In a quiet tracker the
+retry takes effect 17 cycles after the first wake, and otherwise it is picked
+and takes the request lane like any other wake. It is decided like any wake.
+Without a return or a VC limit write in between it does not fit either and
+makes no response, but a limit raised in between can let the head be granted
+without a return, and one lowered below its amount rejects it with
+``VC_LIMIT``.
 
 The ``waited`` bit of a grant tells the source whether its request was queued.
 A request that is decided on arrival is answered with ``waited`` = 0, whatever
@@ -411,7 +416,10 @@ cases too.
      - Requests transferred after the write's AHB data phase has ended see the new
        limit, and those transferred before its address phase see the old one
        unless they are held back at the crossbar. In between the order is
-       free. A wake uses the limit in force when it takes effect.
+       free. A wake uses the limit in force when it takes effect. A request
+       is decided with the limit that it met at the crossbar, so one
+       transferred in between can see the old limit even after a wake of its
+       context has used the new one.
    * - A ``CTRL.ENABLE`` write during traffic
      - ``req_ready`` and ``ret_ready`` fall two ``clk`` cycles after the write
        takes effect on the core side, before its AHB data phase ends. A transfer
@@ -431,6 +439,8 @@ Throughput and latency, with ``gnt_ready`` high:
 * one grant every cycle;
 * one operation every cycle on a single context (requests and returns
   interleaved);
+* requests that must wait at about half rate while every free waiting slot is
+  in one waiting macro (slot s is in macro s mod 8);
 * a request that is granted at once, and that nothing holds at the crossbar, is
   answered 10 cycles after its transfer: ``gnt_valid`` is high after the ninth
   edge and the grant transfers on the tenth, for every bank.
@@ -441,7 +451,11 @@ that waits behind another return (up to two cycles), by missing grant credits
 or a full next-write buffer, and by wakes. Wakes use the request lane in cycles with no
 request, and a wake that has waited 16 cycles goes first, so requests to other
 banks keep at least 15 cycles in 16. A wake also goes ahead of a request to its
-own bank, until wakes have been chosen over that request in 63 cycles.
+own bank, until wakes have been chosen over that request in 63 cycles,
+counted while it is the oldest request held. A held request takes effect within
+148 cycles of its transfer, apart from cycles with ``gnt_ready`` low and cycles
+lost to returns transferred 33 to 63 cycles (modulo 64) after it, which the
+crossbar takes for older because its transfer stamps wrap at 64.
 
 In a quiet tracker (``gnt_ready`` high, no other wake on its way and no request
 held) the order is fixed. A request takes the request lane one cycle after its
@@ -478,14 +492,18 @@ Errors
 
 Both tables are protected by SEC-DED. A corrected error is counted in
 ``ECC_CORRECTED`` once for the operation that met it. In the context table the
-correct entry is written back when the operation writes that way. An error in
-another way of the set, or in a waiting record, stays in memory and is counted
-again by the next operation that reads it. A request rejected for ``AMOUNT_ZERO``
-or ``VC_LIMIT`` ignores errors in its set. An uncorrectable error halts the
-tracker:
+correct entry is written back when the operation writes that way. An operation
+that writes no entry (a ``SET_FULL``, ``PENDING_FULL`` or ``WAITQ_FULL`` reject,
+a return for a key with no live context, or a wake that changes nothing) writes
+back the lowest corrected way that it read instead. A wake checks only its own
+context's way. Any other error in the set, and an error in a waiting record,
+stays in memory and is counted again by the next operation that reads it. A
+request rejected for ``AMOUNT_ZERO`` or ``VC_LIMIT`` ignores errors in its set.
+An uncorrectable error halts the tracker:
 
 * the operation that met it is rejected with ``ECC`` (a request or a wake) or
-  dropped (a return);
+  dropped (a return), and an ``ECC`` response to a wake carries the ``src``,
+  ``vc``, ``amount`` and ``tag`` read from the failed words, which can be wrong;
 * ``req_ready`` and ``ret_ready`` go low and stay low until ``rst_n``;
 * ``STATUS.HALTED`` and ``STATS_FLAGS.DIRTY`` are set and ``ECC_UNCORRECTABLE``
   counts the error;
@@ -555,7 +573,9 @@ decodes ``ahb_haddr[11:0]``. Bursts are taken as single transfers, and
 ``ahb_hprot`` and ``ahb_hmastlock`` are ignored. Any other size, an unaligned
 address or an unmapped address gets a two-cycle ERROR response. Fabric
 registers answer with no wait state. A core register access crosses to ``clk``
-and back, so it takes wait states (about 6 ``hclk`` cycles).
+and back, so it takes wait states (about 6 ``hclk`` cycles). Reserved register
+bits are ignored on write and read as 0. A write to a read-only register is
+answered OKAY and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -596,8 +616,9 @@ and back, so it takes wait states (about 6 ``hclk`` cycles).
      - core
      - RW
      - 0
-     - Write bit 0 ``START`` or bit 1 ``STOP`` (1 acts, 0 does nothing). Reads
-       bit 0 ``RUNNING`` and bit 1 ``FROZEN``.
+     - Write bit 0 ``START`` or bit 1 ``STOP`` (1 acts, 0 does nothing). With
+       both bits set, ``START`` acts when no run is open and ``STOP`` when one
+       is. Reads bit 0 ``RUNNING`` and bit 1 ``FROZEN``.
    * - 0x024
      - ``STATS_FLAGS``
      - core
@@ -611,7 +632,11 @@ and back, so it takes wait states (about 6 ``hclk`` cycles).
      - 0
      - Bits 5:0 ``BIT_A``, 13:8 ``BIT_B``, 16 ``FLIP_A``, 17 ``FLIP_B``, 20
        ``TABLE`` (0 context, 1 waiting), 26:24 ``UNIT`` (bank or waiting macro),
-       31 ``ARMED`` (write 1 to arm; reads 1 until the flip is applied)
+       31 ``ARMED`` (write 1 to arm; reads 1 until the flip is applied).
+       Armed with neither ``FLIP`` bit, it is used by the next write and flips
+       nothing. With ``BIT_A`` equal to ``BIT_B`` that bit is flipped once. At
+       4 banks a context-table ``UNIT`` of 4 to 7 names no bank, and the flip
+       stays armed.
    * - 0x040 + 4 v
      - ``VC_LIMIT`` v (v = 0 to 7)
      - core

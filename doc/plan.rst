@@ -39,10 +39,10 @@ key 0x212345, index 0x145 ^ 0x091 ^ 0x008 = 0x1DC, so bank 0, set 0x77, tag
 0x1091.
 
 The RTL also takes ``NUM_BANKS`` = 8, the plan's first size (``IB`` = 10,
-``index = key[9:0] ^ key[19:10] ^ {7'b0, key[22:20]}``, a 13-bit tag and 4,096
-contexts). Other bank counts are not allowed, since the fold would not be
-invertible. A context index is ``{bank, set, way}``, 11 bits at 4 banks and
-12 at 8.
+``index = key[9:0] ^ key[19:10] ^ {7'b0, key[22:20]}``, ``bank = index[2:0]``,
+``set = index[9:3]``, a 13-bit tag and 4,096 contexts). Other bank counts are
+not allowed, since the fold would not be invertible. A context index is
+``{bank, set, way}``, 11 bits at 4 banks and 12 at 8.
 
 Context entry
 ~~~~~~~~~~~~~
@@ -587,9 +587,11 @@ Errors
 ------
 
 Both tables use SEC-DED. A single-bit error is corrected and the correct entry
-is written back with the operation's own write. For the four ways read by an
-operation, errors in ways that were forwarded are ignored. A double-bit error
-in a way that was read halts the tracker. The operation is rejected with status
+is written back with the operation's own write. An operation that writes no
+entry writes back the lowest corrected way that it read instead. A wake checks
+only its own context's way. For the ways that an operation checks, errors in
+ways that were forwarded are ignored. A double-bit error in a way that it
+checks halts the tracker. The operation is rejected with status
 ``ECC`` (or dropped, for a return), the ingress stops taking transfers, the
 scheduler stops picking, and only ``rst_n`` recovers. An uncorrectable record
 halts the tracker the same way, and its wake is rejected with ``ECC``.
