@@ -210,6 +210,8 @@ module tufa_slot_alloc (
         else $error("slot %0d freed twice", free_slot);
       assert (!(offer_take && offer_count_q == 2'd0))
         else $error("empty offer taken");
+      assert (!(search_enable && !search_any))
+        else $error("search of macro %0d found no free slot", search_macro_q);
     end
   end
 
