@@ -217,6 +217,9 @@ module scan_tb;
   // by a clean one. As a pattern generator would, every other pattern loads a link code word into
   // the link field of each waiting-table write register, which test mode passes to the decoders,
   // and sets each bank's edge-4 valid bit, whose gate clocks the registers behind the decoders.
+  // The first such pattern keeps the words clean, and the next five each flip one check bit in
+  // turn, because a syndrome bit stuck at 0 shows only on a word whose syndrome is that bit alone.
+  // Link bit 10 is set, so the walk flag shows whether the word decoded clean.
   task automatic load_targeted_bits();
     int macro;
     int bank;
@@ -249,7 +252,8 @@ module scan_tb;
           1'b1 ^ inverted_before[valid_chains[entry]][valid_flops[entry]];
       end
       for (macro = 0; macro < 8; macro++) begin
-        word = tufa_pkg::link_encode(11'($urandom()));
+        word = tufa_pkg::link_encode({1'b1, 10'($urandom())});
+        if (pattern > 1) word[11 + ((pattern - 3) / 2) % 5] ^= 1'b1;
         for (int part = 0; part < 16; part++) begin
           if (!chain_of.exists(macro * 16 + part)) continue;
           foreach (chain_of[macro * 16 + part][copy]) begin
