@@ -441,7 +441,8 @@ reset and clear, or the freeze. Rows 34 to 36 were serious.
        flip is answered ECC and halts the tracker. The reference model follows
        the same distance.
      - ``test=errors`` at both levels; ``signoff run --only
-       mutants,coverage,bench`` at ``5192ec7`` (run record 018)
+       mutants,coverage,bench`` at ``5192ec7`` (run record 018) and the
+       sign-off runs 038 and 039
    * - 37
      - The pipeline table had no register at edge 4, yet the corrected stage
        compares the operation's set with the writes ahead.
@@ -459,8 +460,8 @@ reset and clear, or the freeze. Rows 34 to 36 were serious.
        table's link decoder are caught by capture. On release 2.1's netlist
        the same faults are not caught.
      - ``make check-scan`` with ``tests/cases/scan_fault_bank.mk`` and
-       ``scan_fault_waitq.mk`` (CI, both levels), run record 018; not yet on a
-       signed-off layout
+       ``scan_fault_waitq.mk`` (CI, both levels), run records 018 and 019, on
+       the layouts of runs 038 and 039
    * - 39
      - The register counts disagreed between sections, and the clock gates
        were counted as registers.

@@ -734,8 +734,10 @@ read data bit, with the macro on the AND input and the bypass word, already
 gated by ``test_mode``, on the OR input. On the derivative (run record 018)
 the corrected stage fell from +36.2 ps to +20.6 ps at global routing and
 from +40.9 ps to +22.3 ps after the routed ECO, against release 2.1's layout
-rebuilt from commit ``c8737fa``. The design's worst path is elsewhere, on
-the request and return ports at +16.0 ps, so the stage keeps 6 ps over it.
+rebuilt from commit ``c8737fa``. On the signed-off layouts of release 2.2
+(run record 019) the stage has +38.0 ps at 8 banks and +36.2 ps at 4 after
+the ECO, while the design's worst paths are on the return and request ports
+(+12.1 and +26.0 ps).
 
 ``test_mode`` is a port, held by case analysis in both modes (0 in ``func``, 1
 in ``shift``), so the bypass is never timed in function and the decoders are

@@ -464,6 +464,26 @@ deck judged.
      - 0 (0)
      - 12,058
      - PASS (release, ``record`` 35 of 35); figures equal run 034's
+   * - 038
+     - ``a7854f9``, ``tufa_crt8``, clean checkout
+     - GDS
+     - +12 (sign-off)
+     - 0
+     - +5 (sign-off)
+     - 0
+     - 0 (0)
+     - 16,906
+     - PASS (recorded); every own check PASS
+   * - 039
+     - ``a7854f9``, ``tufa_crt``, clean checkout
+     - GDS
+     - +26 (sign-off)
+     - 0
+     - +7 (sign-off)
+     - 0
+     - 0 (0)
+     - 12,278
+     - PASS (recorded); every own check PASS
 
 Records
 -------
@@ -518,6 +538,11 @@ Records
   ``test_mode`` (trials AP to AS), the scan check with unknown read data and
   its decoder faults, on release 2.1's netlist too, and the testbench cases of
   the injection boundary and the 4-bank control survivor 110.
+* ``019-slot-allocator-search.rst``: the slot allocator's empty search behind
+  ``WAITQ_FULL`` with free slots, its fix and timing (trial AT), the sign-off
+  of both levels from one commit (runs 038 and 039) with their worst paths,
+  the link decoder's fault on these layouts and the scan check's targeted
+  words, and the hold and retry bounds of the interface specification.
 * ``latency_table.rst`` and ``farthest_bank.rst``: the per-bank latency table
   and the farthest-bank timing excerpt of the release run, written by
   ``make runs/latency_table.rst RUN=...`` and ``make runs/farthest_bank.rst

@@ -1,13 +1,13 @@
-.. Written by the farthest-bank check (make runs/farthest_bank8.rst RUN=035). Do not edit.
+.. Written by the farthest-bank check (make runs/farthest_bank8.rst RUN=038). Do not edit.
 
 Farthest-bank paths
 ===================
 
-Run 035: the layout ``build/flow8/final.odb`` (written 2026-12-24 04:52 UTC) of commit ``c8737fa``,
+Run 038: the layout ``build/flow8/final.odb`` (written 2026-12-25 04:06 UTC) of commit ``a7854f9``,
 checked in the same tree, which had no uncommitted changes.
 Its timing was read with parasitics extracted afresh, the OCV derates and the constraints of
 ``func.sdc``. The farthest bank from the crossbar is ``g_bank[5].u_bank``,
-222 um away (between the centres of their registers).
+227 um away (between the centres of their registers).
 
 Worst setup path of each stage at the slow corner (ps). Wire is the sum of net delays and
 cell the sum of arc delays from the launching clock pin or input port.
@@ -23,99 +23,99 @@ cell the sum of arc delays from the launching clock pin or input port.
      - Startpoint
      - Endpoint
    * - request port to ingress
-     - 17.5
-     - 387.7
-     - 12.8 (3%)
-     - 374.9 (97%)
-     - ``req_data[23]``
-     - ``u_ingress.over_limit_q[0]$_DFF_P_/D``
+     - 11.0
+     - 398.6
+     - 9.6 (2%)
+     - 389.0 (98%)
+     - ``req_data[25]``
+     - ``u_ingress.over_limit_q[1]$_DFF_P_/D``
    * - ingress to crossbar, lane A
-     - 126.9
-     - 615.0
-     - 7.0 (1%)
-     - 608.0 (99%)
-     - ``u_ingress.second_return_older$_DFF_P_/QN``
-     - ``u_xbar.lane_a_bank[7]$_SDFF_PP0_/D``
+     - 82.2
+     - 683.8
+     - 27.9 (4%)
+     - 655.9 (96%)
+     - ``u_ingress.entry_q[0][105]$_DFFE_PP_/QN``
+     - ``u_xbar.lane_a[26]$_DFF_P_/D``
    * - crossbar to bank input, lane A
-     - 159.8
-     - 595.1
-     - 22.0 (4%)
-     - 573.1 (96%)
-     - ``u_xbar.lane_a[24]$_DFF_P_/QN``
-     - ``g_bank[5].u_bank.op2_q[24]$_DFF_P_/D``
-   * - read address to macros
-     - 416.7
-     - 309.5
-     - 16.7 (5%)
-     - 292.8 (95%)
-     - ``g_bank[5].u_bank.op3_q[88]$_DFF_P_/QN``
-     - ``g_bank[5].u_bank.g_way[1].u_ram.u_macro/raddr_in[6]``
-   * - bank result to merge, lane A
-     - 114.8
-     - 628.1
-     - 22.3 (4%)
-     - 605.8 (96%)
-     - ``g_bank[5].u_bank.update_q[78]$_DFF_P_/QN``
-     - ``u_merge.lane_a_q[78]$_DFF_P_/D``
-   * - merge to scheduler
-     - 328.6
-     - 403.1
-     - 24.6 (6%)
-     - 378.5 (94%)
-     - ``u_merge.lane_a_q[48]$_DFF_P_/QN``
-     - ``u_sched.clear_q[4]$_DFF_P_/D``
-   * - merge to grant output
-     - 126.3
+     - 131.9
      - 615.9
-     - 41.1 (7%)
-     - 574.8 (93%)
-     - ``u_merge.lane_a_q[108]$_DFF_P_/QN``
-     - ``u_gnt_out.storage_q[0][12]$_DFFE_PP_/D``
+     - 25.8 (4%)
+     - 590.1 (96%)
+     - ``u_xbar.lane_a[3]$_SDFF_PP0_/QN``
+     - ``g_bank[5].u_bank.op2_q[3]$_DFF_P_/D``
+   * - read address to macros
+     - 305.8
+     - 432.6
+     - 25.2 (6%)
+     - 407.4 (94%)
+     - ``g_bank[5].u_bank.op3_q[83]$_DFF_P_/QN``
+     - ``g_bank[5].u_bank.g_way[0].u_ram.u_macro/raddr_in[1]``
+   * - bank result to merge, lane A
+     - 115.0
+     - 608.8
+     - 32.4 (5%)
+     - 576.4 (95%)
+     - ``g_bank[5].u_bank.update_q[109]$_DFF_P_/QN``
+     - ``u_merge.lane_a_q[30]$_DFF_P_/D``
+   * - merge to scheduler
+     - 282.1
+     - 439.1
+     - 31.5 (7%)
+     - 407.6 (93%)
+     - ``u_merge.lane_a_q[53]$_DFF_P_/QN``
+     - ``u_sched.clear_q[9]$_DFF_P_/D``
+   * - merge to grant output
+     - 129.9
+     - 628.5
+     - 39.5 (6%)
+     - 589.0 (94%)
+     - ``u_merge.lane_a_q[59]$_DFF_P_/QN``
+     - ``u_gnt_out.next_data_q[43]$_DFFE_PP_/D``
    * - grant output to port
-     - 93.4
-     - 308.9
-     - 11.5 (4%)
-     - 297.4 (96%)
-     - ``u_gnt_out.out_data_q[32]$_DFFE_PP_/QN``
-     - ``gnt_data[32]``
+     - 97.8
+     - 303.2
+     - 15.6 (5%)
+     - 287.6 (95%)
+     - ``u_gnt_out.out_data_q[37]$_DFFE_PP_/QN``
+     - ``gnt_data[37]``
    * - return port to ingress
-     - 10.7
-     - 307.9
-     - 1.9 (1%)
-     - 306.0 (99%)
-     - ``ret_data[19]``
-     - ``u_ingress.entry_q[1][58]$_DFFE_PP_/D``
+     - 8.3
+     - 307.4
+     - 15.3 (5%)
+     - 292.1 (95%)
+     - ``ret_valid``
+     - ``u_ingress.entry_q[1][46]$_DFFE_PP_/D``
    * - ingress to crossbar, lane B
-     - 141.8
-     - 596.1
-     - 7.0 (1%)
-     - 589.1 (99%)
-     - ``u_ingress.second_return_older$_DFF_P_/QN``
-     - ``u_xbar.lane_b_bank[4]$_SDFF_PP0_/D``
+     - 179.6
+     - 568.7
+     - 8.9 (2%)
+     - 559.8 (98%)
+     - ``u_ingress.count_q[0][1]$_SDFF_PP0_/QN``
+     - ``u_xbar.lane_b_bank[3]$_SDFF_PP0_/D``
    * - crossbar to bank input, lane B
-     - 150.3
-     - 596.9
-     - 31.2 (5%)
-     - 565.7 (95%)
-     - ``u_xbar.lane_b[58]$_DFF_P_/QN``
-     - ``g_bank[5].u_bank.op2_q[58]$_DFF_P_/D``
+     - 127.1
+     - 593.6
+     - 32.4 (5%)
+     - 561.2 (95%)
+     - ``u_xbar.lane_b[34]$_DFF_P_/QN``
+     - ``g_bank[5].u_bank.op2_q[34]$_DFF_P_/D``
    * - bank result to merge, lane B
-     - 185.7
-     - 553.9
-     - 29.0 (5%)
-     - 524.9 (95%)
-     - ``g_bank[5].u_bank.update_q[38]$_DFF_P_/QN``
-     - ``u_merge.lane_b_q[38]$_DFF_P_/D``
+     - 238.3
+     - 525.6
+     - 18.0 (3%)
+     - 507.6 (97%)
+     - ``g_bank[5].u_bank.update_q[109]$_DFF_P_/QN``
+     - ``u_merge.lane_b_q[110]$_SDFF_PP0_/D``
    * - VC limits and injection to bank
-     - 60.8
-     - 678.7
-     - 22.3 (3%)
-     - 656.4 (97%)
-     - ``u_csr.limit_q[1][0]$_SDFFE_PP1P_/QN``
-     - ``g_bank[5].u_bank.view_q[0][1]$_DFF_P_/D``
+     - 66.0
+     - 682.8
+     - 10.6 (2%)
+     - 672.2 (98%)
+     - ``u_csr.limit_q[1][1]$_SDFFE_PP1P_/QN``
+     - ``g_bank[5].u_bank.view_q[2][1]$_DFF_P_/D``
 
-The least hold slack at the slow corner is 57.1 ps (request port to ingress).
-The least hold slack at the fast corner is 18.8 ps (ingress to crossbar, lane A).
+The least hold slack at the slow corner is 55.4 ps (merge to grant output).
+The least hold slack at the fast corner is 17.8 ps (merge to grant output).
 
 Check result: PASS. The full report is
 ``build/flow8/farthest_bank.txt``.

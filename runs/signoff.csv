@@ -19,19 +19,19 @@ tufa_crt,bench_wake_bank_req_per_kcycle,244
 tufa_crt,bench_wake_bank_wakes_per_kcycle,235
 tufa_crt,bench_wake_share_req_per_kcycle,937
 tufa_crt,bench_wake_share_wakes_per_kcycle,62
-tufa_crt,cell_area_um2,12057.9
+tufa_crt,cell_area_um2,12278
 tufa_crt,core_area_um2,28575.9
 tufa_crt,die_area_um2,28575.9
 tufa_crt,excepted_endpoints,272
-tufa_crt,exceptions,14
-tufa_crt,hold_slack_ns,0.010064
+tufa_crt,exceptions,16
+tufa_crt,hold_slack_ns,0.006761
 tufa_crt,max_delays_ns,5.833
 tufa_crt,period_ns,0.833
-tufa_crt,power_mw,93.534
-tufa_crt,setup_slack_ns,0.018131
-tufa_crt,synth_cells,68349
-tufa_crt,timed_endpoints,57616
-tufa_crt,wire_length_um,814090
+tufa_crt,power_mw,94.2146
+tufa_crt,setup_slack_ns,0.025951
+tufa_crt,synth_cells,70790
+tufa_crt,timed_endpoints,57648
+tufa_crt,wire_length_um,852737
 tufa_crt8,bench_ctx_ops_per_kcycle,1000
 tufa_crt8,bench_cycles,3720
 tufa_crt8,bench_fair_wake_cycles,534
@@ -52,20 +52,20 @@ tufa_crt8,bench_wake_bank_req_per_kcycle,228
 tufa_crt8,bench_wake_bank_wakes_per_kcycle,235
 tufa_crt8,bench_wake_share_req_per_kcycle,937
 tufa_crt8,bench_wake_share_wakes_per_kcycle,62
-tufa_crt8,cell_area_um2,16392.9
+tufa_crt8,cell_area_um2,16906
 tufa_crt8,core_area_um2,41233.4
 tufa_crt8,die_area_um2,41233.4
 tufa_crt8,die_aspect_ns_over_ew,1.49642
 tufa_crt8,excepted_endpoints,272
-tufa_crt8,exceptions,14
-tufa_crt8,hold_slack_ns,0.005902
+tufa_crt8,exceptions,16
+tufa_crt8,hold_slack_ns,0.005407
 tufa_crt8,max_delays_ns,5.833
 tufa_crt8,period_ns,0.833
-tufa_crt8,power_mw,125.022
-tufa_crt8,setup_slack_ns,0.008277
-tufa_crt8,synth_cells,95270
-tufa_crt8,timed_endpoints,77708
-tufa_crt8,wire_length_um,1.10411e+06
+tufa_crt8,power_mw,124.657
+tufa_crt8,setup_slack_ns,0.012137
+tufa_crt8,synth_cells,98514
+tufa_crt8,timed_endpoints,77772
+tufa_crt8,wire_length_um,1.16355e+06
 tufa_crt_waited,bench_ctx_ops_per_kcycle,1000
 tufa_crt_waited,bench_cycles,3654
 tufa_crt_waited,bench_fair_wake_cycles,540
