@@ -426,6 +426,8 @@ $(OUT_DIR)/%.png: $(OUT_DIR)/%.def flow/picture.tcl
 	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
 	    > $(OUT_DIR)/picture_$*.log 2>&1 || { tail -5 $(OUT_DIR)/picture_$*.log; exit 1; }
 
+# The committed pictures are older than any build, so they are always copied again.
+.PHONY: doc/layout.png doc/layout8.png
 doc/layout.png: $(OUT_DIR)/final.png
 	cp $< $@
 
