@@ -208,3 +208,20 @@ cycles on a held request is derived from the pipeline (two holds of 64 passes
 behind each other in the request buffer, a wait of up to ten edges for a
 next-write buffer credit and up to three for older returns); the same probe
 saw at most 136, and no run drives that worst order.
+
+Release runs 040 and 041
+------------------------
+
+Each is ``make views LEVEL=...`` and then ``signoff run signoff/LEVEL.toml
+--release`` on a clean clone of ``43cfde6`` with an empty build folder and an
+empty ``HOME`` (``-j 6`` for ``tufa_crt8``, run 040, 46 minutes, and ``-j 4``
+for ``tufa_crt``, run 041, 43 minutes, side by side). The commits after
+``a7854f9`` change the scan check's targeted words, records, documents and
+the rule of the pictures. Both final DEFs are byte for byte those of runs 038
+and 039, and every recorded figure came out the same::
+
+    PASS  record       36 of 36 items passed, 0 s
+    SIGNOFF PASS tufa_crt8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  record       35 of 35 items passed, 0 s
+    SIGNOFF PASS tufa_crt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

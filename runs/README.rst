@@ -484,6 +484,26 @@ deck judged.
      - 0 (0)
      - 12,278
      - PASS (recorded); every own check PASS
+   * - 040
+     - ``43cfde6``, ``tufa_crt8``, clean checkout, ``--release``
+     - GDS (equal to run 038's)
+     - +12 (sign-off)
+     - 0
+     - +5 (sign-off)
+     - 0
+     - 0 (0)
+     - 16,906
+     - PASS (release, ``record`` 36 of 36); figures equal run 038's
+   * - 041
+     - ``43cfde6``, ``tufa_crt``, clean checkout, ``--release``
+     - GDS (equal to run 039's)
+     - +26 (sign-off)
+     - 0
+     - +7 (sign-off)
+     - 0
+     - 0 (0)
+     - 12,278
+     - PASS (release, ``record`` 35 of 35); figures equal run 039's
 
 Records
 -------
@@ -541,6 +561,7 @@ Records
 * ``019-slot-allocator-search.rst``: the slot allocator's empty search behind
   ``WAITQ_FULL`` with free slots, its fix and timing (trial AT), the sign-off
   of both levels from one commit (runs 038 and 039) with their worst paths,
+  the release runs 040 and 041,
   the link decoder's fault on these layouts and the scan check's targeted
   words, and the hold and retry bounds of the interface specification.
 * ``latency_table.rst`` and ``farthest_bank.rst``: the per-bank latency table
